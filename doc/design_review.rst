@@ -1,0 +1,181 @@
+.. ============================================================================
+.. design_review.rst  Findings of the design review and their cover
+.. ============================================================================
+
+===========================
+Platte-SAE Design Review
+===========================
+
+1 Review
+========
+
+The design plan was reviewed before any design work, against the requirements and the
+plan alone, by reviewers who had no part in writing it. Each finding below is a fault
+shown by a concrete failing case. The fixes are part of the Platte-SAE Design Plan and
+the Platte-SAE Interface Specification. A finding is closed when its covering run is part
+of the testbench or of CI. It stays open while its covering run belongs to a flow stage
+that has not yet been run.
+
+2 Findings
+==========
+
+The findings, their fixes and the runs that cover them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - R1
+     - With the accumulator advancing only on set cycles, a pair registered at edge 0 had
+       its filter output at edge 2 but waited for the next strobe, and the new taps
+       reached the Farrow at edge 8.
+     - high
+     - The accumulator is written every cycle and takes the correction at edge 3. The
+       limit is measured at the issue of the next set to the tap fetch, and the fixed
+       read and Farrow latency is stated apart.
+     - ``+test=workload``, its ``FIGURE steer_cycles`` with pairs at every position of
+       the 23-cycle pattern
+     - closed
+   * - R2
+     - With markers every 5,000 samples the held address moves by 904. When 0x200 became
+       0x188, bit 9 could resolve a cycle after the toggle, and 0x388 was captured, 512
+       samples wrong.
+     - high
+     - Only the toggle is synchronized. The held address is captured as one bus in the
+       cycle after the synchronized toggle changes, under a bus delay bound.
+     - testbench marker runs with many-bit address changes and lane clocks drifting
+       against ``core_clk``
+     - closed
+   * - R3
+     - In an AXI-clocked register file a flag high from core edge 2k to 2k + 1 was never
+       sampled, so about half of single-set underruns and timestamp loads were lost.
+     - medium
+     - Every status bit, sticky bit and timestamp is set on ``core_clk`` in
+       ``sae_regs``, and the AXI side only reads.
+     - testbench status runs with single-set underruns on both parities of
+       ``core_clk``
+     - closed
+   * - R4
+     - The enables, gains and offsets lived in the AXI domain, so ``axi_rst_n`` alone
+       reset or re-enabled lanes and every loop lost lock.
+     - high
+     - The register file is in the core domain under ``core_rst_n``, and ``axi_rst_n``
+       resets only the slave's handshakes.
+     - testbench reset runs with ``axi_rst_n`` alone in mid-traffic, lock and output
+       checked throughout
+     - closed
+   * - R5
+     - A 0 shifted through a lane enable flop in chain 4 reset that lane in the middle of
+       the shift, and its chain flushed zeros.
+     - high
+     - ``test_mode`` masks the enable bits out of the lane resets.
+     - scan shift simulation with zeros through the enable bits while chains 5 to 8
+       flush
+     - open, scan shift simulation not yet run
+   * - R6
+     - Disabling and re-enabling a lane reset the Gray pointer from 11_1111_1111, so the
+       core could capture a pointer never written, the toggle's fall looked like a new
+       marker, and the re-seek filled the taps before the lane left reset. A stopped lane
+       clock was never reported.
+     - medium
+     - A lane-ready flag, synchronized to the core, gates the pointer, the toggle, the
+       window check and the re-seek. NO_CLOCK reports a stopped clock.
+     - testbench lane disable runs in mid-traffic and with a stopped lane clock
+     - closed
+   * - R7
+     - A marker seen on a falling edge and the next rising edge marked two words 25 ns
+       apart, and the second change tore the held address from 511 to 512.
+     - medium
+     - A marker pulse marks one word, the first edge wins, and the lane takes no new
+       marker until the acknowledge returns. Dropped markers are counted.
+     - testbench marker runs with markers on both edges, back to back and on a falling
+       edge
+     - closed
+   * - R8
+     - 0.4 ns of core skew plus 0.3 ns allowed for ``axi_clk`` gave 0.7 ns against
+       0.6 ns, and a trunk buffered once per stripe put lane 0's tap 0.48 ns behind lane
+       3's.
+     - medium
+     - The spine is one net driven from its base, ``axi_clk`` is held within 0.1 ns of
+       ``core_clk``'s mean, and the combined skew is planned at 0.5 ns.
+     - insertion and skew script over both clocks at both corners after the tree
+     - open, clock tree not yet built
+   * - R9
+     - ``set_max_delay -datapath_only`` does not exist in OpenSTA, so no mode or corner
+       would read the SDC.
+     - high
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` on the same
+       paths.
+     - ``signoff run --early`` in CI, which reads the SDC in every mode and corner
+     - closed
+   * - R10
+     - The 0.85 ns ``B_ADDR`` hold is the table entry at 8 ps slew. At 0.15 to 0.30 ns it
+       is 0.92 to 1.06 ns, and ``B_REN`` and ``B_MEN`` hold about 0.5 ns against 0.35 ns
+       of clock-to-output, a slack of -0.22 ns.
+     - medium
+     - All 88 port B inputs get delay cells judged at the built tree's slew, ``B_CLK``
+       slew stays at or below 0.15 ns, and the channel leaves room for about 90 delay
+       chains.
+     - hold at the slow corner in the first routed sign-off run
+     - open, no routed run yet
+   * - R11
+     - Block supply pins on TopMetal2 would collide with chip straps of unknown pitch, and
+       feeding the drop over their whole length hid the chip's share.
+     - medium
+     - The block's grid ends on TopMetal1, as the specification's routing limits state,
+       and the drop is judged with feed points at an assumed chip strap pitch stated in
+       the Platte-SAE Integration Notes.
+     - sign-off ``ir`` check with those feed points
+     - open, no routed run yet
+   * - R12
+     - Scan flops, the tree and repair grow 0.62 mm\ :sup:`2` of cells to 0.80 to
+       0.84 mm\ :sup:`2`, so the final layout reads 57 to 58%, and a check held at 52%
+       would fail.
+     - medium
+     - 52% is the floorplan's figure on the netlist before scan, and the placed and final
+       figures are held to a ceiling of 60%.
+     - CI floorplan check
+     - closed
+   * - C1
+     - The phase error could not see a lane's sub-sample sampling phase. Lanes whose
+       clocks differ by 0.4 sample locked 10 ns apart, and a lane wandering across the
+       sync edge moved by a whole sample.
+     - high
+     - The sub-sample part of each marker's arrival after the sync event in core time,
+       less the lane's calibrated DELAY, enters the phase error as delta.
+     - testbench run with a 0.4-sample phase difference between lanes
+     - closed
+   * - C2
+     - No rule said which sync pulse a marker belongs to. With pulses 5,000 samples
+       apart, a lane whose marker came 2 cycles before the sync and one whose marker came
+       100 samples after were 904 ring addresses apart, and both reported lock.
+     - high
+     - A pairing window with PAIR_BEFORE and PAIR_AFTER, and the MARKER_UNMATCHED and
+       MARKER_MISSED flags.
+     - testbench pairing runs
+     - closed
+   * - C3
+     - An asynchronous reset of the AXI or core domain alone could clear the write
+       strobe inside the register file's setup window, or let the slave accept a write
+       and lose it.
+     - high
+     - The request and acknowledge boundary has no asynchronous reset. The slave's reset
+       is asserted on ``axi_clk`` edges with its ports gated by the raw reset, and the
+       register file answers requests with SLVERR while the core is in reset. The
+       minimum reset lengths include this.
+     - testbench reset runs with each reset in each cycle of a write
+     - closed
+   * - C4
+     - Disabling a lane could create a false marker or ring error, because ready could
+       lag the toggle and the pointer by one core cycle through separate synchronizers.
+     - medium
+     - Marker capture, window check and pointer use are gated with the core-side enable
+       bit and the armed condition.
+     - testbench lane disable runs
+     - closed

@@ -1,0 +1,186 @@
+.. ============================================================================
+.. integration.rst  What chip integration needs from the block
+.. ============================================================================
+
+=============================
+Platte-SAE Integration Notes
+=============================
+
+1 Block
+=======
+
+Platte-SAE (top module ``platte_sae``) aligns four forwarded-clock sample lanes of two
+16-bit beams each at 40 MSPS to the chip's sync pulse, and delivers the eight streams as
+one aligned set on a 128-bit registered output. It is a flat hard block in IHP SG13G2,
+clocked at 115 MHz, with eight two-port SRAM macros inside. The Platte-SAE Interface
+Specification gives its ports and registers, and the Platte-SAE Design Plan gives its
+floorplan, clocking and budgets. These notes collect what the chip needs to place,
+connect, supply, test and start the block.
+
+2 Hand-off views
+================
+
+The Makefile builds the views below from a clean checkout.
+
+======================  ==========================================================================
+View                    Contents
+======================  ==========================================================================
+GDS                     the routed block with its cells and macros merged
+LEF                     abstract with signal pins on four sides, supply pins on TopMetal1 and
+                        obstructions up to TopMetal1
+Liberty, slow           ``slow_1p08V_125C``, timing at the pins, for setup and hold
+Liberty, fast           ``fast_1p32V_m40C``, timing at the pins, for hold
+Netlist                 gate-level Verilog of the routed block, scan chains stitched
+SPEF                    extracted parasitics, maximum RC for the slow corner and minimum RC for
+                        the fast corner
+SDC, ``func``           functional mode, all six clocks, port budgets, crossing bounds
+SDC, ``shift``          scan shift mode, all clocks at 25 MHz, ``scan_en`` and ``test_mode`` at 1
+Capture report          per lane and corner, the slack of each clock edge at the capture flops,
+                        the port-to-flop data delay spread and the capture clock skew
+======================  ==========================================================================
+
+3 Outline and pins
+==================
+
+The outline is a 1.5:1 rectangle with its long edges west and east. The planned core is
+1,530 um wide and 2,295 um tall. This is a planned figure that the first synthesis
+replaces, and the LEF gives the final outline. The block routes signals on Metal1 to
+TopMetal1 and leaves TopMetal2 free for the chip.
+
+The pins are placed by side as listed below. The order within each side is given in the
+Platte-SAE Design Plan, section 7.2.
+
+======  ====  ================================================================================
+Side    Pins  Ports, in order
+======  ====  ================================================================================
+West    72    lanes 0 to 3 from north to south, each lane north to south
+              ``lane_dataN[15]`` to ``[8]``, ``lane_clkN``, ``lane_markerN``,
+              ``lane_dataN[7]`` to ``[0]``
+East    129   ``out_data`` by lane in the same order, ``out_strobe`` between lanes 1 and 2
+North   114   ``axi_rst_n``, the ``s_axi_*`` write and read channels, ``sync_in``
+South   23    from the west corner ``core_clk``, ``axi_clk``, ``core_rst_n``, ``scan_en``,
+              ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+======  ====  ================================================================================
+
+The west pins follow the pad ring's order of the lane pads, so the lane wiring needs no
+crossings. Every input is timed with an ``sg13g2_buf_4`` driver, every clock input with an
+``sg13g2_buf_8`` driver, and every output with a 10 fF load. A chip that drives or loads
+the pins harder must time the block with its Liberty at those values.
+
+4 Clocks at the boundary
+========================
+
+``core_clk`` comes from the chip's clock pad and enters at the south-west corner.
+``axi_clk`` is ``core_clk`` divided by two at that pad and enters on the pin beside it.
+Their rising edges must be aligned at the two pins. The block's constraints time the two
+clocks as one synchronous pair with no offset at the pins, so any skew that the chip adds
+between them must be included when the chip times the block's Liberty.
+
+Each ``lane_clkN`` is forwarded by its board with its data. The data window of the
+specification, valid from 4.0 ns before to 4.0 ns after every edge, applies at the
+block's pins. The chip's wiring from the lane pads to the block must therefore keep each
+lane's clock and data matched, so that the window seen at the pads still holds at the
+pins.
+
+``sync_in``, ``core_rst_n`` and ``axi_rst_n`` are asynchronous. ``sync_in`` is taken
+through a two-stage synchronizer on ``core_clk``, and its rising edge is the sync event.
+It must stay high and stay low for at least two ``core_clk`` cycles (17.4 ns) each time,
+because a shorter level can be missed by the synchronizer.
+
+In scan shift mode every clock runs at 25 MHz.
+
+5 Resets
+========
+
+Both resets are asynchronous inputs. ``core_rst_n`` is asserted at once and released
+through a synchronizer in each domain. ``axi_rst_n`` gates the slave's ready and valid
+outputs at once and reaches the slave's state through a synchronizer that asserts and
+releases on ``axi_clk`` edges. The minimum low times below are those of the Platte-SAE
+Interface Specification, section 3.1, and they hold with every clock running.
+
+===============  ===========  ========================================================================
+Reset            Minimum low  Effect
+===============  ===========  ========================================================================
+``core_rst_n``   150 ns       resets the core domain, the register file and all four lane domains.
+                              The AXI ports close within two ``axi_clk`` cycles, and a transfer in
+                              flight is answered SLVERR.
+``axi_rst_n``    60 ns        resets the AXI slave only. Registers, lanes, lock and output are
+                              untouched. The ready and valid outputs fall at once.
+===============  ===========  ========================================================================
+
+The two resets can be asserted alone or together, in any order and in the middle of
+traffic. The AXI ports accept nothing while ``axi_rst_n`` is low, nor until the slave has
+seen ``core_rst_n`` high. The bus master only has to wait for the ready outputs. A lane
+whose clock does not run during ``core_rst_n`` stays in reset. Its NO_CLOCK bit reports
+it once it is enabled, and the other lanes work normally.
+
+The ready and valid outputs of the slave are gated with the raw ``axi_rst_n``. The chip
+sees a path from the ``axi_rst_n`` pin to those outputs that does not pass a register.
+
+6 Power
+=======
+
+The block's supply pins are vertical TopMetal1 straps of ``VDD`` and ``VSS`` over its
+whole height. The chip's horizontal TopMetal2 straps cross them and connect to them at
+the crossings. Inside the block the straps reach the cell rows and the macros' supply
+pins through Metal5.
+
+The static drop limit of 3% per rail is the block's share of the chip's drop. It is
+judged with the block fed at the crossings with an assumed chip strap pitch: one ``VDD``
+and one ``VSS`` strap on TopMetal2 in every 100 um of height, the first pair 50 um from
+the south edge of the core. Integration must confirm this pitch, because a coarser one
+raises the block's drop. The drops of the chip and the block add, so the chip must keep
+its own drop from the pads to the crossings within its own share and leave the block its
+3%.
+
+7 Scan
+======
+
+Every flop of the block is scanned, in nine chains that never mix clocks. Chain k runs
+from ``scan_in[k]`` to ``scan_out[k]``, as listed below.
+
+===========  ==================================  ==========================
+Chains       Clock                               Domain
+===========  ==================================  ==========================
+0 to 3       ``core_clk``                        core and register file
+4            ``axi_clk``                         AXI slave
+5 to 8       ``lane_clk0`` to ``lane_clk3``      lanes 0 to 3
+===========  ==================================  ==========================
+
+To shift, ``scan_en`` and ``test_mode`` are held at 1, and all six clocks run at 25 MHz,
+each chain on its own clock. ``test_mode`` bypasses the reset synchronizers, opens every
+clock gate and keeps the lane enable bits out of the lane resets. In functional mode both
+pins are held at 0. The chain lengths are in the flow's scan report. The SRAM macros are
+not in the chains, and their BIST pins are tied inactive inside the block.
+
+8 Software start-up
+===================
+
+The register names below are those of the Platte-SAE Interface Specification, section
+7. The start-up sequence is as follows:
+
+1. Run all clocks. Hold ``core_rst_n`` and ``axi_rst_n`` low for at least their minimum
+   times, then release them.
+2. Read ID. Bits 31 to 8 read 0x5AE100, and bits 3 to 0 give ``FARROW_ORDER``.
+3. Program PAIR_WINDOW and GUARD, and for each lane in use LOOP, OFFSET and DELAY.
+   DELAY stays 0 until it is calibrated in step 6. OFFSET at its reset value keeps the
+   read point about half the ring behind the write pointer.
+4. Set the bits of the lanes in use in CONTROL.
+5. Wait until STATUS shows each enabled lane LIVE. A lane that sets NO_CLOCK in
+   LANE_STATUS has no running clock.
+6. With sync pulses and markers running, each lane seeks on its first pair and sets
+   SEEKED. Read ARRIVAL over several pairs and check that it is steady to within one
+   ``core_clk`` cycle (0.35 sample). Write the integer part of ARRIVAL into DELAY, that
+   is ARRIVAL bits 31 to 22 into DELAY bits 25 to 16, with DELAY bits 15 to 0 at 0. A
+   write of SEEK in COMMAND makes the next pair take the new DELAY at once. The
+   calibration and its effect are described in the Platte-SAE Interface Specification,
+   section 6.7.
+7. Wait until STATUS shows each enabled lane LOCKED, then clear the sticky bits of
+   LANE_STATUS by writing 1 to bits 14 to 8.
+
+In operation, LOCKED and the sticky bits of LANE_STATUS show the state of each lane.
+LOCK_LOST shows a lost lock. UNDERRUN and OVERRUN show a read window that came within
+GUARD of the write pointer, which OFFSET corrects. MARKER_UNMATCHED and MARKER_MISSED show
+markers that fell outside the pairing window, which PAIR_WINDOW corrects.
+MARKER_DROPPED and DROP_COUNT count markers that came closer together than the marker
+handshake allows. STEER gives the last and the largest steering latency.

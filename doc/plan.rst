@@ -1,0 +1,583 @@
+.. ============================================================================
+.. plan.rst  Design plan, floorplan and clocking of the block
+.. ============================================================================
+
+======================
+Platte-SAE Design Plan
+======================
+
+1 Design overview
+=================
+
+Platte-SAE (top module ``platte_sae``) aligns the sample streams of four acquisition
+boards to the chip's sync pulse before the chip sums its beams. Each board forwards a
+40 MHz lane clock and sends two 16-bit partial beams with it, beam 0 on the rising edge
+and beam 1 on the falling edge. Every lane writes its samples into its own ring of 1,024
+samples on its own clock. On ``core_clk`` a digital PLL per lane steers a 40-bit phase
+accumulator so that the lane's marked sample falls on the sync event, and a Farrow
+resampler interpolates both beams of the lane at the accumulator's phase. The eight
+samples leave the block together as one aligned set on a 128-bit registered output,
+one set per 2.875 core_clk cycles, which is 40 MHz at 115 MHz.
+
+The block is implemented flat in IHP SG13G2. OpenROAD-flow-scripts synthesizes it, and
+the team's own Tcl stages take the netlist from floorplan to GDS. It contains about
+32,000 placed cells (estimate) and eight ``RM_IHPSG13_2P_512x32_c2_bm_bist`` two-port
+SRAM macros. The parameter ``FARROW_ORDER`` (2 to 4) sizes the design. Order 3 is
+planned, and the order is fixed after the first synthesis at the value that comes
+nearest to 32,000 cells. Every order gives the same throughput.
+
+What is seen at the ports and in the registers is given in the Platte-SAE Interface
+Specification. This plan gives the structure behind it, the floorplan, the clock trees,
+the power grid and the budgets.
+
+1.1 Targets
+-----------
+
+The targets below are the specification's. The sign-off limits hold the same values.
+
+================================================  ==========================================
+Target                                            Value
+================================================  ==========================================
+Setup                                             met at slow (1.08 V, 125 C), 5% OCV
+Hold                                              met at slow and fast (1.32 V, -40 C)
+Setup uncertainty                                 3% of each period
+Hold uncertainty                                  50 ps
+core_clk and axi_clk insertion                    at most 2.7 ns from the port
+core_clk and axi_clk skew                         at most 0.6 ns
+Lane clock skew over the capture flops            at most 0.5 ns
+Lane port-to-flop data delay spread               at most 0.5 ns
+Lane clock insertion                              at most 2.7 ns
+Lane capture slack                                positive on both edges at both corners
+Steering latency, timestamp to resampler phase    at most 6 core_clk cycles
+Throughput                                        one set per 2.875 core_clk cycles
+Static IR drop                                    at most 3% per rail
+Placed cells                                      at most 64,000, twice the estimate
+================================================  ==========================================
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has six clocks, listed below. Their SDC names are the port names.
+
+================================  ===================  ============  ===========  ===============================================
+Clock                             Functional period    Shift period  Setup        Source
+                                                                     uncertainty
+================================  ===================  ============  ===========  ===============================================
+``core_clk``                      8.695 ns (115 MHz)   40 ns         0.261 ns     chip clock pad, enters at the south-west corner
+``axi_clk``                       17.39 ns (57.5 MHz)  40 ns         0.522 ns     ``core_clk`` divided by two at the clock pad
+``lane_clk0`` to ``lane_clk3``    25.0 ns (40 MHz)     40 ns         0.75 ns      forwarded by board N
+================================  ===================  ============  ===========  ===============================================
+
+Setup uncertainty in shift mode is 1.2 ns on every clock. Hold uncertainty is 0.05 ns
+everywhere. Cells and nets are derated by 5% early and late.
+
+The rising edges of ``axi_clk`` coincide with every other rising edge of ``core_clk``.
+The two clocks are timed as one synchronous pair in both directions, so a path between
+them has one ``core_clk`` period. Each lane clock is asynchronous to every other clock,
+and every path between a lane clock and ``core_clk`` passes through a synchronizer or
+through the qualified marker crossing of section 4.3.
+
+2.2 Modes
+---------
+
+The block has two modes, ``func`` and ``shift``. In ``func``, ``scan_en`` and
+``test_mode`` are 0. In ``shift``, both are held at 1 by case analysis and every clock
+runs at 25 MHz. ``test_mode`` bypasses the reset synchronizers and forces every clock
+gate open. It also masks the lane enable bits out of the lane resets, because a 0
+shifted through an enable flop would otherwise reset the lane in the middle of a shift.
+
+2.3 Resets
+----------
+
+Each clock domain has its own reset, as the table below shows. The minimum low times are
+given in the Platte-SAE Interface Specification, section 3.1.
+
+====================  ==============================================  ===================================================
+Reset                 Logic held in reset                             Assertion and release
+====================  ==============================================  ===================================================
+``core_rst_n``        core domain with ``sae_regs``, and every lane   asserted at once, released through a two-stage
+                      domain through its own reset synchronizer       synchronizer on ``core_clk`` and on each lane clock
+``axi_rst_n``         ``sae_axi_slave`` handshake and response        asserted and released on ``axi_clk`` edges through
+                      logic only                                      a two-stage synchronizer
+LANE_ENABLE[N] = 0    lane domain N                                   asserted at once, released through the lane's
+                                                                      reset synchronizer on ``lane_clkN``
+====================  ==============================================  ===================================================
+
+A reset of the bus leaves the gains, offsets, enables, lock and output of the working
+lanes untouched, because the register file sits in the core domain. The slave's ready and
+valid outputs are gated with the raw ``axi_rst_n``, so they fall as soon as the reset is
+asserted, while the slave's own state changes only on clock edges. The request toggle,
+held address, data and strobes between the slave and the register file have no
+asynchronous reset. A reset of either side therefore never changes them between clock
+edges, and the register file answers every request that reaches it while the core
+domain is in reset with SLVERR.
+
+When a lane domain leaves reset it sets a ready flag, which reaches the core through
+``sae_sync``. The core treats a lane as live only after it has seen ready low since the
+enable bit last fell and then high again. Until then it ignores the lane's write
+pointer and marker toggle, holds their synchronized copies cleared, performs no window
+check and outputs zero for the lane. A re-seek starts from the live condition, not from
+the enable bit. A lane whose clock has stopped never becomes live, and its NO_CLOCK bit
+reports it.
+
+3 Units
+=======
+
+The RTL is hand-written SystemVerilog, one module per file. SRAMs, clock gates and
+synchronizers are instantiated only through their wrappers. The modules are listed below
+in the order of the data flow.
+
+==============================  ==========  ==============================================================
+Module                          Clock       Contents
+==============================  ==========  ==============================================================
+``sae_lane_rx``                 lane        capture flops for ``lane_dataN`` and ``lane_markerN`` on both
+                                            edges, placed at the west pins
+``sae_ring_wr``                 lane        32-bit word per lane cycle (beam 1 high, beam 0 low), bank
+                                            select by sample parity, write address, Gray write pointer,
+                                            held marker address with its request toggle and drop count
+``sae_ring``                    lane, core  the lane's even and odd ``sae_sram_2p`` banks
+``sae_sram_2p``                 lane, core  wrapper of the SRAM macro with port A writing on the lane
+                                            clock and port B reading on ``core_clk``
+``sae_ring_rd``                 core        write pointer synchronizer, read guard, bank reads, read data
+                                            capture at the macro pins, tap window
+``sae_timestamp``               core        marker address capture, pairing with the sync event, phase
+                                            error
+``sae_dpll``                    core        proportional-integral loop filter with shift gains, 40-bit
+                                            phase accumulator, lock detect
+``sae_farrow``                  core        Farrow resampler of order ``FARROW_ORDER`` in Horner form,
+                                            one beam per cycle
+``sae_timebase``                core        ``sync_in`` synchronizer, 23-cycle set pattern, set count
+``sae_out``                     core        128-bit output register and ``out_strobe``
+``sae_axi_slave``               axi         AXI4-Lite handshakes and responses
+``sae_regs``                    core        register file, status and sticky bits
+``sae_lane``                    lane, core  one lane slice, instantiated four times
+``sae_sync``                    any         two-flop synchronizer
+``sae_reset_sync``              any         reset synchronizer with test bypass
+``sae_clock_gate``              any         ``sg13g2_slgcp_1`` clock gate with test enable
+``platte_sae``                  all         top level
+==============================  ==========  ==============================================================
+
+The macro wrapper ties the macro's DLY pins to 1, its write mask to all ones and its BIST
+pins inactive.
+
+4 Steering loop
+===============
+
+4.1 Phase accumulator
+---------------------
+
+Each lane's accumulator holds a 40-bit phase with 10 integer bits, which address the
+ring, and 30 fraction bits, which set the interpolation phase. It is written at every
+``core_clk`` edge. It adds the step word (nominally one sample) at each set issue edge
+and the loop's correction at the edge at which the correction arrives. The next state is
+a single-cycle 40-bit add and must not be pipelined, because the loop latency of section
+4.2 is part of the function.
+
+The proportional correction is limited to half a sample and the integrator to 1/64 of a
+sample per set. The phase therefore advances by 0.48 to 1.52 samples per set in filter
+steps, so each set needs at most two new ring words. Consecutive words lie in different
+banks, so both are read in one cycle. The tap window holds the last ``FARROW_ORDER + 1``
+words. A seek reloads it over ``ceil((FARROW_ORDER + 1) / 2)`` read cycles, and the two
+sets after a seek are output as zero. The Farrow computes beam 0 and beam 1 of a set in
+consecutive cycles. With sets on 8 of every 23 cycles this keeps every order from 2 to 4
+at one set per 2.875 cycles, and strobes are never closer than two cycles.
+
+4.2 Steering pipeline
+---------------------
+
+The loop registers each stage at a fixed edge whatever the set pattern. The stages are
+listed below, counted from the edge that registers a marker paired with a sync event.
+
+========  ==================  ================================================================
+Edge      Unit                Register loaded
+========  ==================  ================================================================
+0         ``sae_timestamp``   marker address paired with its sync event
+1         ``sae_timestamp``   phase error e
+2         ``sae_dpll``        seek or filter decision, correction and integrator
+3         ``sae_dpll``        accumulator with the correction
+========  ==================  ================================================================
+
+The first set issued at or after edge 3 uses the corrected phase. The steering latency
+is measured from edge 0 to that issue edge, at which ``sae_ring_rd`` takes the set's
+phase for the tap fetch. Issue edges are at most three cycles apart, so the latency is
+at most 5 cycles against the specification's 6. The register STEER holds the last and
+the largest latency, and the testbench's sustained workload prints the largest as
+``FIGURE steer_cycles``.
+
+4.3 Time stamping and crossings
+-------------------------------
+
+The sync pulse sets the output time base. At the sync event each lane records its
+accumulator phase, and the block records the set count and the position in the 23-cycle
+pattern. The phase error is the marker's ring address plus the lane's OFFSET, less that
+phase, and less the sub-sample part of the marker's arrival after the sync event beyond
+the lane's calibrated DELAY. The last term aligns lanes whose sampling clocks differ by a
+fraction of a sample.
+
+Data crosses from a lane into the core in two ways. The Gray write pointer
+crosses bit by bit through ``sae_sync``. The marker address never crosses bit by bit.
+The lane holds it with a request toggle, only the toggle is synchronized, and the core
+captures the held address as one bus in the cycle after the synchronized toggle changes.
+The lane accepts no new marker until the core's acknowledge toggle returns, and counts
+the markers that it drops in the meantime. A marker pulse marks exactly one word, the
+first on which it is seen. The bus delay bound of section 11.5 keeps the held address
+settled well before its capture.
+
+Every status bit, sticky bit and timestamp is set or loaded on ``core_clk`` in
+``sae_regs``. The AXI side only reads them, so an event that lasts one core cycle is
+never lost between the two clocks.
+
+5 Fixed latency
+===============
+
+The fixed latency L is the number of ``core_clk`` cycles from a set issue edge to the
+edge that loads that set into ``out_data`` and raises ``out_strobe``. It covers the read
+address register, the macro read, the read data register at the macro pins, the tap
+window, the Farrow stages of both beams and the output register. L lies outside the
+steering loop and is the same for every lane and every set, so it shifts the output time
+base of all lanes alike and does not change their alignment. The lanes' OFFSET registers
+absorb it with the rest of the output delay.
+
+L is set by the pipeline of ``sae_ring_rd``, ``sae_farrow`` and ``sae_out`` at the chosen
+``FARROW_ORDER``.
+
+6 Memories
+==========
+
+Each lane's ring is a pair of ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros, each 685.49 by
+219.77 um (150,650 um\ :sup:`2`). The even bank holds the even sample addresses and the
+odd bank the odd ones, at row address / 2, so the pair holds 1,024 consecutive samples of
+both beams. Port A writes on ``lane_clkN`` and port B reads on ``core_clk``. The macro has
+no conflict handling between its ports. The read window is therefore kept at least GUARD
+samples away from the write pointer, and a read inside the guard sets UNDERRUN or
+OVERRUN.
+
+The macro timing that the plan is built around comes from the kit's Liberty, as listed
+below.
+
+==============================================  ==================  ===========
+Figure                                          Slow corner         Fast corner
+==============================================  ==================  ===========
+Read clock to ``B_DOUT``                        6.56 to 6.70 ns     2.39 ns
+Hold on ``A_DIN`` and ``A_BM``                  up to 1.03 ns       0.40 ns
+Hold on ``B_ADDR`` at 8 ps clock slew           0.85 ns             0.34 ns
+Hold on ``B_ADDR`` at 0.15 to 0.30 ns slew      0.92 to 1.06 ns
+Hold on ``B_REN`` and ``B_MEN``                 about 0.5 ns
+==============================================  ==================  ===========
+
+All pins of the macro lie on one long edge. The supply pins are vertical Metal4 stripes
+named ``VDD!``, ``VDDARRAY!`` and ``VSS!``.
+
+7 Interfaces and pins
+=====================
+
+7.1 Pins by side
+----------------
+
+The ports are grouped by interface on the four sides, as listed below. The block has
+338 signal pins.
+
+======  ==========================================================================  ====
+Side    Ports                                                                       Pins
+======  ==========================================================================  ====
+West    ``lane_clkN``, ``lane_dataN[15:0]``, ``lane_markerN`` for N = 0 to 3         72
+East    ``out_data[127:0]``, ``out_strobe``                                          129
+North   ``s_axi_*``, ``axi_rst_n``, ``sync_in``                                      114
+South   ``core_clk``, ``axi_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``,       23
+        ``scan_in[8:0]``, ``scan_out[8:0]``
+======  ==========================================================================  ====
+
+7.2 Pin order
+-------------
+
+The west pins follow the pad ring's order. Lane 0 is northmost, and the lanes follow to
+the south in the order 0, 1, 2 and 3. Each lane's 18 pins form one group centred on the
+lane's stripe of the floorplan and run from north to south as follows:
+``lane_dataN[15]`` to ``lane_dataN[8]``, ``lane_clkN``, ``lane_markerN``, and
+``lane_dataN[7]`` to ``lane_dataN[0]``. The clock pin is thus in the middle of its group.
+
+The east pins are grouped by lane in the same order, each lane's 32 bits centred on its
+stripe and running from bit 32N + 31 in the north to bit 32N in the south.
+``out_strobe`` stands alone between the groups of lanes 1 and 2, at the middle of the
+east side.
+
+The north pins lie over the core region, from west to east in the order ``axi_rst_n``,
+the write address, write data and write response channels, the read address and read
+data channels, and ``sync_in``.
+
+The south pins run from the west corner in the order ``core_clk``, ``axi_clk``,
+``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]`` and ``scan_out[8:0]``.
+``axi_clk`` enters beside ``core_clk`` because the divider that makes it sits at the
+chip's clock pad, so both trees start at the same point.
+
+7.3 Port budgets
+----------------
+
+The port budgets are the specification's and are listed in the Platte-SAE Interface
+Specification, section 2.3. Lane inputs are timed against the pin on both edges. Every
+other port delay counts from the mean clock arrival at the block's registers. Inputs are
+driven by ``sg13g2_buf_4``, clock inputs by ``sg13g2_buf_8``, and outputs carry 10 fF.
+``sync_in`` and both resets are asynchronous.
+
+8 Floorplan
+===========
+
+8.1 Size
+--------
+
+The outline is a 1.5:1 rectangle with its long edges west and east, at a starting
+utilization of 52%. Utilization is the standard-cell and macro area over the core area,
+which is how ``initialize_floorplan`` sizes the core. The derivation below uses planned
+figures, which the first synthesis replaces. The outline is frozen with the RTL.
+
+=========================================  ===============================
+Item                                       Planned figure
+=========================================  ===============================
+Macros, 8 x 150,650 um\ :sup:`2`           1.205 mm\ :sup:`2`
+Standard cells, about 32,000               0.62 mm\ :sup:`2` (estimate)
+Placed area                                1.825 mm\ :sup:`2`
+Core area at 52%                           3.51 mm\ :sup:`2`
+Core width, sqrt(3.51 / 1.5)               1,530 um
+Core height, 1.5 x 1,530                   2,295 um
+Lane stripe, 2,295 / 4                     574 um
+Macro pair with its channel                529.5 um (2 x 219.77 + 90)
+Gap between macro pairs                    44 um
+=========================================  ===============================
+
+52% is the figure of the netlist before scan. Scan flops, the clock trees and timing
+repair add 15 to 30% of cell area, so the placed and final layouts read about 57 to 58%.
+They are held to a ceiling of 60%.
+
+8.2 Regions
+-----------
+
+The floorplan follows the data flow from west to east in four horizontal lane stripes,
+lane 0 at the north. The regions are listed below.
+
+=================  ======================  =================================================================
+Region             x from the core's       Contents
+                   west edge (um)
+=================  ======================  =================================================================
+Lane strip         0 to 150                capture flops within 40 um of the lane pins, lane-domain write
+                                           logic, lane clock trees
+Macro column       150 to 836              per stripe the even bank on top in R0 (pins down) and the odd bank
+                                           below in MX (pins up), facing a 90 um channel
+Core region        836 to 1,530            per stripe the tap window, ``sae_timestamp``, ``sae_dpll`` and
+                                           ``sae_farrow``, output register along the east edge, ``sae_regs``,
+                                           ``sae_axi_slave`` and ``sae_timebase`` under the north pins
+=================  ======================  =================================================================
+
+8.3 Channels and blockages
+--------------------------
+
+Each stripe's channel lies between its two banks, so both banks' pins face it. It holds
+the read address and read data registers of both banks and the write drivers of port A.
+Each read data flop is placed within 30 um of its ``B_DOUT`` pin. The register rows lie
+next to the macro pins, and soft placement blockages cover the rest of the channel so
+that the placer does not crowd its mouths. Each macro pair is centred in its stripe. The
+gaps between the pairs, and the strips of about 22 um between the outer banks and the
+north and south core edges, carry hard placement blockages and are used for routing only.
+
+Macro positions, orientations, pins and blockages are computed from the die by query in
+the floorplan script. A CI check holds them, the utilization, the pin sides and the
+routing layers to this plan.
+
+9 Clock trees
+=============
+
+9.1 Core and bus clocks
+-----------------------
+
+``core_clk`` enters at the south-west corner, and its farthest registers lie 3.8 mm of
+Manhattan distance away (1,530 plus 2,295 um). A buffered trunk runs from the pin east
+along the south edge to the west side of the core region. A vertical spine on TopMetal1
+with a double-width, double-space rule then climbs the whole height. The spine is one net
+driven from its base, so the four stripe taps see nearly the same delay. The tree builder
+works below each tap and reaches the core region, the channel registers and the macros'
+``B_CLK`` pins of its stripe. ``B_CLK`` slew is held at or below 0.15 ns because the
+read port hold of section 11.2 grows with it.
+
+``axi_clk`` follows the same trunk and spine to the AXI slave under the north pins. Its
+arrival there is held within 0.1 ns of ``core_clk``'s mean arrival. Skew is measured
+over the registers of both clocks together. The output registers' arrivals are held
+within 0.3 ns of their mean, because the output budget counts from that mean.
+
+9.2 Lane clocks
+---------------
+
+Each ``lane_clkN`` pin sits in the middle of its lane's pin group. One short branch feeds
+the capture flops, and a second branch feeds the write logic and the two ``A_CLK`` pins.
+The falling-edge flops share the branch through one inverter. The lane-side macro inputs
+are launched from falling-edge flops, half a lane cycle (12.5 ns) before the write edge,
+so their 1.03 ns hold is met by construction.
+
+9.3 Budgets
+-----------
+
+The insertion and skew budgets of the trees are listed below against the specification's
+limits.
+
+===========================================  ============  ========  =========
+Figure                                       Planned       Limit     Margin
+===========================================  ============  ========  =========
+core_clk insertion, pin to stripe taps       1.2 ns
+core_clk insertion, below a tap with gate    1.2 ns
+core_clk insertion, total                    2.4 ns        2.7 ns    0.3 ns
+axi_clk arrival against core_clk mean        0.1 ns
+Skew of core_clk and axi_clk together        0.5 ns        0.6 ns    0.1 ns
+Lane clock insertion                         under 1.5 ns  2.7 ns    1.2 ns
+Lane clock skew over the capture flops       0.2 ns        0.5 ns    0.3 ns
+===========================================  ============  ========  =========
+
+Every tree obeys the library's fanout limit of 8. The project's own scripts measure
+insertion, skew and port-to-flop spread per clock at both corners.
+
+10 Power grid
+=============
+
+TopMetal2 belongs to the chip's straps, so the block's grid ends on TopMetal1. The
+block's supply pins are vertical TopMetal1 straps of ``VDD`` and ``VSS`` over the whole
+core height. They are joined to the Metal1 rails of the standard-cell rows through
+Metal5. Over each macro, Metal5 straps cross the macro's Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` stripes and connect them, ``VDDARRAY!`` to ``VDD``. The
+strap pattern leaves the track of the clock spine free.
+
+The static drop limit is 3% per rail. It is judged at the power of the sustained
+workload, with the feed points at the crossings of the block's straps with the chip's
+TopMetal2 straps, and not over the whole length of the block's straps. The chip's strap
+pitch is not known yet. The plan assumes horizontal TopMetal2 straps with one ``VDD``
+and one ``VSS`` strap in every 100 um of height, the first pair 50 um from the south edge
+of the core. Chip integration must confirm this pitch, because a coarser pitch raises the
+block's drop.
+
+11 Timing budgets
+=================
+
+11.1 Macro read path
+--------------------
+
+The read of a macro binds the ``core_clk`` budget. The arithmetic is shown below for the
+slow corner.
+
+==========================================  ===========
+Item                                        Time
+==========================================  ===========
+core_clk period                             8.695 ns
+Setup uncertainty                           -0.261 ns
+Clock to ``B_DOUT``, 6.70 ns x 1.05         -7.035 ns
+Left for wire and capture flop              1.40 ns
+Capture flop setup, about                   -0.34 ns
+Left for wire and clock skew                1.06 ns
+==========================================  ===========
+
+``B_DOUT`` therefore loads exactly one flop, placed within 30 um of the pin, with no
+logic between them. If the margin is not met after the tree, the macro clock pins are
+clocked early by inserted skew.
+
+11.2 Read port hold
+-------------------
+
+Every port B input holds longer than the clock-to-output of its launching flop at the
+slow corner. ``B_ADDR`` holds 0.92 to 1.06 ns at a realistic clock slew, and ``B_REN``
+and ``B_MEN`` about 0.5 ns, against about 0.35 ns of clock-to-output, which gives a hold
+slack of about -0.22 ns on the enables. All 88 port B inputs (eleven on each of eight
+macros) are therefore repaired with delay cells of about 0.7 ns each, judged with the
+hold table at the built tree's slew. The channel's register rows leave room for about 90
+delay chains.
+
+11.3 Core and bus paths
+-----------------------
+
+The accumulator's add, its correction select and the path to the read address register
+take at most 5.5 ns, which leaves about 2.9 ns of the 8.434 ns for the wire into the
+channel. The Farrow has one multiply-add per pipeline stage. The output registers have
+4.93 ns (8.695 less 0.261 less 3.5) for their clock-to-output and the wire to the east
+pins. AXI inputs and outputs have 9.87 ns (17.39 less 0.522 less 7.0) inside the block.
+
+11.4 Lane inputs
+----------------
+
+Lane data is valid from 4.0 ns before to 4.0 ns after each lane clock edge, which is an
+input delay of 4.0 ns minimum and 8.5 ns maximum, and each edge captures 12.5 ns after
+the previous one. With matched clock and data delays from the pins to the capture
+flops, the setup margin is 12.5 less 8.5, less the 0.75 ns uncertainty and about 0.34 ns
+of scan flop setup, or about 2.9 ns. The hold margin is 4.0 ns less the 0.05 ns
+uncertainty plus about 0.23 ns of negative flop hold, or about 4.2 ns. A clock insertion
+larger than the data delay moves margin from hold to setup, and a smaller one moves it
+back. Both stay positive while the two differ by less than 2.9 ns.
+
+11.5 Crossings
+--------------
+
+Every path between a lane clock and ``core_clk`` is bounded by
+``set_max_delay -ignore_clock_latency 8.0`` with ``set_false_path -hold`` on the same
+paths. The same bound applies from ``sync_in``, ``core_rst_n`` and ``axi_rst_n`` to their
+first flops. 8.0 ns lies below the shortest period at either end, the 8.695 ns of
+``core_clk``. Every bit of the Gray pointer therefore arrives within one core cycle, so
+the synchronizer never sees two bits changing together. The held marker address is
+settled long before the core captures it, which is at least two core cycles after the
+toggle that announces it. Hold is not meaningful between asynchronous clocks, so it is
+cut on the same paths. Each timing exception has its reason written beside it in the
+constraints.
+
+11.6 Margins
+------------
+
+The main margins of the plan are derived below, in ns where no unit is given.
+
+=========================================  ===========================================  ===========
+Figure                                     Derivation                                   Margin
+=========================================  ===========================================  ===========
+Macro read path, wire and capture flop     8.695 - 0.261 - 6.70 x 1.05                  1.40 ns
+Accumulator to read address register       8.695 - 0.261 - 5.5                          2.9 ns
+Lane input setup                           12.5 - 8.5 - 0.75 - 0.34                     2.9 ns
+Lane input hold                            4.0 - 0.05 + 0.23                            4.2 ns
+Crossing bound against core_clk period     8.695 - 8.0                                  0.7 ns
+core_clk insertion                         2.7 - (1.2 + 1.2)                            0.3 ns
+core_clk and axi_clk skew                  0.6 - 0.5                                    0.1 ns
+Lane clock skew over the capture flops     0.5 - 0.2                                    0.3 ns
+Steering latency                           6 - 5                                        1 cycle
+Throughput                                 2.875 - 23 / 8                               none
+Utilization, placed and final              60% - 57 to 58%                              2 to 3%
+=========================================  ===========================================  ===========
+
+The throughput has no margin, because the 23-cycle pattern issues 8 sets, which is
+exactly 40 MHz at 115 MHz.
+
+12 Scan and test
+================
+
+Every flop is scanned, in nine chains that never mix clocks. The chains are listed below.
+
+=========  ===================  =====================================
+Chains     Clock                Flops
+=========  ===================  =====================================
+0 to 3     ``core_clk``         core domain, register file included
+4          ``axi_clk``          AXI slave
+5 to 8     ``lane_clk0`` to 3   lane domains 0 to 3
+=========  ===================  =====================================
+
+Falling-edge flops come first in their lane's chain. Behind a rising-edge flop, a
+falling-edge flop would copy its neighbour's bit half a cycle later, and the two could
+not be loaded independently. No chain ends on the first stage of a synchronizer, so that
+stage drives only its second stage and keeps its whole resolution time. The scan ports
+stand in the RTL with ``scan_out`` tied low, and the flow stitches the chains by location
+after global placement. The macros are not part of the chains.
+
+13 Verification
+===============
+
+A bit-exact reference model of the lane slice, covering the ring, the loop and the
+Farrow, precedes the RTL. The self-checking top-level testbench is written from the
+Platte-SAE Interface Specification, independently of the RTL. Its
+sustained workload (``+test=workload``) runs four lanes whose clocks wander in phase,
+with sync pulses and markers. It prints ``FIGURE core_cycles_per_set`` over a whole
+number of 23-cycle patterns and ``FIGURE steer_cycles`` as the longest steering latency
+seen, and it gives the activity for power. Further runs cover each reset alone in
+mid-traffic and at its minimum length, the first access after each reset, AXI accesses
+that meet on one register, ring underrun and overrun, lane disable, loss of markers and
+re-seek. A scan shift simulation flushes every chain, and a four-state simulation in
+Icarus shows that no control output is unknown after reset.
