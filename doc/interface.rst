@@ -204,12 +204,11 @@ replaces is discarded the same way. A sync event that has no marker paired with 
 within PAIR_AFTER sets sets MARKER_MISSED, and so does an unpaired sync event that a
 newer sync event replaces.
 
-"Within K sets" counts the set issue edges after the opening event's edge, the edge
-being judged included when it is an issue edge, and holds while the count is at most
-K. A held marker or an unpaired sync event lapses at the issue edge that makes the
-count K + 1. When a sync event and a marker capture fall on the same edge, the sync
-event is taken first, so a held marker in its window pairs with it and the new marker
-is held.
+"Within K sets" counts the set issue edges after the opening event's edge and before
+the edge being judged. A held marker or an unpaired sync event lapses at the first issue
+edge at which that count has reached K, and an event on that same edge is still inside
+the window. When a sync event and a marker capture fall on the same edge, they are
+paired with each other, and a marker held from before is discarded as unmatched.
 
 4.4 Read guard
 --------------
@@ -280,8 +279,9 @@ x is shown in ARRIVAL for calibration.
 6.4 Loop filter
 ---------------
 
-The edge that registers the pair is edge 0. It is the first edge after the later of
-the marker's capture edge and the sync event edge. The phase error is registered at edge 1,
+The phases A and S are formed one edge after their event edges. The edge that
+registers the pair (x, y and the base of e) is edge 0, the second edge after the later
+of the marker's capture edge and the sync event edge. The phase error is registered at edge 1,
 the filter output at edge 2 and the corrected accumulator at edge 3, whatever the
 strobe. At edge 2 the lane decides:
 
@@ -392,7 +392,7 @@ Offset   Name            Type  Fields
 =======  ==============  ====  =========================================================
 0x00     LOOP            RW    [4:0] KP, reset 4; [12:8] KI, reset 12;
                                [23:16] SEEK_THRESHOLD in samples, reset 4;
-                               [31:24] LOCK_THRESHOLD in 1/256 sample, reset 16
+                               [31:24] LOCK_THRESHOLD in 1/256 sample, reset 128
 0x04     OFFSET          RW    [25:0] 10.16 phase, reset 512.0 (0x0200_0000)
 0x08     DELAY           RW    [25:0] 10.16 phase, reset 0
 0x0C     COMMAND         WO    [0] SEEK, makes the next pair seek; reads 0

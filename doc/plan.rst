@@ -22,9 +22,9 @@ one set per 2.875 core_clk cycles, which is 40 MHz at 115 MHz.
 The block is implemented flat in IHP SG13G2. OpenROAD-flow-scripts synthesizes it, and
 the team's own Tcl stages take the netlist from floorplan to GDS. It contains about
 32,000 placed cells (estimate) and eight ``RM_IHPSG13_2P_512x32_c2_bm_bist`` two-port
-SRAM macros. The parameter ``FARROW_ORDER`` (2 to 4) sizes the design. Order 3 is
-planned, and the order is fixed after the first synthesis at the value that comes
-nearest to 32,000 cells. Every order gives the same throughput.
+SRAM macros. The parameter ``FARROW_ORDER`` (2 to 4) sizes the design. Order 3 was
+planned, and the first synthesis fixed the order at 2, the value that comes nearest to
+32,000 cells (section 8.1). Every order gives the same throughput.
 
 What is seen at the ports and in the registers is given in the Platte-SAE Interface
 Specification. This plan gives the structure behind it, the floorplan, the clock trees,
@@ -241,8 +241,8 @@ steering loop and is the same for every lane and every set, so it shifts the out
 base of all lanes alike and does not change their alignment. The lanes' OFFSET registers
 absorb it with the rest of the output delay.
 
-L is set by the pipeline of ``sae_ring_rd``, ``sae_farrow`` and ``sae_out`` at the chosen
-``FARROW_ORDER``.
+L is 2 x ``FARROW_ORDER`` + 9 cycles: 13 at the chosen order of 2, 15 at order 3 and 17
+at order 4. Each multiply-add of the Farrow takes two pipeline stages.
 
 6 Memories
 ==========
