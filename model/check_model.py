@@ -328,12 +328,18 @@ def negative_errors_floor():
 
 
 @check
+def lock_threshold_reset():
+    expect(model.LoopSettings().lock_threshold == 128, "LOCK_THRESHOLD resets to %d" %
+           model.LoopSettings().lock_threshold)
+
+
+@check
 def lock_after_four_steps():
     settings = model.LoopSettings()
     state = paired_state()
-    flags = [model.loop_step(state, 16 << 22, settings).locked for _ in range(4)]
+    flags = [model.loop_step(state, ONE // 2, settings).locked for _ in range(4)]
     expect(flags == [False, False, False, True], "LOCKED %s" % flags)
-    result = model.loop_step(state, (16 << 22) + 1, settings)
+    result = model.loop_step(state, ONE // 2 + 1, settings)
     expect(not result.locked and result.lock_lost, "larger error keeps LOCKED")
     result = model.loop_step(state, 0, settings)
     expect(not result.locked and not result.lock_lost, "LOCK_LOST repeated")
@@ -423,8 +429,8 @@ def run_window(events, end, pair_before=64, pair_after=960):
     for edge in range(end + 1):
         kind = events.get(edge)
         outcome = window.edge(edge, model.is_issue(model.pattern_position(edge)),
-                              kind == "sync", 1000 + edge,
-                              (edge % 1024, 5000 + edge) if kind == "marker" else None)
+                              kind in ("sync", "both"), 1000 + edge,
+                              (edge % 1024, 5000 + edge) if kind in ("marker", "both") else None)
         if outcome.pair:
             pairs.append(outcome.pair)
         unmatched += [edge] * outcome.unmatched
@@ -481,8 +487,34 @@ def pairing_after_window_edge():
     expect(issue_edges_between(23, 41) == 6 and len(pairs) == 1 and not missed,
            "six sets after gives %s %s" % (pairs, missed))
     pairs, _, missed = run_window({23: "sync", 44: "marker"}, 300, pair_after=6)
-    expect(issue_edges_between(23, 44) == 7 and not pairs and missed == [44],
-           "seven sets after gives %s %s" % (pairs, missed))
+    expect(issue_edges_between(23, 43) == 6 and len(pairs) == 1 and not missed,
+           "marker on the lapse edge gives %s %s" % (pairs, missed))
+    pairs, _, missed = run_window({23: "sync", 45: "marker"}, 300, pair_after=6)
+    expect(not pairs and missed == [44], "marker after the lapse edge gives %s %s" % (pairs, missed))
+
+
+@check
+def pairing_before_window_edge():
+    pairs, unmatched, _ = run_window({46: "marker", 61: "sync"}, 300, pair_before=4)
+    expect(issue_edges_between(46, 60) == 4 and len(pairs) == 1 and not unmatched,
+           "sync on the lapse edge gives %s %s" % (pairs, unmatched))
+    pairs, unmatched, _ = run_window({46: "marker", 62: "sync"}, 300, pair_before=4)
+    expect(not pairs and unmatched == [61], "sync after the lapse edge gives %s %s" %
+           (pairs, unmatched))
+    pairs, unmatched, _ = run_window({47: "marker", 49: "sync"}, 300, pair_before=0)
+    expect(len(pairs) == 1 and not unmatched, "PAIR_BEFORE 0 gives %s %s" % (pairs, unmatched))
+
+
+@check
+def pairing_same_edge():
+    pairs, unmatched, missed = run_window({100: "marker", 130: "both"}, 600)
+    expect(len(pairs) == 1 and pairs[0].marker == 130 and pairs[0].sync_phase == 1130,
+           "pairs %s" % pairs)
+    expect(unmatched == [130] and not missed, "flags %s %s" % (unmatched, missed))
+    pairs, unmatched, missed = run_window({100: "sync", 160: "both"}, 600)
+    expect(len(pairs) == 1 and pairs[0].sync_index == 1 and pairs[0].marker_index == 0,
+           "pairs %s" % pairs)
+    expect(missed == [160] and not unmatched, "flags %s %s" % (unmatched, missed))
 
 
 @check
@@ -538,13 +570,24 @@ def lane_steering_every_position():
                       capture=(77, 0) if edge == capture_edge else None)
         record = lane.pairs[0]
         latencies.append(record.steer)
-        before = [issue for issue in lane.sets if issue.edge < capture_edge + 3][-1]
-        corrected = [issue for issue in lane.sets if issue.edge >= capture_edge + 3][0]
-        expect(corrected.edge - capture_edge == record.steer, "steer %d" % record.steer)
+        expect(record.edge0 == capture_edge + 2, "edge 0 at %d" % record.edge0)
+        before = [issue for issue in lane.sets if issue.edge < record.edge0 + 3][-1]
+        corrected = [issue for issue in lane.sets if issue.edge >= record.edge0 + 3][0]
+        expect(corrected.edge - record.edge0 == record.steer, "steer %d" % record.steer)
         expect(record.result.seek and record.result.correction != 0, "no seek correction")
         expect(corrected.phase == model.wrap(before.phase + ONE + record.result.correction),
                "set at edge %d misses the correction" % corrected.edge)
     expect(max(latencies) <= 5 and min(latencies) == 3, "latencies %s" % latencies)
+
+
+@check
+def lane_events_at_becoming_live():
+    lane = model.LaneSlice()
+    for edge in range(400):
+        lane.edge(edge, edge >= 10, 600, sync_event=edge == 10,
+                  capture=(77, 0) if edge in (10, 30) else None)
+    expect(len(lane.pairs) == 0, "pairs %s" % lane.pairs)
+    expect(not lane.sticky["MARKER_MISSED"], "sync event at becoming live was seen")
 
 
 @check

@@ -159,10 +159,11 @@ def loop_filter_sequences(generator):
     default = model.LoopSettings()
     sequences = []
 
-    # Seek, lock, lock lost and seek again
-    errors = [samples(2.5), samples(0.01), samples(-0.02), samples(0.0625), samples(-0.03),
-              samples(0.05), samples(0.0626), samples(0.01), samples(-4.0), samples(4.0) + 1,
-              samples(0.0), samples(0.0), samples(0.0), samples(0.0), samples(-0.5)]
+    # Seek, lock, lock lost and seek again, at the reset lock threshold of half a sample
+    lock_limit = default.lock_threshold << 22
+    errors = [samples(2.5), samples(0.01), samples(-0.02), lock_limit, -lock_limit,
+              samples(0.05), lock_limit + 1, samples(0.01), samples(-4.0), samples(4.0) + 1,
+              samples(0.0), samples(0.0), samples(0.0), samples(0.0), -lock_limit - 1]
     sequences.append((default, [(error, False) for error in errors]))
 
     # Seek command while locked
@@ -318,6 +319,7 @@ def markers_file():
 KIND_SYNC    = 1
 KIND_CAPTURE = 2
 KIND_END     = 3
+KIND_BOTH    = 4
 EDGES_PER_5000_SAMPLES = 5000 * model.PATTERN_LENGTH // model.SETS_PER_PATTERN
 
 
@@ -336,6 +338,18 @@ def pairing_cases():
     cases.append((4, 6, [(46, KIND_CAPTURE), (58, KIND_SYNC), (92, KIND_CAPTURE), (107, KIND_SYNC),
                          (110, KIND_CAPTURE), (138, KIND_SYNC), (150, KIND_SYNC),
                          (160, KIND_CAPTURE)], 260))
+
+    # Events on the lapse edge, which is still inside the window
+    cases.append((4, 6, [(23, KIND_SYNC), (44, KIND_CAPTURE), (69, KIND_SYNC), (91, KIND_CAPTURE),
+                         (104, KIND_SYNC), (115, KIND_CAPTURE), (131, KIND_SYNC),
+                         (151, KIND_CAPTURE)], 200))
+    cases.append((0, 0, [(24, KIND_CAPTURE), (26, KIND_SYNC), (30, KIND_SYNC), (32, KIND_CAPTURE),
+                         (50, KIND_SYNC), (51, KIND_CAPTURE), (69, KIND_CAPTURE), (70, KIND_SYNC),
+                         (80, KIND_CAPTURE), (82, KIND_SYNC)], 100))
+
+    # Sync event and capture at one edge, with a held marker and with an open sync event
+    cases.append((64, 960, [(100, KIND_CAPTURE), (130, KIND_BOTH), (400, KIND_SYNC),
+                            (460, KIND_BOTH), (600, KIND_BOTH), (610, KIND_CAPTURE)], 1000))
 
     # Sync events without markers, and a second sync before the first is paired
     cases.append((64, 960, [(500, KIND_SYNC), (600, KIND_SYNC), (700, KIND_CAPTURE),
@@ -362,8 +376,9 @@ def run_pairing(pair_before, pair_after, events, end):
     for edge in range(end + 1):
         issue = model.is_issue(model.pattern_position(edge))
         kind = by_edge.get(edge)
-        capture = (edge % 1024, 0) if kind == KIND_CAPTURE else None
-        outcome = window.edge(edge, issue, kind == KIND_SYNC, 0, capture)
+        sync_event = kind in (KIND_SYNC, KIND_BOTH)
+        capture = (edge % 1024, 0) if kind in (KIND_CAPTURE, KIND_BOTH) else None
+        outcome = window.edge(edge, issue, sync_event, 0, capture)
         unmatched += outcome.unmatched
         missed += outcome.missed
         if kind is not None or edge == end:
@@ -386,10 +401,11 @@ def pairing_file():
     header = ["// Pairing of one live lane, one event per line. edge counts from the first edge"
               " after core reset (position 0), so issue edges are those with edge mod 23 in"
               " 0, 3, ... 21.",
-              "// kind: 1 sync event edge, 2 marker capture edge, 3 end of case. sync_index and"
-              " marker_index count from 0 in each case and are valid when paired is 1.",
+              "// kind: 1 sync event edge, 2 marker capture edge, 3 end of case, 4 sync event and"
+              " marker capture at one edge. sync_index and marker_index count from 0 in each case"
+              " and are valid when paired is 1.",
               "// unmatched and missed count MARKER_UNMATCHED and MARKER_MISSED settings since the"
-              " case started, time-outs at that edge included."]
+              " case started, lapses at that edge included."]
     return document(header, names, lines)
 
 

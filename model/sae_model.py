@@ -206,7 +206,7 @@ class LoopSettings:
     kp:             int = 4
     ki:             int = 12
     seek_threshold: int = 4
-    lock_threshold: int = 16
+    lock_threshold: int = 128
 
 
 # lock_count counts consecutive small filter steps and saturates at LOCK_STEPS.
@@ -369,9 +369,10 @@ def add_drop_count(total, sent):
 # Pairing with the sync event
 # ----------------------------------------------------------------------------
 
-# Per edge, ageing at a set issue edge and the time-outs come first, then the
-# sync event, then the marker capture. A window of K sets holds while at most
-# K issue edges have passed after the event that opened it.
+# A window of K sets counts the issue edges after the edge that opened it and
+# before the edge being judged. It lapses at the first issue edge at which
+# that count has reached K, after the events of that edge have been taken.
+# A sync event and a marker capture at the same edge pair with each other.
 
 @dataclass
 class Pair:
@@ -405,46 +406,59 @@ class PairingWindow:
 
     def edge(self, edge, issue, sync_event=False, sync_phase=0, capture=None):
         events = PairingEvents()
-
-        # Ageing and time-outs
-        if issue:
-            self.sync_age += 1
-            self.held_age += 1
-        if self.sync_open and self.sync_age > self.pair_after:
-            self.sync_open = False
-            events.missed += 1
-        if self.held is not None and self.held_age > self.pair_before:
-            self.held = None
-            events.unmatched += 1
+        sync_opened = False
+        held_opened = False
 
         # Sync event
         if sync_event:
             self.sync_index += 1
             if self.sync_open:
                 events.missed += 1
+            self.sync_open = False
             self.sync_phase = sync_phase
-            if self.held is not None:
-                marker, capture_phase, index = self.held
-                events.pair = Pair(edge, marker, capture_phase, sync_phase, self.sync_index, index)
-                self.held = None
-                self.sync_open = False
-            else:
-                self.sync_open = True
-                self.sync_age = 0
 
         # Marker capture
         if capture is not None:
             marker, capture_phase = capture
             self.marker_index += 1
-            if self.sync_open:
+            if self.held is not None:
+                events.unmatched += 1
+                self.held = None
+            if sync_event or self.sync_open:
                 events.pair = Pair(edge, marker, capture_phase, self.sync_phase,
                                    self.sync_index, self.marker_index)
                 self.sync_open = False
             else:
-                if self.held is not None:
-                    events.unmatched += 1
                 self.held = (marker, capture_phase, self.marker_index)
                 self.held_age = 0
+                held_opened = True
+
+        # Sync event against a held marker
+        elif sync_event:
+            if self.held is not None and self.held_age <= self.pair_before:
+                marker, capture_phase, index = self.held
+                events.pair = Pair(edge, marker, capture_phase, sync_phase, self.sync_index, index)
+            elif self.held is not None:
+                events.unmatched += 1
+            self.held = None
+            if events.pair is None:
+                self.sync_open = True
+                self.sync_age = 0
+                sync_opened = True
+
+        # Ageing and lapse
+        if issue and self.sync_open and not sync_opened:
+            if self.sync_age >= self.pair_after:
+                self.sync_open = False
+                events.missed += 1
+            else:
+                self.sync_age += 1
+        if issue and self.held is not None and not held_opened:
+            if self.held_age >= self.pair_before:
+                self.held = None
+                events.unmatched += 1
+            else:
+                self.held_age += 1
 
         return events
 
@@ -453,15 +467,20 @@ class PairingWindow:
 # Lane slice, cycle by cycle
 # ----------------------------------------------------------------------------
 
-# Pipeline of a pair: edge 0 registers the pair, edge 1 the phase error, edge 2
+# Pipeline of a pair: the pair is formed at the later event edge, A and S are
+# registered one edge later, and edge 0, the second edge after the event edge,
+# registers x, y and the base of e. Edge 1 registers the phase error, edge 2
 # the filter decision with the integrator and lock, and edge 3 loads the
 # accumulator with the correction. The step at an edge uses the integrator
 # as it stood before that edge. A seek zeroes the first two sets issued at or
 # after the edge that loads its correction (or the edge of becoming live).
 # At the edge of becoming live the start value replaces the step, and W is the
-# synchronized write pointer that the caller gives for that edge.
+# synchronized write pointer that the caller gives for that edge. The lane is
+# not yet live for pairing at that edge, so a sync event or capture given
+# there is ignored.
 
 ZERO_SETS_AFTER_SEEK = 2
+EDGE0_AFTER_EVENT    = 2
 
 
 @dataclass
@@ -491,6 +510,10 @@ class PairRecord:
     error:   PhaseError = None
     result:  LoopResult = None
     steer:   int        = None
+
+    @property
+    def edge0(self):
+        return self.pair.edge + EDGE0_AFTER_EVENT
 
 
 class LaneSlice:
@@ -541,7 +564,7 @@ class LaneSlice:
         else:
             correction = 0
             for record in self.flight:
-                if record.pair.edge + 3 == edge:
+                if record.edge0 + 3 == edge:
                     correction += record.result.correction
                     if record.result.seek:
                         self.zero_sets = ZERO_SETS_AFTER_SEEK
@@ -549,23 +572,26 @@ class LaneSlice:
                     self.awaiting_steer.append(record)
             self.accumulator = accumulator_next(self.accumulator, issue, self.loop.integrator,
                                                 correction)
-            self.flight = [record for record in self.flight if record.pair.edge + 3 > edge]
+            self.flight = [record for record in self.flight if record.edge0 + 3 > edge]
 
         # Phase error at edge 1
         for record in self.flight:
-            if record.pair.edge + 1 == edge:
+            if record.edge0 + 1 == edge:
                 record.error = phase_error(record.pair.marker, self.settings.offset,
                                            self.settings.delay, record.pair.sync_phase,
                                            record.pair.capture_phase)
 
         # Filter decision at edge 2
         for record in self.flight:
-            if record.pair.edge + 2 == edge:
+            if record.edge0 + 2 == edge:
                 record.result = loop_step(self.loop, record.error.error, self.settings.loop)
                 if record.result.lock_lost:
                     self.sticky["LOCK_LOST"] = True
 
-        # Pairing at edge 0
+        # Pairing at the event edge
+        if became_live:
+            sync_event = False
+            capture = None
         phase = phase_at_edge(self.accumulator, position)
         captured = None
         if capture is not None:
@@ -589,7 +615,7 @@ class LaneSlice:
 
         # Set issue
         for record in self.awaiting_steer:
-            record.steer = edge - record.pair.edge
+            record.steer = edge - record.edge0
             self.steer_last = record.steer
             self.steer_max = max(self.steer_max, record.steer)
         self.awaiting_steer = []

@@ -150,6 +150,7 @@ module sae_timestamp (
     logic [29:0] fraction_held;
     logic [39:0] phase_now;
     logic [39:0] marker_phase;
+    logic [9:0]  marker_stamped;
 
     always_ff @(posedge clk) begin
         if (capture || sync_event) begin
@@ -161,7 +162,8 @@ module sae_timestamp (
 
     always_ff @(posedge clk) begin
         if (capture_delayed) begin
-            marker_phase <= phase_now;
+            marker_phase   <= phase_now;
+            marker_stamped <= marker_held;
         end
         if (sync_delayed) begin
             sync_phase <= phase_now;
@@ -172,6 +174,8 @@ module sae_timestamp (
     // Pair pipeline
     // ------------------------------------------------------------------------
 
+    // The address is copied with its phase, because a capture one edge after
+    // the pairing sync event reloads marker_held before edge 0 reads it.
     // A and S are in their registers one edge after the event edge. Edge 0
     // follows and registers the arrival, the clamp input and the base of the
     // error. Edge 1 registers the error.
@@ -209,14 +213,14 @@ module sae_timestamp (
 
     assign arrival_next     = marker_phase - sync_phase;
     assign clamp_input_next = marker_phase - sync_phase - {delay, 14'd0};
-    assign error_base_next  = {marker_held, 30'd0} + {offset, 14'd0} - sync_phase;
+    assign error_base_next  = {marker_stamped, 30'd0} + {offset, 14'd0} - sync_phase;
 
     always_ff @(posedge clk) begin
         if (pair_stamped) begin
             arrival     <= arrival_next;
             clamp_input <= clamp_input_next;
             error_base  <= error_base_next;
-            marker      <= marker_held;
+            marker      <= marker_stamped;
         end
     end
 
