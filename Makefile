@@ -71,8 +71,9 @@ $(FLOW_BUILD)/pdn.stamp: $(FLOW_BUILD)/floorplan.odb FORCE
 $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.stamp
 	$(OPENROAD) flow/scripts/pdn.tcl 2>&1 | tee $(FLOW_BUILD)/logs/pdn.log
 
-$(FLOW_BUILD)/global_place.stamp: INPUTS = $(FLOW_BUILD)/pdn.odb flow/scripts/global_place.tcl flow/scripts/scan.tcl $(SETUP)
-$(FLOW_BUILD)/global_place.stamp: SETTINGS = $(PLACE_DENSITY)
+$(FLOW_BUILD)/global_place.stamp: INPUTS = $(FLOW_BUILD)/pdn.odb flow/scripts/global_place.tcl flow/scripts/scan.tcl \
+                                           flow/scripts/share_ties.tcl $(SETUP)
+$(FLOW_BUILD)/global_place.stamp: SETTINGS = $(PLACE_DENSITY) $(TIE_FANOUT) $(TIE_REACH)
 $(FLOW_BUILD)/global_place.stamp: $(FLOW_BUILD)/pdn.odb FORCE
 	$(stamp)
 
@@ -86,6 +87,22 @@ $(FLOW_BUILD)/place.stamp: $(FLOW_BUILD)/global_place.odb FORCE
 
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.stamp
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/place.log
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+.PHONY: picture
+
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef,$(ADDITIONAL_LEFS)
+
+picture: $(FLOW_BUILD)/place.png
+
+# KLayout warns about every supply wire whose layer the picture leaves out.
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/scripts/write_def.tcl flow/scripts/picture.py
+	PICTURE_DB=$(FLOW_BUILD)/place.odb PICTURE_DEF=$(FLOW_BUILD)/place.def $(OPENROAD) flow/scripts/write_def.tcl
+	klayout -zz -rd def_file=$(FLOW_BUILD)/place.def -rd lef_files=$(PICTURE_LEFS) \
+	    -rd out_file=$@ -rd large_width=1200 -rd small_file=doc/layout_place.png -rd small_width=600 \
+	    -r flow/scripts/picture.py 2>&1 | { grep -v "No mapping for layer" || true; } | tee $(FLOW_BUILD)/logs/picture.log
 
 # ----------------------------------------------------------------------------
 # Checks

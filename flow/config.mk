@@ -14,7 +14,7 @@ export PLATFORM        = ihp-sg13g2
 VERILOG_FILES_LISTED := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/design.json)
 export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(VERILOG_FILES_LISTED))
 export SDC_FILE       = $(PROJECT_ROOT)/flow/constraints/func.sdc
-export FARROW_ORDER  ?= 3
+export FARROW_ORDER  ?= 2
 export VERILOG_TOP_PARAMS = FARROW_ORDER $(FARROW_ORDER)
 
 # ----------------------------------------------------------------------------
@@ -62,3 +62,8 @@ export PLACE_DENSITY       ?= 0.62
 export HOLD_SLACK_MARGIN   ?= 0.05
 export SETUP_SLACK_MARGIN  ?= 0.0
 export MAX_UTILIZATION_PCT ?= 60
+
+# One tie cell serves at most the library's default_max_fanout of loads, all
+# within the reach of the first load.
+export TIE_FANOUT          ?= 8
+export TIE_REACH           ?= 30.0

@@ -14,6 +14,22 @@ set dbu   [$block getDefUnits]
 # ----------------------------------------------------------------------------
 # Netlist clean-up
 # ----------------------------------------------------------------------------
+# Synthesized cells
+set synthesized [dict create cells 0 macros 0 buffers 0 ties 0]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    dict incr synthesized cells
+    switch -glob $master {
+        RM_IHPSG13_*     { dict incr synthesized macros }
+        sg13g2_buf_*     -
+        sg13g2_dlygate*  { dict incr synthesized buffers }
+        sg13g2_tie*      { dict incr synthesized ties }
+    }
+}
+utl::info FLW 39 [format "synthesized netlist: %d cells with %d macros, %d buffers and %d ties" \
+    {*}[dict values $synthesized]]
+
+# Ties and buffers
 # Ties are split before buffers go, as a tie can drive several buffers.
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]

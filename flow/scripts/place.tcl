@@ -48,6 +48,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set cells 0
 set buffers 0
+set ties 0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -62,19 +63,24 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
         incr buffers
     }
+    if {[string match sg13g2_tie* [$master getName]]} {
+        incr ties
+    }
 }
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
 set report [open $build/reports/place.txt w]
-puts $report [format "cells               %d" $cells]
-puts $report [format "cells, no buffers   %d" [expr {$cells - $buffers}]]
-puts $report [format "cell area           %.0f um2" $cell_area]
-puts $report [format "macro area          %.0f um2" $macro_area]
-puts $report [format "die                 %.2f x %.2f um" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
-puts $report [format "core                %.2f x %.2f um, %.0f um2" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $core_area]
-puts $report [format "utilization         %.1f%%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "cells                     %d" $cells]
+puts $report [format "cells, no buffers         %d" [expr {$cells - $buffers}]]
+puts $report [format "ties                      %d" $ties]
+puts $report [format "cells, no buffers or ties %d" [expr {$cells - $buffers - $ties}]]
+puts $report [format "cell area                 %.0f um2" $cell_area]
+puts $report [format "macro area                %.0f um2" $macro_area]
+puts $report [format "die                       %.2f x %.2f um" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+puts $report [format "core                      %.2f x %.2f um, %.0f um2" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $core_area]
+puts $report [format "utilization               %.1f%%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 set setup [dict create]
 set hold  [dict create]
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1] {
@@ -88,10 +94,25 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1
     if {![dict exists $hold $clock] || $slack < [dict get $hold $clock]} { dict set hold $clock $slack }
 }
 foreach clock [lsort [dict keys $setup]] {
-    puts $report [format "setup slack, slow   %-10s %7.3f ns" $clock [dict get $setup $clock]]
+    puts $report [format "setup slack, slow         %-10s %7.3f ns" $clock [dict get $setup $clock]]
 }
 foreach clock [lsort [dict keys $hold]] {
-    puts $report [format "hold slack, fast    %-10s %7.3f ns" $clock [dict get $hold $clock]]
+    puts $report [format "hold slack, fast          %-10s %7.3f ns" $clock [dict get $hold $clock]]
+}
+
+set tns 0.0
+set violations 0
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -slack_max 0.0] {
+    set tns [expr {$tns + [get_property $path slack]}]
+    incr violations
+}
+puts $report [format "setup tns, slow           %.3f ns on %d endpoints" $tns $violations]
+
+puts $report "worst core_clk paths, slow (slack, arrival, start, end)"
+foreach path [find_timing_paths -path_delay max -corner slow -path_group core_clk -group_path_count 5 -sort_by_slack] {
+    set arrival [get_property [lindex [get_property $path points] end] arrival]
+    puts $report [format "  %7.3f %7.3f  %s  %s" [get_property $path slack] $arrival \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 close $report
 puts [exec cat $build/reports/place.txt]

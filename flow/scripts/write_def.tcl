@@ -1,0 +1,6 @@
+# ============================================================================
+# write_def.tcl  DEF of the placed design for the layout picture
+# ============================================================================
+
+read_db $::env(PICTURE_DB)
+write_def $::env(PICTURE_DEF)

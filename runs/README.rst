@@ -1,0 +1,90 @@
+.. ============================================================================
+.. README.rst  Table of the flow runs of the block
+.. ============================================================================
+
+===============
+Platte-SAE Runs
+===============
+
+1 Runs so far
+=============
+
+Every run took the full-size block through the flow's own stages up to the
+stage named. Slack is taken on the placed database with ideal clocks and
+placement parasitics, setup at the slow corner (1.08 V, 125 C) and hold at the
+fast corner, both with the 5% derates of the constraints. No run has reached
+the clock tree yet, so there are no routing overflow or DRC figures. The SRAM
+timing is the macro's own Liberty at each corner, with its -55 C view at the
+fast corner because it has no -40 C view.
+
+The following table lists each run. Cells are the placed instances without
+the macros, area is their cell area, and utilization counts cells and macros
+over the core. The RTL column names the version of ``rtl/sae_dpll.sv`` by the
+first eight digits of its SHA-256, since that file changed between runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 6 8 10 7 9 13 8 15
+
+   * - Run
+     - Stage
+     - Order
+     - Cells
+     - Area (um2)
+     - Util.
+     - WNS core_clk (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - RTL
+   * - r01a
+     - place
+     - 3
+     - not kept
+     - not kept
+     - not kept
+     - -1.12
+     - not kept
+     - not kept
+     - before the DPLL change
+   * - r01b
+     - place
+     - 3
+     - 81,587
+     - 1,137,478
+     - 55.6%
+     - -0.002
+     - -0.002 (1 endpoint)
+     - 0.051
+     - 0d25e840
+   * - r02a
+     - place
+     - 2
+     - 57,156
+     - 859,714
+     - 54.5%
+     - 0.003
+     - 0.000
+     - 0.059
+     - 0d25e840
+   * - r02b
+     - place
+     - 2
+     - 58,398
+     - 870,801
+     - 54.5%
+     - 0.001
+     - 0.000
+     - 0.051
+     - 768b8314
+
+2 Records
+=========
+
+Each run that decided something has a record beside this table.
+
+* ``r01_first_synthesis.rst`` covers r01a and r01b, the first synthesis at
+  ``FARROW_ORDER`` 3.
+* ``r02_order2.rst`` covers r02a and r02b, with ``FARROW_ORDER`` 2 and shared
+  tie cells.
+
+The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.
