@@ -73,7 +73,8 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.stamp
 
 $(FLOW_BUILD)/global_place.stamp: INPUTS = $(FLOW_BUILD)/pdn.odb flow/scripts/global_place.tcl flow/scripts/scan.tcl \
                                            flow/scripts/share_ties.tcl $(SETUP)
-$(FLOW_BUILD)/global_place.stamp: SETTINGS = $(PLACE_DENSITY) $(TIE_FANOUT) $(TIE_REACH)
+$(FLOW_BUILD)/global_place.stamp: SETTINGS = $(PLACE_DENSITY) $(TIE_FANOUT) $(TIE_REACH) $(LANE_CAPTURE_DEPTH) \
+                                          $(LANE_REGION_MARGIN) $(MACRO_HALO)
 $(FLOW_BUILD)/global_place.stamp: $(FLOW_BUILD)/pdn.odb FORCE
 	$(stamp)
 
@@ -107,9 +108,9 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/scripts/write_def.tcl flow
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-.PHONY: ci-flow check-floorplan check-floorplan-fails early
+.PHONY: ci-flow check-floorplan check-floorplan-fails check-capture-fails early
 
-ci-flow: global_place check-floorplan check-floorplan-fails early
+ci-flow: global_place check-floorplan check-floorplan-fails check-capture-fails early
 
 check-floorplan: $(FLOW_BUILD)/global_place.odb
 	CHECK_FLOORPLAN=$(FLOW_BUILD)/floorplan.odb CHECK_PLACED=$(FLOW_BUILD)/global_place.odb \
@@ -123,6 +124,15 @@ check-floorplan-fails: $(FLOW_BUILD)/global_place.odb
 	    $(OPENROAD) tests/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_flipped.log 2>&1; then \
 	    echo "check_floorplan passed a flipped macro"; exit 1; fi
 	grep "FLW-0070" $(FLOW_BUILD)/logs/check_flipped.log
+
+# The check must reject a capture flop moved out of the lane strip.
+check-capture-fails: $(FLOW_BUILD)/global_place.odb
+	mkdir -p $(FLOW_BUILD)/cases
+	$(OPENROAD) tests/cases/move_capture_flop.tcl 2>&1 | tee $(FLOW_BUILD)/logs/move_capture_flop.log
+	if CHECK_FLOORPLAN=$(FLOW_BUILD)/floorplan.odb CHECK_PLACED=$(FLOW_BUILD)/cases/capture_moved.odb \
+	    $(OPENROAD) tests/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_capture_moved.log 2>&1; then \
+	    echo "check_floorplan passed a capture flop outside the lane strip"; exit 1; fi
+	grep "FLW-0092" $(FLOW_BUILD)/logs/check_capture_moved.log
 
 early: $(FLOW_BUILD)/global_place.odb
 	signoff run signoff/platte_sae.toml --early $(FLOW_BUILD)/global_place.odb

@@ -54,6 +54,8 @@ export MACRO_COLUMN_X     ?= 150.0
 export MACRO_CHANNEL      ?= 90.0
 export MACRO_HALO         ?= 10.0
 export REGISTER_ROW_DEPTH ?= 25.0
+export LANE_CAPTURE_DEPTH ?= 40.0
+export LANE_REGION_MARGIN ?= 20.0
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -76,6 +76,16 @@ first eight digits of its SHA-256, since that file changed between runs.
      - 0.000
      - 0.051
      - 768b8314
+   * - r03
+     - place
+     - 2
+     - 58,360
+     - 870,489
+     - 54.5%
+     - 0.001
+     - 0.000
+     - 0.051
+     - 768b8314
 
 2 Records
 =========
@@ -86,5 +96,7 @@ Each run that decided something has a record beside this table.
   ``FARROW_ORDER`` 3.
 * ``r02_order2.rst`` covers r02a and r02b, with ``FARROW_ORDER`` 2 and shared
   tie cells.
+* ``r03_lane_regions.rst`` covers r03, with the lane capture flops and the
+  lane write logic held in regions of the lane strip.
 
 The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.

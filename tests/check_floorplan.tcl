@@ -139,6 +139,23 @@ foreach inst $macros {
     }
 }
 
+# Lane capture flops: at the west edge, in their lane's stripe
+set capture_depth [expr {round(40.0 * $dbu)}]
+set capture_flops 0
+foreach inst $cells {
+    if {![regexp {^u_lane([0-3])/u_rx/} [$inst getName] -> lane] || ![[$inst getMaster] isSequential]} continue
+    incr capture_flops
+    set box [$inst getBBox]
+    set stripe_of [expr {int(($core_uy - ([$box yMin] + [$box yMax]) / 2.0) / $stripe)}]
+    if {[$box xMax] - $core_lx > $capture_depth || $stripe_of != $lane} {
+        fail 92 [format "capture flop [$inst getName] reaches %.1f um from the core's west edge, in stripe %d" \
+            [um [expr {[$box xMax] - $core_lx}]] $stripe_of]
+    }
+}
+if {!$capture_flops} {
+    fail 93 "no lane capture flops found"
+}
+
 # Blockages: hard ones between the stripes, a soft one in each channel
 set hard 0
 set soft 0
