@@ -49,8 +49,8 @@ The findings, their fixes and the runs that cover them are listed below.
      - high
      - Only the toggle is synchronized. The held address is captured as one bus in the
        cycle after the synchronized toggle changes, under a bus delay bound.
-     - testbench marker runs with many-bit address changes and lane clocks drifting
-       against ``core_clk``
+     - ``+test=markers``, marker addresses that flip many bits at once with drifting
+       lane clocks
      - closed
    * - R3
      - In an AXI-clocked register file a flag high from core edge 2k to 2k + 1 was never
@@ -58,8 +58,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - medium
      - Every status bit, sticky bit and timestamp is set on ``core_clk`` in
        ``sae_regs``, and the AXI side only reads.
-     - testbench status runs with single-set underruns on both parities of
-       ``core_clk``
+     - ``+test=ring``, single-set underruns on both parities of ``core_clk``
      - closed
    * - R4
      - The enables, gains and offsets lived in the AXI domain, so ``axi_rst_n`` alone
@@ -67,7 +66,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - high
      - The register file is in the core domain under ``core_rst_n``, and ``axi_rst_n``
        resets only the slave's handshakes.
-     - testbench reset runs with ``axi_rst_n`` alone in mid-traffic, lock and output
+     - ``+test=reset_alone``, ``axi_rst_n`` alone in mid-traffic with lock and output
        checked throughout
      - closed
    * - R5
@@ -86,7 +85,8 @@ The findings, their fixes and the runs that cover them are listed below.
      - medium
      - A lane-ready flag, synchronized to the core, gates the pointer, the toggle, the
        window check and the re-seek. NO_CLOCK reports a stopped clock.
-     - testbench lane disable runs in mid-traffic and with a stopped lane clock
+     - ``+test=reset_alone`` (lane enable alone in mid-traffic) and ``+test=ring``
+       (stopped lane clock, NO_CLOCK)
      - closed
    * - R7
      - A marker seen on a falling edge and the next rising edge marked two words 25 ns
@@ -94,8 +94,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - medium
      - A marker pulse marks one word, the first edge wins, and the lane takes no new
        marker until the acknowledge returns. Dropped markers are counted.
-     - testbench marker runs with markers on both edges, back to back and on a falling
-       edge
+     - ``+test=markers``, markers on both edges, back to back and on a falling edge
      - closed
    * - R8
      - 0.4 ns of core skew plus 0.3 ns allowed for ``axi_clk`` gave 0.7 ns against
@@ -149,7 +148,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - high
      - The sub-sample part of each marker's arrival after the sync event in core time,
        less the lane's calibrated DELAY, enters the phase error as delta.
-     - testbench run with a 0.4-sample phase difference between lanes
+     - ``+test=align``, lane 1 sampling 0.4 sample after lane 0
      - closed
    * - C2
      - No rule said which sync pulse a marker belongs to. With pulses 5,000 samples
@@ -158,7 +157,8 @@ The findings, their fixes and the runs that cover them are listed below.
      - high
      - A pairing window with PAIR_BEFORE and PAIR_AFTER, and the MARKER_UNMATCHED and
        MARKER_MISSED flags.
-     - testbench pairing runs
+     - ``+test=align``, markers 2 cycles before and 100 samples after the sync event
+       with pulses 5,000 samples apart, and short windows for the flags
      - closed
    * - C3
      - An asynchronous reset of the AXI or core domain alone could clear the write
@@ -169,7 +169,7 @@ The findings, their fixes and the runs that cover them are listed below.
        is asserted on ``axi_clk`` edges with its ports gated by the raw reset, and the
        register file answers requests with SLVERR while the core is in reset. The
        minimum reset lengths include this.
-     - testbench reset runs with each reset in each cycle of a write
+     - ``+test=reset_write``, each reset in each cycle of a write
      - closed
    * - C4
      - Disabling a lane could create a false marker or ring error, because ready could
@@ -177,5 +177,5 @@ The findings, their fixes and the runs that cover them are listed below.
      - medium
      - Marker capture, window check and pointer use are gated with the core-side enable
        bit and the armed condition.
-     - testbench lane disable runs
+     - ``+test=markers``, disabling a lane whose marker toggle is 1
      - closed

@@ -356,6 +356,7 @@ module platte_sae #(
     sae_axi_slave u_axi_slave (
         .axi_clk         (axi_clk),
         .axi_rst_n       (axi_rst_n),
+        .core_rst_n      (core_rst_n),
         .core_rst_sync_n (core_rst_sync_n),
         .s_axi_awaddr    (s_axi_awaddr),
         .s_axi_awvalid   (s_axi_awvalid),

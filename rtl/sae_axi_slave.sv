@@ -5,6 +5,7 @@
 module sae_axi_slave (
     input  logic        axi_clk,
     input  logic        axi_rst_n,
+    input  logic        core_rst_n,
     input  logic        core_rst_sync_n,
 
     // AXI4-Lite
@@ -74,6 +75,13 @@ module sae_axi_slave (
     logic write_response;
     logic read_response;
 
+    // No transfer is taken while either reset is low, nor before the slave
+    // has seen the core out of reset. The raw resets close the ports at once,
+    // and the handshake uses the same gated ready that the master sees.
+    logic ports_open;
+
+    assign ports_open = axi_rst_n & core_rst_n & core_active;
+
     logic idle;
     logic start_write;
     logic start_read;
@@ -84,8 +92,8 @@ module sae_axi_slave (
     assign idle            = ~(write_accept | read_accept | waiting | write_response | read_response);
     assign start_write     = idle & core_active & s_axi_awvalid & s_axi_wvalid;
     assign start_read      = idle & core_active & s_axi_arvalid & ~start_write;
-    assign write_handshake = write_accept & s_axi_awvalid & s_axi_wvalid;
-    assign read_handshake  = read_accept & s_axi_arvalid;
+    assign write_handshake = write_accept & ports_open & s_axi_awvalid & s_axi_wvalid;
+    assign read_handshake  = read_accept & ports_open & s_axi_arvalid;
     assign completed       = waiting & (acknowledge == request);
 
     // The request toggle resets to 0 so that it starts from a known level. A
@@ -143,11 +151,11 @@ module sae_axi_slave (
     // Outputs
     // ------------------------------------------------------------------------
 
-    // Gate ready and valid with the raw reset so that they fall as soon as
-    // axi_rst_n does, two edges before the synchronized reset.
-    assign s_axi_awready = write_accept & axi_rst_n;
-    assign s_axi_wready  = write_accept & axi_rst_n;
-    assign s_axi_arready = read_accept & axi_rst_n;
+    // Ready falls with either raw reset, valid with axi_rst_n alone, so a
+    // response to a request taken in core reset still goes out as SLVERR.
+    assign s_axi_awready = write_accept & ports_open;
+    assign s_axi_wready  = write_accept & ports_open;
+    assign s_axi_arready = read_accept & ports_open;
     assign s_axi_bvalid  = write_response & axi_rst_n;
     assign s_axi_rvalid  = read_response & axi_rst_n;
 

@@ -31,6 +31,7 @@ module sae_dpll (
     // ------------------------------------------------------------------------
 
     logic signed [26:0] integral_raw;
+    logic               integral_cleared;
     logic [39:0]        correction;
     logic               correction_pending;
     logic               correction_seek;
@@ -84,15 +85,14 @@ module sae_dpll (
     // Shift limits
     // ------------------------------------------------------------------------
 
-    // floor(e / 2^k) fits in n bits exactly when e[39:n-1+k] are all copies
-    // of the sign. These runs are taken from e itself and selected by the
-    // gain, so the limit decision settles alongside the barrel shift and not
-    // after it. Gains past the last run always fit.
+    // floor(e / 2^k) fits in n bits exactly when e[39:n-1+k] all equal the
+    // sign. The runs are taken from e and selected by the gain, so the limit
+    // settles beside the barrel shift instead of after it.
     logic [39:25] sign_match;
-    logic [15:0] proportional_runs;
-    logic [15:0] integral_runs;
-    logic        proportional_fits;
-    logic        integral_fits;
+    logic [15:0]  proportional_runs;
+    logic [15:0]  integral_runs;
+    logic         proportional_fits;
+    logic         integral_fits;
 
     assign sign_match = ~(phase_error[39:25] ^ {15{phase_error[39]}});
 
@@ -135,12 +135,12 @@ module sae_dpll (
     // Integral path
     // ------------------------------------------------------------------------
 
-    // The integrator register holds the unlimited 27-bit sum, and its limit
-    // to 25 bits is applied where the register is read, so the add ends
-    // directly at the register. A shifted error that does not fit in 26 bits
-    // drives the integrator to its limit whatever its value, so the register
-    // is then loaded with a sum beyond the limit, and the adder takes the
-    // shifter's bits without a clamp in front.
+    // The register holds the unlimited 27-bit sum and is limited to 25 bits
+    // where it is read, so the add ends at the register. A term that does
+    // not fit in 26 bits drives the integrator to its limit anyway, so the
+    // register then takes a value beyond the limit and the adder needs no
+    // clamp in front. A clear only sets a flag that reads as zero, because
+    // live and start arrive late from across the block.
     logic signed [25:0] integral_shifted;
     logic signed [26:0] integral_beyond;
     logic               integrator_high;
@@ -154,7 +154,9 @@ module sae_dpll (
     assign integrator_low  = integral_raw[26] & ~(&integral_raw[25:24]);
 
     always_comb begin
-        if (integrator_high) begin
+        if (integral_cleared) begin
+            integrator = '0;
+        end else if (integrator_high) begin
             integrator = {1'b0, {24{1'b1}}};
         end else if (integrator_low) begin
             integrator = {1'b1, 24'd0};
@@ -163,10 +165,9 @@ module sae_dpll (
         end
     end
 
-    // Carry select in three 9-bit segments, so that no carry ripples over
-    // more than 9 bits behind the shifter. The carried segments add the term
-    // to the early integrator plus one, which keeps synthesis from rebuilding
-    // them as increments of the plain segments.
+    // Carry select in 9-bit segments, so that at most 9 bits ripple behind
+    // the shifter. The carried segments add the term to the integrator plus
+    // one, which keeps synthesis from rebuilding them as increments.
     logic signed [26:0] integrator_wide;
     logic signed [26:0] term_wide;
     logic [9:0]         integral_lower;
@@ -202,18 +203,16 @@ module sae_dpll (
     // Correction for the next edge
     // ------------------------------------------------------------------------
 
-    // The correction is registered on its own and is zero at every edge but
-    // the correction edge. The step is added in the accumulator, so p + i
-    // is never summed in the filter cycle.
+    // The correction is loaded at every edge and added only at the edge
+    // after a filter step, so live and start gate the pending flag alone.
+    // The step joins in the accumulator, so p + i is never summed here.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             correction <= '0;
-        end else if (filter_step && seek_now) begin
+        end else if (seek_now) begin
             correction <= phase_error;
-        end else if (filter_step) begin
-            correction <= 40'(proportional);
         end else begin
-            correction <= '0;
+            correction <= 40'(proportional);
         end
     end
 
@@ -221,17 +220,28 @@ module sae_dpll (
     // Loop state and lock detect
     // ------------------------------------------------------------------------
 
-    // KI = 31 leaves the integrator as it is, so the register simply holds.
+    // Integrator
+    // The sum is loaded with every pair, and the flag decides whether it
+    // counts. KI = 31 holds both.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             integral_raw <= '0;
-        end else if (start || !live || (filter_step && seek_now)) begin
-            integral_raw <= '0;
-        end else if (filter_step && ki != 5'd31) begin
+        end else if (pair_loaded && ki != 5'd31) begin
             integral_raw <= integral_fits ? integral_sum : integral_beyond;
         end
     end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            integral_cleared <= 1'b0;
+        end else if (start || !live || (filter_step && seek_now)) begin
+            integral_cleared <= 1'b1;
+        end else if (filter_step && ki != 5'd31) begin
+            integral_cleared <= 1'b0;
+        end
+    end
+
+    // Pair state and lock
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             correction_pending <= 1'b0;
@@ -271,31 +281,39 @@ module sae_dpll (
     // Phase accumulator
     // ------------------------------------------------------------------------
 
-    // Phase, step and correction meet in one 3:2 carry-save level ahead of
-    // the single 40-bit add. The step is 2^30 + i, which lies in (0, 2^31),
-    // so it is formed from the integrator by wiring with bit 30 inverted.
+    // The step is 2^30 + i, which lies in (0, 2^31), so it is the
+    // integrator with bit 30 inverted. Phase, step and correction meet in
+    // one 3:2 carry-save level ahead of a 40-bit add. A second add without
+    // the step runs beside it, so that set_issue, which comes from the time
+    // base across the block, selects at the end instead of starting the add.
     logic [39:0] step;
-    logic [39:0] step_addend;
+    logic [39:0] correction_addend;
     logic [39:0] carry_save_sum;
     logic [39:0] carry_save_carry;
+    logic [39:0] phase_stepped;
+    logic [39:0] phase_held;
 
-    assign step        = {9'd0, ~integrator[24], {5{integrator[24]}}, integrator};
-    assign step_addend = set_issue ? step : '0;
+    assign step              = {9'd0, ~integrator[24], {5{integrator[24]}}, integrator};
+    assign correction_addend = correction_pending ? correction : '0;
 
-    assign carry_save_sum   = phase ^ step_addend ^ correction;
-    assign carry_save_carry = {(phase[38:0] & step_addend[38:0]) | (phase[38:0] & correction[38:0]) | (step_addend[38:0] & correction[38:0]), 1'b0};
+    assign carry_save_sum         = phase ^ step ^ correction_addend;
+    assign carry_save_carry[0]    = 1'b0;
+    assign carry_save_carry[39:1] = (phase[38:0] & step[38:0])
+                                  | (phase[38:0] & correction_addend[38:0])
+                                  | (step[38:0] & correction_addend[38:0]);
 
-    logic [39:0] phase_next;
-
-    assign phase_next = carry_save_sum + carry_save_carry;
+    assign phase_stepped = carry_save_sum + carry_save_carry;
+    assign phase_held    = phase + correction_addend;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= '0;
         end else if (start) begin
             phase <= {~start_pointer[9], start_pointer[8:0], 30'd0};
+        end else if (set_issue) begin
+            phase <= phase_stepped;
         end else begin
-            phase <= phase_next;
+            phase <= phase_held;
         end
     end
 
