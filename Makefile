@@ -136,3 +136,11 @@ check-capture-fails: $(FLOW_BUILD)/global_place.odb
 
 early: $(FLOW_BUILD)/global_place.odb
 	signoff run signoff/platte_sae.toml --early $(FLOW_BUILD)/global_place.odb
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: ci
+
+ci:
+	bash tests/ci.sh
