@@ -69,6 +69,11 @@ output_ns = [0.0, 1.739]
 name     = "axi_rst_n"
 input_ns = [0.0, 7.0]
 
+# core_rst_n closes the AXI ready outputs through the same gate
+[[timing.port]]
+name     = "core_rst_n"
+input_ns = [0.0, 7.0]
+
 # Shift mode keeps the functional budgets
 [[timing.port]]
 name       = "lane_data*"

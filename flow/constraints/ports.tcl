@@ -27,9 +27,10 @@ set_output_delay {*}$core_outside -max 3.5 [get_ports {out_data[*] out_strobe}]
 
 # AXI4-Lite slave
 # axi_rst_n comes from the bus master with the budget of the AXI inputs, which
-# also times its gate to the ready and valid outputs.
+# also times its gate to the ready and valid outputs. core_rst_n closes the
+# ready outputs through the same gate, so it takes the same budget there.
 set axi_outside [at_mean_arrival axi_clk]
-set axi_inputs  [get_ports -filter "direction == input"  {s_axi_* axi_rst_n}]
+set axi_inputs  [get_ports -filter "direction == input"  {s_axi_* axi_rst_n core_rst_n}]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
 set_input_delay  {*}$axi_outside -min 0.0 $axi_inputs
 set_input_delay  {*}$axi_outside -max 7.0 $axi_inputs
@@ -52,17 +53,17 @@ for {set chain 0} {$chain < 9} {incr chain} {
 }
 
 # Asynchronous inputs
-# sync_in and core_rst_n have no clock outside the block. Each takes a zero
-# input delay on core_clk, so that its paths are timed at all.
-set_input_delay -clock core_clk 0.0 [get_ports {sync_in core_rst_n}]
+# sync_in has no clock outside the block. It takes a zero input delay on
+# core_clk, so that its paths are timed at all.
+set_input_delay -clock core_clk 0.0 [get_ports sync_in]
 set register_inputs [concat [all_registers -data_pins] [all_registers -async_pins]]
 
 # Into registers, 8.0 ns from the pin replaces the clock's period, as these inputs have no phase to it
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports {sync_in core_rst_n}] -to $register_inputs
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports sync_in] -to $register_inputs
 # No hold check into registers, because each synchronizer takes any arrival
-set_false_path -hold -from [get_ports {sync_in core_rst_n}] -to $register_inputs
+set_false_path -hold -from [get_ports sync_in] -to $register_inputs
 
-# axi_rst_n into registers: its 7.0 ns outside plus the same 8.0 ns from the pin
-set_max_delay 15.0 -ignore_clock_latency -from [get_ports axi_rst_n] -to $register_inputs
-# No hold check into registers, because its synchronizer takes any arrival
-set_false_path -hold -from [get_ports axi_rst_n] -to $register_inputs
+# The resets into registers: their 7.0 ns outside plus the same 8.0 ns from the pin
+set_max_delay 15.0 -ignore_clock_latency -from [get_ports {axi_rst_n core_rst_n}] -to $register_inputs
+# No hold check into registers, because each reset synchronizer takes any arrival
+set_false_path -hold -from [get_ports {axi_rst_n core_rst_n}] -to $register_inputs
