@@ -95,7 +95,10 @@ In scan shift mode every clock runs at 25 MHz.
 Both resets are asynchronous inputs. ``core_rst_n`` is asserted at once and released
 through a synchronizer in each domain. ``axi_rst_n`` gates the slave's ready and valid
 outputs at once and reaches the slave's state through a synchronizer that asserts and
-releases on ``axi_clk`` edges. The minimum low times below are those of the Platte-SAE
+releases on ``axi_clk`` edges. ``core_rst_n`` also closes the AXI ready outputs through
+a gate, so its path from the south pin to the north pins is timed. It is constrained as
+arriving within 3.0 ns of a ``core_clk`` edge, as from the chip's reset synchronizer, and
+``axi_rst_n`` within the 7.0 ns of the AXI inputs. The minimum low times below are those of the Platte-SAE
 Interface Specification, section 3.1, and they hold with every clock running.
 
 ===============  ===========  ========================================================================

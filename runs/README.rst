@@ -86,6 +86,26 @@ first eight digits of its SHA-256, since that file changed between runs.
      - 0.000
      - 0.051
      - 768b8314
+   * - r04a
+     - place
+     - 2
+     - 58,236
+     - 869,887
+     - 54.6%
+     - 0.008 (axi_clk -0.125)
+     - -0.125 (1 endpoint)
+     - 0.053
+     - b41c163 with the 3.0 ns core_rst_n budget
+   * - r04b
+     - place
+     - 2
+     - 58,555
+     - 872,282
+     - 54.6%
+     - 0.008 (axi_clk +0.142)
+     - 0.000
+     - 0.053
+     - as r04a, with port buffers
 
 2 Records
 =========
@@ -98,5 +118,7 @@ Each run that decided something has a record beside this table.
   tie cells.
 * ``r03_lane_regions.rst`` covers r03, with the lane capture flops and the
   lane write logic held in regions of the lane strip.
+* ``r04_reset_gate.rst`` covers r04a and r04b, after the AXI ready outputs
+  were gated with the raw ``core_rst_n``.
 
 The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.

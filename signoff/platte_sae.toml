@@ -69,10 +69,11 @@ output_ns = [0.0, 1.739]
 name     = "axi_rst_n"
 input_ns = [0.0, 7.0]
 
-# core_rst_n closes the AXI ready outputs through the same gate
+# core_rst_n closes the AXI ready outputs through a gate. It comes from the
+# chip's reset synchronizer on core_clk, within 3.0 ns of the edge
 [[timing.port]]
 name     = "core_rst_n"
-input_ns = [0.0, 7.0]
+input_ns = [0.0, 3.0]
 
 # Shift mode keeps the functional budgets
 [[timing.port]]

@@ -27,15 +27,20 @@ set_output_delay {*}$core_outside -max 3.5 [get_ports {out_data[*] out_strobe}]
 
 # AXI4-Lite slave
 # axi_rst_n comes from the bus master with the budget of the AXI inputs, which
-# also times its gate to the ready and valid outputs. core_rst_n closes the
-# ready outputs through the same gate, so it takes the same budget there.
+# also times its gate to the ready and valid outputs.
 set axi_outside [at_mean_arrival axi_clk]
-set axi_inputs  [get_ports -filter "direction == input"  {s_axi_* axi_rst_n core_rst_n}]
+set axi_inputs  [get_ports -filter "direction == input"  {s_axi_* axi_rst_n}]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
 set_input_delay  {*}$axi_outside -min 0.0 $axi_inputs
 set_input_delay  {*}$axi_outside -max 7.0 $axi_inputs
 set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 set_output_delay {*}$axi_outside -max 7.0 $axi_outputs
+
+# core_rst_n closes the AXI ready outputs through a gate, across the die from
+# its south pin to the north pins. It comes from the chip's reset synchronizer
+# on core_clk, whose edges align with axi_clk's, and is given 3.0 ns of it.
+set_input_delay  {*}$axi_outside -min 0.0 [get_ports core_rst_n]
+set_input_delay  {*}$axi_outside -max 3.0 [get_ports core_rst_n]
 
 # Scan chains
 # Each chain has one clock. In shift mode the tester gets 40% of the 40 ns
@@ -63,7 +68,8 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports sync_in] -to $register_
 # No hold check into registers, because each synchronizer takes any arrival
 set_false_path -hold -from [get_ports sync_in] -to $register_inputs
 
-# The resets into registers: their 7.0 ns outside plus the same 8.0 ns from the pin
-set_max_delay 15.0 -ignore_clock_latency -from [get_ports {axi_rst_n core_rst_n}] -to $register_inputs
+# The resets into registers: their time outside plus the same 8.0 ns from the pin
+set_max_delay 15.0 -ignore_clock_latency -from [get_ports axi_rst_n] -to $register_inputs
+set_max_delay 11.0 -ignore_clock_latency -from [get_ports core_rst_n] -to $register_inputs
 # No hold check into registers, because each reset synchronizer takes any arrival
 set_false_path -hold -from [get_ports {axi_rst_n core_rst_n}] -to $register_inputs

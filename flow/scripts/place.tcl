@@ -10,6 +10,11 @@ read_constraints flow/constraints/func.sdc
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
+# Every switching port gets a buffer at its pin, so that no gate deep in the
+# block drives a pin's wire. s_axi_arready was driven across the core by a
+# nor3 with a 2.4 ns slew.
+buffer_ports
+global_connect
 estimate_parasitics -placement
 repair_design
 detailed_placement
