@@ -219,6 +219,13 @@ distance d = (W - (b - 1)) mod 1024. The window is good when
 N + 1 + GUARD <= d <= 1024 - GUARD, where N is FARROW_ORDER. A smaller d sets UNDERRUN
 and a larger d sets OVERRUN. The lane's samples of that set are then zero.
 
+A failed check also invalidates the lane's tap window, since a word read inside the
+guard may have been overwritten. The window is refilled as after a seek: the lane's
+samples are zero for the next two sets issued after the failing set as well, and those
+two sets reload the older taps. Each of them is checked in turn, and a further failure
+starts the refill again. A guard failure leaves the accumulator, the integrator, LOCKED
+and SEEKED unchanged.
+
 5 Output
 ========
 
@@ -231,9 +238,10 @@ between strobes, and strobes are at least two cycles apart.
 
 Lane n beam B is at out_data bits 32n + 16B + 15 down to 32n + 16B, as a 16-bit two's
 complement sample. A lane's samples in a set are zero when the lane was not live at the
-issue, when the set is one of the first two issued at or after a seek of that lane, or
-when the read guard failed for that set. Otherwise each is the Farrow interpolation of
-section 6.6 at the set's phase.
+issue, when the lane has not yet applied a pair since it became live (section 6.5), when
+the set is one of the first two issued at or after a seek of that lane, or when the read
+guard failed for that set or for one of the two sets before it (section 4.4). Otherwise
+each is the Farrow interpolation of section 6.6 at the set's phase.
 
 6 Function
 ==========
@@ -312,6 +320,12 @@ pattern. STEER holds the last and the largest latency.
 At the edge at which a lane becomes live, its accumulator is loaded with
 (W - 512) * 2^30, where W is the synchronized write pointer, the integrator is cleared
 and a seek is counted, so the next two sets are zero. The first pair then seeks.
+
+Until that first seek by a pair, the read point is 512 samples behind the write pointer,
+and the ring words there have not been written since the lane's reset. The lane's
+samples are therefore zero from the edge at which it becomes live until edge 3 of its
+first pair, whether or not the read guard passes. The sets issued from that edge on
+follow the rules of section 5, so the first two of them are zero as after any seek.
 
 6.6 Farrow interpolation
 ------------------------
