@@ -90,6 +90,33 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.stamp
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/place.log
 
 # ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+.PHONY: power-sources check-power-sources check-power-sources-fails
+
+POWER_TOML = signoff/platte_sae.power.toml
+
+power-sources: $(FLOW_BUILD)/pdn.odb flow/scripts/power_sources.tcl
+	POWER_DB=$(FLOW_BUILD)/pdn.odb POWER_TOML=$(POWER_TOML) $(OPENROAD) flow/scripts/power_sources.tcl
+
+# The committed feed points must be those of the grid just built.
+POWER_CHECKED ?= $(POWER_TOML)
+
+check-power-sources: $(FLOW_BUILD)/pdn.odb flow/scripts/power_sources.tcl
+	mkdir -p $(FLOW_BUILD)/cases
+	POWER_DB=$(FLOW_BUILD)/pdn.odb POWER_TOML=$(FLOW_BUILD)/cases/power.toml $(OPENROAD) flow/scripts/power_sources.tcl
+	cmp $(FLOW_BUILD)/cases/power.toml $(POWER_CHECKED) || { echo "$(POWER_CHECKED) is stale: run make power-sources"; exit 1; }
+
+# The check must reject feed points of another grid.
+check-power-sources-fails: $(FLOW_BUILD)/pdn.odb
+	mkdir -p $(FLOW_BUILD)/cases
+	sed '0,/TopMetal1/s/TopMetal1", [0-9.]*/TopMetal1", 1.000/' $(POWER_TOML) > $(FLOW_BUILD)/cases/power_moved.toml
+	if $(MAKE) --no-print-directory check-power-sources POWER_CHECKED=$(FLOW_BUILD)/cases/power_moved.toml \
+	    > $(FLOW_BUILD)/logs/check_power_moved.log 2>&1; then \
+	    echo "check-power-sources passed a moved feed point"; exit 1; fi
+	grep "is stale" $(FLOW_BUILD)/logs/check_power_moved.log
+
+# ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
 .PHONY: picture
@@ -110,7 +137,8 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/scripts/write_def.tcl flow
 # ----------------------------------------------------------------------------
 .PHONY: ci-flow check-floorplan check-floorplan-fails check-capture-fails early
 
-ci-flow: global_place check-floorplan check-floorplan-fails check-capture-fails early
+ci-flow: global_place check-floorplan check-floorplan-fails check-capture-fails check-power-sources \
+         check-power-sources-fails early
 
 check-floorplan: $(FLOW_BUILD)/global_place.odb
 	CHECK_FLOORPLAN=$(FLOW_BUILD)/floorplan.odb CHECK_PLACED=$(FLOW_BUILD)/global_place.odb \

@@ -130,8 +130,10 @@ pins through Metal5.
 
 The static drop limit of 3% per rail is the block's share of the chip's drop. It is
 judged with the block fed at the crossings with an assumed chip strap pitch: one ``VDD``
-and one ``VSS`` strap on TopMetal2 in every 100 um of height, the first pair 50 um from
-the south edge of the core. Integration must confirm this pitch, because a coarser one
+and one ``VSS`` strap on TopMetal2 in every 100 um of height, ``VDD`` first at 50 um from
+the south edge of the core and ``VSS`` midway between the ``VDD`` straps. The sign-off
+configuration takes these crossings as its feed points, one for each crossing with a
+TopMetal1 strap of the same net. Integration must confirm this pitch, because a coarser one
 raises the block's drop. The drops of the chip and the block add, so the chip must keep
 its own drop from the pads to the crossings within its own share and leave the block its
 3%.

@@ -2,7 +2,7 @@
 # platte_sae.toml  Sign-off configuration of the Platte-SAE block
 # ============================================================================
 
-include = "signoff/platte_sae.limits.toml"
+include = ["signoff/platte_sae.limits.toml", "signoff/platte_sae.power.toml"]
 design  = "design.json"
 patience = 4
 
