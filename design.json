@@ -9,6 +9,9 @@
     "rtl/sae_ring_wr.sv",
     "rtl/sae_ring.sv",
     "rtl/sae_ring_rd.sv",
+    "rtl/sae_add_segment.sv",
+    "rtl/sae_add_carry.sv",
+    "rtl/sae_add.sv",
     "rtl/sae_timestamp.sv",
     "rtl/sae_dpll.sv",
     "rtl/sae_farrow.sv",
@@ -16,6 +19,7 @@
     "rtl/sae_timebase.sv",
     "rtl/sae_out.sv",
     "rtl/sae_axi_slave.sv",
+    "rtl/sae_regs_lane.sv",
     "rtl/sae_regs.sv",
     "rtl/platte_sae.sv"
   ],
@@ -80,7 +84,8 @@
       "+test=markers +seed=6",
       "+test=ring +seed=7",
       "+test=registers +seed=8",
-      "+test=align +seed=9"
+      "+test=align +seed=9",
+      "+test=loop +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -179,3 +179,47 @@ The findings, their fixes and the runs that cover them are listed below.
        bit and the armed condition.
      - ``+test=markers``, disabling a lane whose marker toggle is 1
      - closed
+   * - R13
+     - At placement with ideal clocks the slow-corner ``core_clk`` slack was +0.008 ns
+       only because timing repair stopped there. Before repair the error at edge 1 in
+       ``sae_timestamp`` (``clamp_input[37]`` to ``phase_error[37]``, 47 cells in a row)
+       missed by 0.80 ns, the correction into the accumulator in ``sae_dpll``
+       (``correction_pending`` to ``phase[38]``, 48 cells) by 0.42 ns, the tap window
+       load in ``sae_ring_rd`` by 0.37 ns and the register file's shared decode
+       (``request_address[0]`` to ``response_data[31]``) by 3.34 ns. Area mapping had
+       rebuilt every 40-bit add as a ripple chain.
+     - medium
+     - Wide adders kept whole as modules of their own, a carry-select adder with
+       segments and lookahead carries as modules for the accumulator, the three
+       candidate errors of edge 1 side by side, registered limit flags
+       of the integrator and a lane copy of the issue strobe ahead of the accumulator's
+       add, a copy of KI beside the loop filter's shifter, one load flop per tap window
+       word, and each lane's registers decoded in a module of their own. The edge
+       numbering of the steering pipeline is unchanged. No ``core_clk`` endpoint then
+       needs setup repair, and the placed slack is +0.819 ns.
+     - ``make place``, ``core_clk`` setup slack at the slow corner in its placement
+       report; all testbench runs for the unchanged function
+     - open, placement is not run in CI
+   * - R14
+     - After a single-set underrun the words read inside the guard stayed in the tap
+       window, so for up to ``FARROW_ORDER`` - 1 later sets the lane interpolated from
+       ring words that the lane may have overwritten, with only UNDERRUN to show it.
+     - medium
+     - A failed check refills the window as after a seek. The failing set and the next
+       two are zero, those two reload the older taps and are checked in turn, and the
+       accumulator, integrator, LOCKED and SEEKED are unchanged.
+     - ``+test=ring``, forced single-set underruns, and the model check
+       ``lane_guard_failure_refills``
+     - closed
+   * - R15
+     - From becoming live until its first pair seeked, a lane read 512 samples behind
+       the write pointer, in ring words not written since the lane's reset. Whenever the
+       guard passed, the lane output whatever those words held, unknown in a four-state
+       simulation.
+     - medium
+     - The lane's samples are zero from the edge at which it becomes live until edge 3
+       of its first pair, selected by a multiplexer on the data, and the two sets after
+       that seek are zero as after any seek.
+     - ``+test=exact`` at becoming live, and the model check
+       ``lane_zero_until_first_seek``
+     - closed

@@ -147,12 +147,17 @@ Module                          Clock       Contents
                                             error
 ``sae_dpll``                    core        proportional-integral loop filter with shift gains, 40-bit
                                             phase accumulator, lock detect
+``sae_add``                     core        adder of the wide phase sums, whole or carry-select
+``sae_add_segment``             core        one segment of ``sae_add``, kept as a module of its own
+``sae_add_carry``               core        group generate and propagate of the segments below a carry
 ``sae_farrow``                  core        Farrow resampler of order ``FARROW_ORDER`` in Horner form,
                                             one beam per cycle
 ``sae_timebase``                core        ``sync_in`` synchronizer, 23-cycle set pattern, set count
 ``sae_out``                     core        128-bit output register and ``out_strobe``
 ``sae_axi_slave``               axi         AXI4-Lite handshakes and responses
 ``sae_regs``                    core        register file, status and sticky bits
+``sae_regs_lane``               core        one lane's registers with their own decode and read
+                                            multiplexer
 ``sae_lane``                    lane, core  one lane slice, instantiated four times
 ``sae_sync``                    any         two-flop synchronizer
 ``sae_reset_sync``              any         reset synchronizer with test bypass
@@ -181,7 +186,11 @@ sample per set. The phase therefore advances by 0.48 to 1.52 samples per set in 
 steps, so each set needs at most two new ring words. Consecutive words lie in different
 banks, so both are read in one cycle. The tap window holds the last ``FARROW_ORDER + 1``
 words. A seek reloads it over ``ceil((FARROW_ORDER + 1) / 2)`` read cycles, and the two
-sets after a seek are output as zero. The Farrow computes beam 0 and beam 1 of a set in
+sets after a seek are output as zero. A failed read guard invalidates the window, since a
+word read inside the guard may have been overwritten, so the failing set is zero and the
+next two sets reload the window as after a seek. Until the first pair of a live lane
+has seeked, the read point lies in words not written since the lane's reset, and every
+set is zero. The Farrow computes beam 0 and beam 1 of a set in
 consecutive cycles. With sets on 8 of every 23 cycles this keeps every order from 2 to 4
 at one set per 2.875 cycles, and strobes are never closer than two cycles.
 
@@ -496,6 +505,21 @@ take at most 5.5 ns, which leaves about 2.9 ns of the 8.434 ns for the wire into
 channel. The Farrow has one multiply-add per pipeline stage. The output registers have
 4.93 ns (8.695 less 0.261 less 3.5) for their clock-to-output and the wire to the east
 pins. AXI inputs and outputs have 9.87 ns (17.39 less 0.522 less 7.0) inside the block.
+
+Synthesis maps for area, and it relaxes any logic of a module that is faster than the
+module's slowest path, so a wide add inside a large module becomes a ripple chain. The
+time stamper's wide sums are therefore adders kept whole as modules of their own
+(``sae_add`` with a single segment), the three-operand ones after one carry-save level.
+The accumulator's add, the tightest, is a carry-select adder after one carry-save level.
+Its 8-bit segments and the lookahead carries between them are modules of their own, so
+that the carry out of the lowest segment passes one and-or gate to each segment's
+select. Every input of the accumulator's add comes from a flop beside it: the
+integrator's limit flags are registered with the integrator, and each lane keeps its own
+copy of the issue strobe. The loop filter also keeps its own copy of KI, loaded from the
+register file's next value, for its shifter. At edge 1 the three candidate errors for the
+three ranges of y are formed side by side and selected by y's range. The register file
+decodes each lane's registers in that lane's own module, so that no decoded enable
+crosses the block.
 
 11.4 Lane inputs
 ----------------

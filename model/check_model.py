@@ -554,8 +554,8 @@ def lane_start_and_zero_sets():
     expect(issued[0].phase == model.accumulator_start(8 + 5 // 3) + ONE or
            issued[0].phase == model.accumulator_start(8 + 5 // 3) + 2 * ONE,
            "first set phase %#x" % issued[0].phase)
-    expect([issue.zero for issue in issued[:4]] == [True, True, False, False],
-           "zero flags %s" % [issue.zero for issue in issued[:4]])
+    expect(all(issue.zero for issue in issued),
+           "set before the first pair not zero: %s" % [issue.zero for issue in issued])
     expect(lane.sticky["SEEKED"], "SEEKED not set at live")
 
 
@@ -608,7 +608,7 @@ def lane_seek_command():
     expect(seeks == [True, False, False, True], "seeks %s" % seeks)
 
 
-def closed_loop(ppm, pairs, settings=None):
+def closed_loop(ppm, pairs, settings=None, glitches=()):
     core_period = 1 / 115e6
     lane_period = 25e-9 / (1 + ppm * 1e-6)
     first_word = 37e-9
@@ -624,8 +624,52 @@ def closed_loop(ppm, pairs, settings=None):
             capture_edge = math.ceil((first_word + (word + 1) * lane_period) / core_period) + 3
             captures[capture_edge] = word % 1024
         capture = (captures.pop(edge), 0) if edge in captures else None
+        if edge in glitches:
+            written -= 505
         lane.edge(edge, edge >= 40, written % 1024, sync_event, capture)
     return lane
+
+
+@check
+def lane_zero_until_first_seek():
+    lane = closed_loop(0, 2)
+    edge3 = lane.pairs[0].edge0 + 3
+    before = [issue for issue in lane.sets if issue.edge < edge3]
+    after = [issue for issue in lane.sets if issue.edge >= edge3]
+    expect(len(before) > 20 and all(issue.zero for issue in before),
+           "set before edge 3 of the first pair not zero")
+    expect(any(issue.guard == model.GUARD_GOOD for issue in before),
+           "no good guard before the first seek, so the case shows nothing")
+    expect([issue.zero for issue in after[:3]] == [True, True, False],
+           "zero flags from edge 3 %s" % [issue.zero for issue in after[:3]])
+
+
+def issue_edge_after(edge):
+    while not model.is_issue(model.pattern_position(edge)):
+        edge += 1
+    return edge
+
+
+@check
+def lane_guard_failure_refills():
+    sync_period = 5000 * 23 // 8
+    first = issue_edge_after(3 * sync_period + 700)
+    second = issue_edge_after(first + 1)
+    clean = closed_loop(0, 5)
+    for glitches in ((first,), (first, second)):
+        lane = closed_loop(0, 5, glitches=glitches)
+        failing = [n for n, issue in enumerate(lane.sets) if issue.guard != model.GUARD_GOOD]
+        expect([lane.sets[n].edge for n in failing] == list(glitches),
+               "failing sets at %s" % [lane.sets[n].edge for n in failing])
+        zero = [n for n, issue in enumerate(lane.sets) if issue.zero and issue.edge > first - 100]
+        expect(zero == list(range(failing[0], failing[-1] + 3)), "zero sets %s" % zero)
+        expect([issue.phase for issue in lane.sets] == [issue.phase for issue in clean.sets],
+               "accumulator changed by the guard failure")
+        expect([(record.result.seek, record.result.locked, record.result.integrator)
+                for record in lane.pairs]
+               == [(record.result.seek, record.result.locked, record.result.integrator)
+                   for record in clean.pairs], "loop changed by the guard failure")
+        expect(lane.sticky["UNDERRUN"] and not clean.sticky["UNDERRUN"], "UNDERRUN not set")
 
 
 @check

@@ -474,6 +474,8 @@ class PairingWindow:
 # accumulator with the correction. The step at an edge uses the integrator
 # as it stood before that edge. A seek zeroes the first two sets issued at or
 # after the edge that loads its correction (or the edge of becoming live).
+# Every set from the edge of becoming live until edge 3 of the first pair is
+# zero as well. A failed read guard zeroes its own set and the next two.
 # At the edge of becoming live the start value replaces the step, and W is the
 # synchronized write pointer that the caller gives for that edge. The lane is
 # not yet live for pairing at that edge, so a sync event or capture given
@@ -525,6 +527,7 @@ class LaneSlice:
         self.loop = LoopState()
         self.pairing = PairingWindow(self.settings.pair_before, self.settings.pair_after)
         self.zero_sets = 0
+        self.unseeded = True
         self.flight = []
         self.awaiting_steer = []
         self.pairs = []
@@ -560,6 +563,7 @@ class LaneSlice:
             self.flight = []
             self.awaiting_steer = []
             self.zero_sets = ZERO_SETS_AFTER_SEEK
+            self.unseeded = True
             self.sticky["SEEKED"] = True
         else:
             correction = 0
@@ -568,6 +572,7 @@ class LaneSlice:
                     correction += record.result.correction
                     if record.result.seek:
                         self.zero_sets = ZERO_SETS_AFTER_SEEK
+                        self.unseeded = False
                         self.sticky["SEEKED"] = True
                     self.awaiting_steer.append(record)
             self.accumulator = accumulator_next(self.accumulator, issue, self.loop.integrator,
@@ -627,9 +632,11 @@ class LaneSlice:
         if status == GUARD_OVERRUN:
             self.sticky["OVERRUN"] = True
 
-        zero = self.zero_sets > 0 or status != GUARD_GOOD
+        zero = self.unseeded or self.zero_sets > 0 or status != GUARD_GOOD
         if self.zero_sets > 0:
             self.zero_sets -= 1
+        if status != GUARD_GOOD:
+            self.zero_sets = ZERO_SETS_AFTER_SEEK
 
         samples = (0, 0)
         if ring is not None and not zero:

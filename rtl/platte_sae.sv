@@ -67,20 +67,22 @@ module platte_sae #(
     // ------------------------------------------------------------------------
 
     logic        set_issue;
+    logic        set_issue_next;
     logic [29:0] sub_fraction;
     logic        sync_event;
     logic [4:0]  position;
     logic [31:0] set_count;
 
     sae_timebase u_timebase (
-        .clk          (core_clk),
-        .rst_n        (core_rst_sync_n),
-        .sync_in      (sync_in),
-        .set_issue    (set_issue),
-        .sub_fraction (sub_fraction),
-        .sync_event   (sync_event),
-        .position     (position),
-        .set_count    (set_count)
+        .clk            (core_clk),
+        .rst_n          (core_rst_sync_n),
+        .sync_in        (sync_in),
+        .set_issue      (set_issue),
+        .set_issue_next (set_issue_next),
+        .sub_fraction   (sub_fraction),
+        .sync_event     (sync_event),
+        .position       (position),
+        .set_count      (set_count)
     );
 
     // ------------------------------------------------------------------------
@@ -89,7 +91,7 @@ module platte_sae #(
 
     logic [3:0]       enable;
     logic [3:0][4:0]  kp;
-    logic [3:0][4:0]  ki;
+    logic [3:0][4:0]  ki_next;
     logic [3:0][7:0]  seek_threshold;
     logic [3:0][7:0]  lock_threshold;
     logic [3:0][25:0] offset;
@@ -135,11 +137,12 @@ module platte_sae #(
         .lane_data            (lane_data0),
         .lane_marker          (lane_marker0),
         .set_issue            (set_issue),
+        .set_issue_next       (set_issue_next),
         .sub_fraction         (sub_fraction),
         .sync_event           (sync_event),
         .enable               (enable[0]),
         .kp                   (kp[0]),
-        .ki                   (ki[0]),
+        .ki_next              (ki_next[0]),
         .seek_threshold       (seek_threshold[0]),
         .lock_threshold       (lock_threshold[0]),
         .offset               (offset[0]),
@@ -185,11 +188,12 @@ module platte_sae #(
         .lane_data            (lane_data1),
         .lane_marker          (lane_marker1),
         .set_issue            (set_issue),
+        .set_issue_next       (set_issue_next),
         .sub_fraction         (sub_fraction),
         .sync_event           (sync_event),
         .enable               (enable[1]),
         .kp                   (kp[1]),
-        .ki                   (ki[1]),
+        .ki_next              (ki_next[1]),
         .seek_threshold       (seek_threshold[1]),
         .lock_threshold       (lock_threshold[1]),
         .offset               (offset[1]),
@@ -235,11 +239,12 @@ module platte_sae #(
         .lane_data            (lane_data2),
         .lane_marker          (lane_marker2),
         .set_issue            (set_issue),
+        .set_issue_next       (set_issue_next),
         .sub_fraction         (sub_fraction),
         .sync_event           (sync_event),
         .enable               (enable[2]),
         .kp                   (kp[2]),
-        .ki                   (ki[2]),
+        .ki_next              (ki_next[2]),
         .seek_threshold       (seek_threshold[2]),
         .lock_threshold       (lock_threshold[2]),
         .offset               (offset[2]),
@@ -285,11 +290,12 @@ module platte_sae #(
         .lane_data            (lane_data3),
         .lane_marker          (lane_marker3),
         .set_issue            (set_issue),
+        .set_issue_next       (set_issue_next),
         .sub_fraction         (sub_fraction),
         .sync_event           (sync_event),
         .enable               (enable[3]),
         .kp                   (kp[3]),
-        .ki                   (ki[3]),
+        .ki_next              (ki_next[3]),
         .seek_threshold       (seek_threshold[3]),
         .lock_threshold       (lock_threshold[3]),
         .offset               (offset[3]),
@@ -403,7 +409,7 @@ module platte_sae #(
         .sync_event           (sync_event),
         .enable               (enable),
         .kp                   (kp),
-        .ki                   (ki),
+        .ki_next              (ki_next),
         .seek_threshold       (seek_threshold),
         .lock_threshold       (lock_threshold),
         .offset               (offset),

@@ -12,7 +12,7 @@ module sae_dpll (
     input  logic        pair_loaded,
     input  logic [39:0] phase_error,
     input  logic [4:0]  kp,
-    input  logic [4:0]  ki,
+    input  logic [4:0]  ki_next,
     input  logic [7:0]  seek_threshold,
     input  logic [7:0]  lock_threshold,
     input  logic        seek_command,
@@ -29,6 +29,19 @@ module sae_dpll (
     // ------------------------------------------------------------------------
     // Filter state
     // ------------------------------------------------------------------------
+
+    // KI is held here as a copy of the register file's field, loaded from
+    // the same next value and reset to the same value, so that it always
+    // equals the field.
+    logic [4:0] ki;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ki <= 5'd12;
+        end else begin
+            ki <= ki_next;
+        end
+    end
 
     logic signed [26:0] integral_raw;
     logic               integral_cleared;
@@ -140,18 +153,18 @@ module sae_dpll (
     // not fit in 26 bits drives the integrator to its limit anyway, so the
     // register then takes a value beyond the limit and the adder needs no
     // clamp in front. A clear only sets a flag that reads as zero, because
-    // live and start arrive late from across the block.
+    // live and start arrive late from across the block. The two limit flags
+    // are registered with the sum, so that the limit selects come straight
+    // from flops on the way into the accumulator.
     logic signed [25:0] integral_shifted;
     logic signed [26:0] integral_beyond;
+    logic signed [26:0] integral_next;
     logic               integrator_high;
     logic               integrator_low;
     logic signed [24:0] integrator;
 
     assign integral_shifted = 26'(error >>> ki);
     assign integral_beyond  = {phase_error[39], ~phase_error[39], 25'd0};
-
-    assign integrator_high = ~integral_raw[26] & (|integral_raw[25:24]);
-    assign integrator_low  = integral_raw[26] & ~(&integral_raw[25:24]);
 
     always_comb begin
         if (integral_cleared) begin
@@ -223,11 +236,17 @@ module sae_dpll (
     // Integrator
     // The sum is loaded with every pair, and the flag decides whether it
     // counts. KI = 31 holds both.
+    assign integral_next = integral_fits ? integral_sum : integral_beyond;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            integral_raw <= '0;
+            integral_raw    <= '0;
+            integrator_high <= 1'b0;
+            integrator_low  <= 1'b0;
         end else if (pair_loaded && ki != 5'd31) begin
-            integral_raw <= integral_fits ? integral_sum : integral_beyond;
+            integral_raw    <= integral_next;
+            integrator_high <= ~integral_next[26] & (|integral_next[25:24]);
+            integrator_low  <= integral_next[26] & ~(&integral_next[25:24]);
         end
     end
 
@@ -283,37 +302,41 @@ module sae_dpll (
 
     // The step is 2^30 + i, which lies in (0, 2^31), so it is the
     // integrator with bit 30 inverted. Phase, step and correction meet in
-    // one 3:2 carry-save level ahead of a 40-bit add. A second add without
-    // the step runs beside it, so that set_issue, which comes from the time
-    // base across the block, selects at the end instead of starting the add.
+    // one 3:2 carry-save level ahead of a 40-bit add. set_issue is the lane's
+    // own copy of the time base's flop, so it gates the step without a trip
+    // across the block.
     logic [39:0] step;
+    logic [39:0] step_addend;
     logic [39:0] correction_addend;
     logic [39:0] carry_save_sum;
     logic [39:0] carry_save_carry;
-    logic [39:0] phase_stepped;
-    logic [39:0] phase_held;
+    logic [39:0] phase_next;
 
     assign step              = {9'd0, ~integrator[24], {5{integrator[24]}}, integrator};
+    assign step_addend       = set_issue ? step : '0;
     assign correction_addend = correction_pending ? correction : '0;
 
-    assign carry_save_sum         = phase ^ step ^ correction_addend;
+    assign carry_save_sum         = phase ^ step_addend ^ correction_addend;
     assign carry_save_carry[0]    = 1'b0;
-    assign carry_save_carry[39:1] = (phase[38:0] & step[38:0])
+    assign carry_save_carry[39:1] = (phase[38:0] & step_addend[38:0])
                                   | (phase[38:0] & correction_addend[38:0])
-                                  | (step[38:0] & correction_addend[38:0]);
+                                  | (step_addend[38:0] & correction_addend[38:0]);
 
-    assign phase_stepped = carry_save_sum + carry_save_carry;
-    assign phase_held    = phase + correction_addend;
+    sae_add #(.WIDTH(40), .SEGMENT(8)) u_phase_next (
+        .a         (carry_save_sum),
+        .b         (carry_save_carry),
+        .carry_in  (1'b0),
+        .sum       (phase_next),
+        .carry_out ()
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase <= '0;
         end else if (start) begin
             phase <= {~start_pointer[9], start_pointer[8:0], 30'd0};
-        end else if (set_issue) begin
-            phase <= phase_stepped;
         end else begin
-            phase <= phase_held;
+            phase <= phase_next;
         end
     end
 

@@ -13,11 +13,12 @@ module sae_lane #(
     input  logic [15:0] lane_data,
     input  logic        lane_marker,
     input  logic        set_issue,
+    input  logic        set_issue_next,
     input  logic [29:0] sub_fraction,
     input  logic        sync_event,
     input  logic        enable,
     input  logic [4:0]  kp,
-    input  logic [4:0]  ki,
+    input  logic [4:0]  ki_next,
     input  logic [7:0]  seek_threshold,
     input  logic [7:0]  lock_threshold,
     input  logic [25:0] offset,
@@ -229,6 +230,23 @@ module sae_lane #(
     );
 
     // ------------------------------------------------------------------------
+    // Issue strobe for the accumulator
+    // ------------------------------------------------------------------------
+
+    // The accumulator adds the step under set_issue. A copy of the time
+    // base's flop beside each lane keeps that strobe off a net across the
+    // block. It resets to 1 as the original does.
+    logic issue_copy;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            issue_copy <= 1'b1;
+        end else begin
+            issue_copy <= set_issue_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Core-side units
     // ------------------------------------------------------------------------
 
@@ -245,6 +263,7 @@ module sae_lane #(
         .rst_n            (core_rst_n),
         .live             (live),
         .set_issue        (set_issue),
+        .start            (start),
         .seek_edge        (seek_edge),
         .base_sample      (phase[39:30]),
         .mu               (phase[29:16]),
@@ -299,11 +318,11 @@ module sae_lane #(
         .live           (live),
         .start          (start),
         .start_pointer  (write_pointer),
-        .set_issue      (set_issue),
+        .set_issue      (issue_copy),
         .pair_loaded    (pair_loaded),
         .phase_error    (phase_error),
         .kp             (kp),
-        .ki             (ki),
+        .ki_next        (ki_next),
         .seek_threshold (seek_threshold),
         .lock_threshold (lock_threshold),
         .seek_command   (seek_command),

@@ -26,7 +26,7 @@ module sae_regs #(
     // lane configuration
     output logic [3:0]       enable,
     output logic [3:0][4:0]  kp,
-    output logic [3:0][4:0]  ki,
+    output logic [3:0][4:0]  ki_next,
     output logic [3:0][7:0]  seek_threshold,
     output logic [3:0][7:0]  lock_threshold,
     output logic [3:0][25:0] offset,
@@ -74,20 +74,6 @@ module sae_regs #(
     localparam logic [3:0] PAIR_WINDOW   = 4'd7;
     localparam logic [3:0] GUARD         = 4'd8;
 
-    localparam logic [3:0] LOOP          = 4'd0;
-    localparam logic [3:0] OFFSET        = 4'd1;
-    localparam logic [3:0] DELAY         = 4'd2;
-    localparam logic [3:0] COMMAND       = 4'd3;
-    localparam logic [3:0] LANE_STATUS   = 4'd4;
-    localparam logic [3:0] MARKER        = 4'd5;
-    localparam logic [3:0] PHASE_ERROR   = 4'd6;
-    localparam logic [3:0] SYNC_PHASE    = 4'd7;
-    localparam logic [3:0] ARRIVAL       = 4'd8;
-    localparam logic [3:0] FREQUENCY     = 4'd9;
-    localparam logic [3:0] STEER         = 4'd10;
-    localparam logic [3:0] DROP_COUNT    = 4'd11;
-    localparam logic [3:0] PHASE         = 4'd12;
-
     localparam logic [31:0] ID_VALUE = {24'h5AE100, 4'h0, 4'(FARROW_ORDER)};
 
     // ------------------------------------------------------------------------
@@ -100,8 +86,6 @@ module sae_regs #(
     logic        write_access;
     logic [31:0] strobe_mask;
     logic        global_select;
-    logic        lane_select;
-    logic [1:0]  lane_index;
     logic [3:0]  register_index;
     logic        global_write;
 
@@ -109,8 +93,6 @@ module sae_regs #(
     assign write_access   = carry_out & request_write;
     assign strobe_mask    = {{8{request_strobe[3]}}, {8{request_strobe[2]}}, {8{request_strobe[1]}}, {8{request_strobe[0]}}};
     assign global_select  = (request_address[9:4] == 6'd0);
-    assign lane_select    = (request_address[9:6] == 4'd1);
-    assign lane_index     = request_address[5:4];
     assign register_index = request_address[3:0];
     assign global_write   = write_access & global_select;
 
@@ -176,153 +158,62 @@ module sae_regs #(
     // Lane registers
     // ------------------------------------------------------------------------
 
+    // Each lane's registers are a module of their own with their own decode,
+    // so that no decoded enable is shared across the block.
     logic [3:0][31:0] lane_read;
 
     for (genvar n = 0; n < 4; n++) begin : g_lane
-
-        logic        lane_write;
-        logic [6:0]  sticky;
-        logic [6:0]  sticky_set;
-        logic [6:0]  sticky_clear;
-        logic [9:0]  marker_value;
-        logic [31:0] phase_error_value;
-        logic [31:0] sync_phase_value;
-        logic [31:0] arrival_value;
-        logic [7:0]  steer_last;
-        logic [7:0]  steer_largest;
-        logic [15:0] drop_count;
-        logic [16:0] drop_sum;
-
-        assign lane_write = write_access & lane_select & (lane_index == 2'(n));
-
-        // configuration
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                kp[n]             <= 5'd4;
-                ki[n]             <= 5'd12;
-                seek_threshold[n] <= 8'd4;
-                lock_threshold[n] <= 8'd128;
-                offset[n]         <= 26'h200_0000;
-                delay[n]          <= '0;
-            end else if (lane_write) begin
-                if (register_index == LOOP) begin
-                    kp[n]             <= (kp[n] & ~strobe_mask[4:0]) | (request_data[4:0] & strobe_mask[4:0]);
-                    ki[n]             <= (ki[n] & ~strobe_mask[12:8]) | (request_data[12:8] & strobe_mask[12:8]);
-                    seek_threshold[n] <= (seek_threshold[n] & ~strobe_mask[23:16]) | (request_data[23:16] & strobe_mask[23:16]);
-                    lock_threshold[n] <= (lock_threshold[n] & ~strobe_mask[31:24]) | (request_data[31:24] & strobe_mask[31:24]);
-                end
-                if (register_index == OFFSET) begin
-                    offset[n] <= (offset[n] & ~strobe_mask[25:0]) | (request_data[25:0] & strobe_mask[25:0]);
-                end
-                if (register_index == DELAY) begin
-                    delay[n] <= (delay[n] & ~strobe_mask[25:0]) | (request_data[25:0] & strobe_mask[25:0]);
-                end
-            end
-        end
-
-        // seek command pulse
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                seek_command[n] <= 1'b0;
-            end else begin
-                seek_command[n] <= lane_write & (register_index == COMMAND) & request_strobe[0] & request_data[0];
-            end
-        end
-
-        // Sticky bits, write 1 to clear. A set at the same edge wins.
-        assign sticky_set = {seeked[n], marker_missed[n], marker_unmatched[n], marker_dropped_event[n],
-                             overrun[n], underrun[n], lock_lost[n]};
-        assign sticky_clear = (lane_write && register_index == LANE_STATUS) ? request_data[14:8] & strobe_mask[14:8] : 7'd0;
-
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                sticky <= '0;
-            end else begin
-                sticky <= (sticky & ~sticky_clear) | sticky_set;
-            end
-        end
-
-        // pair and sync records
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                marker_value      <= '0;
-                phase_error_value <= '0;
-                arrival_value     <= '0;
-            end else if (pair_loaded[n]) begin
-                marker_value      <= marker[n];
-                phase_error_value <= phase_error[n][39:8];
-                arrival_value     <= arrival[n][39:8];
-            end
-        end
-
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                sync_phase_value <= '0;
-            end else if (sync_loaded[n]) begin
-                sync_phase_value <= sync_phase[n][39:8];
-            end
-        end
-
-        // steering latency
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                steer_last    <= '0;
-                steer_largest <= '0;
-            end else if (steer_loaded[n]) begin
-                steer_last <= steer_cycles[n];
-                if (steer_cycles[n] > steer_largest) begin
-                    steer_largest <= steer_cycles[n];
-                end
-            end
-        end
-
-        // dropped markers, saturating
-        assign drop_sum = {1'b0, drop_count} + {14'd0, dropped_count[n]};
-
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                drop_count <= '0;
-            end else if (marker_dropped_event[n]) begin
-                drop_count <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
-            end
-        end
-
-        // read
-        always_comb begin
-            case (register_index)
-                LOOP:        lane_read[n] = {lock_threshold[n], seek_threshold[n], 3'd0, ki[n], 3'd0, kp[n]};
-                OFFSET:      lane_read[n] = {6'd0, offset[n]};
-                DELAY:       lane_read[n] = {6'd0, delay[n]};
-                LANE_STATUS: lane_read[n] = {17'd0, sticky, 5'd0, no_clock[n], locked[n], live[n]};
-                MARKER:      lane_read[n] = {22'd0, marker_value};
-                PHASE_ERROR: lane_read[n] = phase_error_value;
-                SYNC_PHASE:  lane_read[n] = sync_phase_value;
-                ARRIVAL:     lane_read[n] = arrival_value;
-                FREQUENCY:   lane_read[n] = frequency[n];
-                STEER:       lane_read[n] = {16'd0, steer_largest, steer_last};
-                DROP_COUNT:  lane_read[n] = {16'd0, drop_count};
-                PHASE:       lane_read[n] = phase[n][39:8];
-                default:     lane_read[n] = '0;
-            endcase
-        end
-
+        sae_regs_lane #(
+            .LANE (n)
+        ) u_lane (
+            .clk                  (clk),
+            .rst_n                (rst_n),
+            .request              (request),
+            .request_write        (request_write),
+            .request_address      (request_address),
+            .request_data         (request_data),
+            .request_strobe       (request_strobe),
+            .kp                   (kp[n]),
+            .ki_next              (ki_next[n]),
+            .seek_threshold       (seek_threshold[n]),
+            .lock_threshold       (lock_threshold[n]),
+            .offset               (offset[n]),
+            .delay                (delay[n]),
+            .seek_command         (seek_command[n]),
+            .live                 (live[n]),
+            .locked               (locked[n]),
+            .no_clock             (no_clock[n]),
+            .phase                (phase[n]),
+            .frequency            (frequency[n]),
+            .lock_lost            (lock_lost[n]),
+            .underrun             (underrun[n]),
+            .overrun              (overrun[n]),
+            .marker_dropped_event (marker_dropped_event[n]),
+            .dropped_count        (dropped_count[n]),
+            .marker_unmatched     (marker_unmatched[n]),
+            .marker_missed        (marker_missed[n]),
+            .seeked               (seeked[n]),
+            .sync_loaded          (sync_loaded[n]),
+            .sync_phase           (sync_phase[n]),
+            .pair_loaded          (pair_loaded[n]),
+            .marker               (marker[n]),
+            .phase_error          (phase_error[n]),
+            .arrival              (arrival[n]),
+            .steer_loaded         (steer_loaded[n]),
+            .steer_cycles         (steer_cycles[n]),
+            .lane_read            (lane_read[n])
+        );
     end
 
     // ------------------------------------------------------------------------
     // Response
     // ------------------------------------------------------------------------
 
+    // Each lane's read is zero unless that lane is addressed.
     logic [31:0] read_value;
 
-    always_comb begin
-        if (global_select) begin
-            read_value = global_read;
-        end else if (lane_select) begin
-            read_value = lane_read[lane_index];
-        end else begin
-            read_value = '0;
-        end
-    end
+    assign read_value = (global_select ? global_read : '0)
+                      | lane_read[0] | lane_read[1] | lane_read[2] | lane_read[3];
 
     // These flops have no reset, so that the acknowledge keeps following the
     // request through a core reset. The reset level itself is sampled as the

@@ -10,6 +10,7 @@ module sae_ring_rd #(
     input  logic                          rst_n,
     input  logic                          live,
     input  logic                          set_issue,
+    input  logic                          start,
     input  logic                          seek_edge,
     input  logic [9:0]                    base_sample,
     input  logic [13:0]                   mu,
@@ -41,20 +42,42 @@ module sae_ring_rd #(
     end
 
     // ------------------------------------------------------------------------
-    // Sets after a seek
+    // Sets after a seek or a guard failure
     // ------------------------------------------------------------------------
 
     // The first two sets issued at or after a seek are output as zero. They
-    // also reload the older taps of the window with a second read.
+    // also reload the older taps of the window with a second read. A guard
+    // failure is registered in the cycle after its issue edge and refills
+    // the window the same way, which is early enough because issues are at
+    // least two edges apart.
     logic [1:0] zero_count;
+    logic       refill;
+    logic       refill_edge;
+
+    assign refill_edge = seek_edge | refill;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             zero_count <= '0;
-        end else if (seek_edge) begin
+        end else if (refill_edge) begin
             zero_count <= set_issue ? 2'd1 : 2'd2;
         end else if (set_issue && zero_count != 2'd0) begin
             zero_count <= zero_count - 2'd1;
+        end
+    end
+
+    // Until the first pair has seeked, the read point lies in words not
+    // written since the lane's reset, so every set is zero. start is also a
+    // seek edge, so the next seek edge is that of the first pair.
+    logic unseeded;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            unseeded <= 1'b1;
+        end else if (start) begin
+            unseeded <= 1'b1;
+        end else if (seek_edge) begin
+            unseeded <= 1'b0;
         end
     end
 
@@ -78,9 +101,9 @@ module sae_ring_rd #(
         end else begin
             issued        <= set_issue;
             issued_live   <= set_issue & live;
-            seek_zero     <= seek_edge | (zero_count != 2'd0);
-            reload_first  <= seek_edge | (zero_count == 2'd2);
-            reload_second <= ~seek_edge & (zero_count == 2'd1);
+            seek_zero     <= refill_edge | (zero_count != 2'd0);
+            reload_first  <= refill_edge | (zero_count == 2'd2);
+            reload_second <= ~refill_edge & (zero_count == 2'd1);
         end
     end
 
@@ -107,9 +130,11 @@ module sae_ring_rd #(
         if (!rst_n) begin
             underrun <= 1'b0;
             overrun  <= 1'b0;
+            refill   <= 1'b0;
         end else begin
             underrun <= issued_live & guard_low;
             overrun  <= issued_live & guard_high;
+            refill   <= issued_live & (guard_low | guard_high);
         end
     end
 
@@ -189,40 +214,37 @@ module sae_ring_rd #(
     // Stage 2 is loaded with the read address, stage 3 while the macro reads,
     // stage 4 when the read data is captured. The window takes the set at the
     // next edge.
-    logic [1:0]  advance_stage [2:4];
-    logic        odd_first_stage [2:4];
+    logic [1:0]  advance_stage [2:3];
+    logic        odd_first_stage [2:3];
     logic [13:0] mu_stage [2:4];
-    logic        write_stage [2:4];
+    logic        write_stage [2:3];
     logic        zero_stage [2:4];
     logic        reload_odd_first [3:4];
     logic        reload_upper_stage [3:4];
     logic        reload_stage [3:4];
-    logic        reload_write;
-    logic        reload_odd_first_write;
-    logic        reload_upper_write;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int s = 2; s <= 4; s++) begin
+            for (int s = 2; s <= 3; s++) begin
                 write_stage[s] <= 1'b0;
-                zero_stage[s]  <= 1'b1;
+            end
+            for (int s = 2; s <= 4; s++) begin
+                zero_stage[s] <= 1'b1;
             end
             for (int s = 3; s <= 4; s++) begin
                 reload_stage[s] <= 1'b0;
             end
-            reload_write <= 1'b0;
-            tap_strobe   <= 1'b0;
-            tap_zero     <= 1'b1;
+            tap_strobe <= 1'b0;
+            tap_zero   <= 1'b1;
         end else begin
-            write_stage[2] <= issued_live;
-            zero_stage[2]  <= ~issued_live | seek_zero | guard_low | guard_high;
+            write_stage[2]  <= issued_live;
+            zero_stage[2]   <= ~issued_live | seek_zero | unseeded | guard_low | guard_high;
             reload_stage[3] <= reload_pending;
+            write_stage[3]  <= write_stage[2];
             for (int s = 3; s <= 4; s++) begin
-                write_stage[s] <= write_stage[s-1];
-                zero_stage[s]  <= zero_stage[s-1];
+                zero_stage[s] <= zero_stage[s-1];
             end
             reload_stage[4] <= reload_stage[3];
-            reload_write    <= reload_stage[4];
             tap_strobe      <= issued_delayed[3];
             tap_zero        <= zero_stage[4];
         end
@@ -234,15 +256,70 @@ module sae_ring_rd #(
         mu_stage[2]           <= mu;
         reload_odd_first[3]   <= reload_pair[0];
         reload_upper_stage[3] <= reload_upper;
+        advance_stage[3]      <= advance_stage[2];
+        odd_first_stage[3]    <= odd_first_stage[2];
         for (int s = 3; s <= 4; s++) begin
-            advance_stage[s]   <= advance_stage[s-1];
-            odd_first_stage[s] <= odd_first_stage[s-1];
-            mu_stage[s]        <= mu_stage[s-1];
+            mu_stage[s] <= mu_stage[s-1];
         end
-        reload_odd_first[4]    <= reload_odd_first[3];
-        reload_upper_stage[4]  <= reload_upper_stage[3];
-        reload_odd_first_write <= reload_odd_first[4];
-        reload_upper_write     <= reload_upper_stage[4];
+        reload_odd_first[4]   <= reload_odd_first[3];
+        reload_upper_stage[4] <= reload_upper_stage[3];
+    end
+
+    // ------------------------------------------------------------------------
+    // Window word sources
+    // ------------------------------------------------------------------------
+
+    // The source of every window word is decoded one edge ahead into flops
+    // of its own, so that no control signal fans out across the whole
+    // window. A set's write takes priority over a reload.
+    logic [TAPS-1:0] take_any;
+    logic [TAPS-1:0] take_even;
+    logic [TAPS-1:0] take_odd;
+    logic [TAPS-1:0] take_next;
+    logic [TAPS-1:0] take_even_next;
+    logic [TAPS-1:0] take_odd_next;
+    logic [TAPS-1:0] take_next_next;
+    logic [TAPS-1:0] take_after_next_next;
+
+    always_comb begin
+        take_even_next       = '0;
+        take_odd_next        = '0;
+        take_next_next       = '0;
+        take_after_next_next = '0;
+        if (write_stage[3]) begin
+            for (int j = 0; j <= TAPS - 3; j++) begin
+                take_next_next[j]       = (advance_stage[3] == 2'd1);
+                take_after_next_next[j] = advance_stage[3][1];
+            end
+            take_odd_next[TAPS-2]  = odd_first_stage[3];
+            take_even_next[TAPS-2] = ~odd_first_stage[3];
+            take_even_next[TAPS-1] = odd_first_stage[3];
+            take_odd_next[TAPS-1]  = ~odd_first_stage[3];
+        end else if (reload_stage[4] && reload_upper_stage[4]) begin
+            take_odd_next[1]  = reload_odd_first[4];
+            take_even_next[1] = ~reload_odd_first[4];
+            take_even_next[2] = reload_odd_first[4];
+            take_odd_next[2]  = ~reload_odd_first[4];
+        end else if (reload_stage[4]) begin
+            take_odd_next[0]  = reload_odd_first[4];
+            take_even_next[0] = ~reload_odd_first[4];
+            take_even_next[1] = reload_odd_first[4];
+            take_odd_next[1]  = ~reload_odd_first[4];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            take_any        <= '0;
+            take_even       <= '0;
+            take_odd        <= '0;
+            take_next       <= '0;
+        end else begin
+            take_any        <= take_even_next | take_odd_next | take_next_next | take_after_next_next;
+            take_even       <= take_even_next;
+            take_odd        <= take_odd_next;
+            take_next       <= take_next_next;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -253,38 +330,32 @@ module sae_ring_rd #(
     logic [31:0] even_word;
     logic [31:0] odd_word;
     logic [31:0] window [0:TAPS-1];
-    logic [31:0] older_word;
-    logic [31:0] newer_word;
-    logic [31:0] reload_older_word;
-    logic [31:0] reload_newer_word;
 
     always_ff @(posedge gated_clk) begin
         even_word <= even_read_data;
         odd_word  <= odd_read_data;
     end
 
-    assign older_word        = odd_first_stage[4] ? odd_word : even_word;
-    assign newer_word        = odd_first_stage[4] ? even_word : odd_word;
-    assign reload_older_word = reload_odd_first_write ? odd_word : even_word;
-    assign reload_newer_word = reload_odd_first_write ? even_word : odd_word;
+    // The load enable of each word is a flop of its own, so that the enable
+    // of the word's 32 flops is never formed from the source selects.
+    logic [31:0] word_source [0:TAPS-1];
+
+    always_comb begin
+        for (int j = 0; j < TAPS; j++) begin
+            word_source[j] = take_even[j] ? even_word : odd_word;
+        end
+        for (int j = 0; j <= TAPS - 3; j++) begin
+            if (!take_even[j] && !take_odd[j]) begin
+                word_source[j] = take_next[j] ? window[j+1] : window[j+2];
+            end
+        end
+    end
 
     always_ff @(posedge gated_clk) begin
-        if (write_stage[4]) begin
-            for (int j = 0; j <= TAPS - 3; j++) begin
-                case (advance_stage[4])
-                    2'd0:    window[j] <= window[j];
-                    2'd1:    window[j] <= window[j+1];
-                    default: window[j] <= window[j+2];
-                endcase
+        for (int j = 0; j < TAPS; j++) begin
+            if (take_any[j]) begin
+                window[j] <= word_source[j];
             end
-            window[TAPS-2] <= older_word;
-            window[TAPS-1] <= newer_word;
-        end else if (reload_write && reload_upper_write) begin
-            window[1] <= reload_older_word;
-            window[2] <= reload_newer_word;
-        end else if (reload_write) begin
-            window[0] <= reload_older_word;
-            window[1] <= reload_newer_word;
         end
     end
 

@@ -7,6 +7,7 @@ module sae_timebase (
     input  logic        rst_n,
     input  logic        sync_in,
     output logic        set_issue,
+    output logic        set_issue_next,
     output logic [29:0] sub_fraction,
     output logic        sync_event,
     output logic [4:0]  position,
@@ -37,6 +38,9 @@ module sae_timebase (
         end
     end
 
+    // The lanes keep copies of set_issue, loaded from set_issue_next.
+    assign set_issue_next = (next_edge_count == 2'd0);
+
     // The reset values make the first edge after reset load position 0, an
     // issue edge.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -48,7 +52,7 @@ module sae_timebase (
         end else begin
             position   <= next_position;
             edge_count <= next_edge_count;
-            set_issue  <= (next_edge_count == 2'd0);
+            set_issue  <= set_issue_next;
             case (next_edge_count)
                 2'd1:    sub_fraction <= FRACTION_ONE;
                 2'd2:    sub_fraction <= FRACTION_TWO;

@@ -152,13 +152,20 @@ module sae_timestamp (
     logic [39:0] marker_phase;
     logic [9:0]  marker_stamped;
 
+    // F(c) is taken at every edge, so that the late live gate of the
+    // capture stays out of its enable. Only the copy taken at an event edge
+    // is ever read.
     always_ff @(posedge clk) begin
-        if (capture || sync_event) begin
-            fraction_held <= sub_fraction;
-        end
+        fraction_held <= sub_fraction;
     end
 
-    assign phase_now = phase + 40'(fraction_held);
+    sae_add #(.WIDTH(40), .SEGMENT(40)) u_phase_now (
+        .a         (phase),
+        .b         (40'(fraction_held)),
+        .carry_in  (1'b0),
+        .sum       (phase_now),
+        .carry_out ()
+    );
 
     always_ff @(posedge clk) begin
         if (capture_delayed) begin
@@ -182,12 +189,6 @@ module sae_timestamp (
     logic        pair_delayed;
     logic        pair_stamped;
     logic        pair_registered;
-    logic [39:0] arrival_next;
-    logic [39:0] clamp_input;
-    logic [39:0] clamp_input_next;
-    logic [39:0] error_base;
-    logic [39:0] error_base_next;
-    logic [29:0] sub_sample;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -211,9 +212,67 @@ module sae_timestamp (
         end
     end
 
-    assign arrival_next     = marker_phase - sync_phase;
-    assign clamp_input_next = marker_phase - sync_phase - {delay, 14'd0};
-    assign error_base_next  = {marker_stamped, 30'd0} + {offset, 14'd0} - sync_phase;
+    // ------------------------------------------------------------------------
+    // Edge 0: arrival, clamp input and error base
+    // ------------------------------------------------------------------------
+
+    // Each difference adds the inverted subtrahends, and the three-operand
+    // sums pass one carry-save level first. The clamp input needs +2 for its
+    // two inversions, one as bit 0 of the carry vector and one as carry in.
+    logic [39:0] marker_term;
+    logic [39:0] offset_term;
+    logic [39:0] delay_inverted;
+    logic [39:0] sync_inverted;
+    logic [39:0] clamp_save_sum;
+    logic [39:0] clamp_save_carry;
+    logic [39:0] base_save_sum;
+    logic [39:0] base_save_carry;
+    logic [39:0] arrival_next;
+    logic [39:0] clamp_input_next;
+    logic [39:0] error_base_next;
+    logic [39:0] clamp_input;
+    logic [39:0] error_base;
+
+    assign marker_term    = {marker_stamped, 30'd0};
+    assign offset_term    = {offset, 14'd0};
+    assign delay_inverted = ~{delay, 14'd0};
+    assign sync_inverted  = ~sync_phase;
+
+    assign clamp_save_sum         = marker_phase ^ sync_inverted ^ delay_inverted;
+    assign clamp_save_carry[0]    = 1'b1;
+    assign clamp_save_carry[39:1] = (marker_phase[38:0] & sync_inverted[38:0])
+                                  | (marker_phase[38:0] & delay_inverted[38:0])
+                                  | (sync_inverted[38:0] & delay_inverted[38:0]);
+
+    assign base_save_sum         = marker_term ^ offset_term ^ sync_inverted;
+    assign base_save_carry[0]    = 1'b0;
+    assign base_save_carry[39:1] = (marker_term[38:0] & offset_term[38:0])
+                                 | (marker_term[38:0] & sync_inverted[38:0])
+                                 | (offset_term[38:0] & sync_inverted[38:0]);
+
+    sae_add #(.WIDTH(40), .SEGMENT(40)) u_arrival (
+        .a         (marker_phase),
+        .b         (sync_inverted),
+        .carry_in  (1'b1),
+        .sum       (arrival_next),
+        .carry_out ()
+    );
+
+    sae_add #(.WIDTH(40), .SEGMENT(40)) u_clamp_input (
+        .a         (clamp_save_sum),
+        .b         (clamp_save_carry),
+        .carry_in  (1'b1),
+        .sum       (clamp_input_next),
+        .carry_out ()
+    );
+
+    sae_add #(.WIDTH(40), .SEGMENT(40)) u_error_base (
+        .a         (base_save_sum),
+        .b         (base_save_carry),
+        .carry_in  (1'b1),
+        .sum       (error_base_next),
+        .carry_out ()
+    );
 
     always_ff @(posedge clk) begin
         if (pair_stamped) begin
@@ -224,19 +283,48 @@ module sae_timestamp (
         end
     end
 
-    always_comb begin
-        if (clamp_input[39]) begin
-            sub_sample = '0;
-        end else if (|clamp_input[38:30]) begin
-            sub_sample = {30{1'b1}};
-        end else begin
-            sub_sample = clamp_input[29:0];
-        end
-    end
+    // ------------------------------------------------------------------------
+    // Edge 1: phase error
+    // ------------------------------------------------------------------------
+
+    // The three values of delta give three candidate errors, formed side by
+    // side and selected by the range of y. delta is below 2^30, so only the
+    // low 30 bits are subtracted and the upper bits take the borrow.
+    logic [29:0] fitted_lower;
+    logic        fitted_carry;
+    logic [29:0] limited_lower;
+    logic        limited_carry;
+    logic [9:0]  base_upper_less;
+    logic [39:0] error_fitted;
+    logic [39:0] error_limited;
+    logic        clamp_negative;
+    logic        clamp_high;
+
+    sae_add #(.WIDTH(30), .SEGMENT(30)) u_error_fitted (
+        .a         (error_base[29:0]),
+        .b         (~clamp_input[29:0]),
+        .carry_in  (1'b1),
+        .sum       (fitted_lower),
+        .carry_out (fitted_carry)
+    );
+
+    assign {limited_carry, limited_lower} = {1'b0, error_base[29:0]} + 31'd1;
+
+    assign base_upper_less = error_base[39:30] - 10'd1;
+    assign error_fitted    = {fitted_carry ? error_base[39:30] : base_upper_less, fitted_lower};
+    assign error_limited   = {limited_carry ? error_base[39:30] : base_upper_less, limited_lower};
+    assign clamp_negative  = clamp_input[39];
+    assign clamp_high      = |clamp_input[38:30];
 
     always_ff @(posedge clk) begin
         if (pair_registered) begin
-            phase_error <= error_base - 40'(sub_sample);
+            if (clamp_negative) begin
+                phase_error <= error_base;
+            end else if (clamp_high) begin
+                phase_error <= error_limited;
+            end else begin
+                phase_error <= error_fitted;
+            end
         end
     end
 
