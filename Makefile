@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile  Synthesis, floorplan and placement of the Platte-SAE block
+# Makefile  Flow, checks and sign-off of the Platte-SAE block
 # ============================================================================
 
 SHELL       := bash
@@ -90,6 +90,109 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.stamp
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/place.log
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Three sessions: the trees with functional repair, hold repair in shift
+# mode, and the functional check with the stage's report.
+.PHONY: cts
+
+cts: $(FLOW_BUILD)/cts.odb
+
+CTS_SCRIPTS = flow/scripts/cts.tcl flow/scripts/cts_shift.tcl flow/scripts/cts_final.tcl \
+              flow/scripts/clock_trunk.tcl flow/scripts/clock_report.tcl
+
+$(FLOW_BUILD)/cts.stamp: INPUTS = $(FLOW_BUILD)/place.odb $(CTS_SCRIPTS) $(SETUP)
+$(FLOW_BUILD)/cts.stamp: SETTINGS = $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(MACRO_HALO) \
+                                 $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
+                                 $(CTS_BUF_DISTANCE) $(TRUNK_BUF) $(TAP_BUF) $(READ_BUF) $(LANE_BUF) \
+                                 $(LANE_INVERTER) $(SPINE_PITCH) $(PAD_BUF) $(PAD_DELAY) $(BALANCE_ROUNDS) \
+                                 $(TRUNK_H_RESISTANCE) $(TRUNK_H_CAPACITANCE) $(TRUNK_V_RESISTANCE) $(TRUNK_V_CAPACITANCE)
+$(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.odb FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
+	mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/cts.log
+	$(OPENROAD) flow/scripts/cts_shift.tcl 2>&1 | tee $(FLOW_BUILD)/logs/cts_shift.log
+	$(OPENROAD) flow/scripts/cts_final.tcl 2>&1 | tee $(FLOW_BUILD)/logs/cts_final.log
+
+# ----------------------------------------------------------------------------
+# Routing and GDS
+# ----------------------------------------------------------------------------
+.PHONY: global_route detail_route finish gds
+
+global_route: $(FLOW_BUILD)/global_route.odb
+detail_route: $(FLOW_BUILD)/detail_route.odb
+finish:       $(FLOW_BUILD)/final/6_final.odb
+gds:          $(FLOW_BUILD)/final/6_final.gds
+
+ROUTE_SETUP = $(SETUP) flow/scripts/route_slack.tcl
+
+# OpenROAD can crash and still exit with 0, so each stage checks that its
+# database was written.
+$(FLOW_BUILD)/global_route.stamp: INPUTS = $(FLOW_BUILD)/cts.odb flow/scripts/global_route.tcl $(ROUTE_SETUP)
+$(FLOW_BUILD)/global_route.stamp: SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_CONGESTION_ITERATIONS) $(ROUTE_MAX_FANOUT) \
+                                          $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ANTENNA_DIODE) \
+                                          $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN)
+$(FLOW_BUILD)/global_route.stamp: $(FLOW_BUILD)/cts.odb FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.stamp
+	rm -f $@
+	$(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/global_route.log
+	test -f $@
+
+$(FLOW_BUILD)/detail_route.stamp: INPUTS = $(FLOW_BUILD)/global_route.odb flow/scripts/detail_route.tcl $(ROUTE_SETUP)
+$(FLOW_BUILD)/detail_route.stamp: SETTINGS = $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS) $(ANTENNA_DIODE) \
+                                          $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN) $(ANTENNA_ROUTE_ROUNDS)
+$(FLOW_BUILD)/detail_route.stamp: $(FLOW_BUILD)/global_route.odb FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.stamp
+	rm -f $@
+	$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/detail_route.log
+	test -f $@
+
+$(FLOW_BUILD)/finish.stamp: INPUTS = $(FLOW_BUILD)/detail_route.odb flow/scripts/finish.tcl $(SETUP)
+$(FLOW_BUILD)/finish.stamp: SETTINGS =
+$(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/detail_route.odb FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/final/6_final.odb: $(FLOW_BUILD)/finish.stamp
+	rm -f $@
+	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FLOW_BUILD)/logs/finish.log
+	test -f $@
+
+# The kit's technology file names its LEFs relative to the DEF's folder, so
+# it is made beside the DEF.
+STREAM = STREAM_MAP=$(STREAM_MAP) STREAM_GDS="$(STREAM_GDS)" STREAM_ALLOW_EMPTY='$(STREAM_ALLOW_EMPTY)' \
+         flow/scripts/stream_gds.sh
+STREAM_TECH_FILE = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(STREAM_TECH) \
+                   --lef-files $(STREAM_LEFS) --map-files $(STREAM_MAP)
+
+$(FLOW_BUILD)/gds.stamp: INPUTS = $(FLOW_BUILD)/final/6_final.def flow/scripts/stream_gds.sh \
+                                  $(STREAM_TECH) $(STREAM_MAP) $(STREAM_LEFS) $(STREAM_GDS)
+$(FLOW_BUILD)/gds.stamp: SETTINGS = $(STREAM_LEFS) $(STREAM_GDS) $(STREAM_ALLOW_EMPTY)
+$(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final/6_final.odb FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/final/6_final.gds: $(FLOW_BUILD)/gds.stamp
+	$(STREAM_TECH_FILE) --output $(FLOW_BUILD)/final/klayout.lyt --reference-dir $(FLOW_BUILD)/final
+	$(STREAM) $(FLOW_BUILD)/final/6_final.def $(FLOW_BUILD)/final/klayout.lyt $@ $(FLOW_BUILD)/logs/gds.log
+
+# Streaming must stop when the technology file's LEF paths count from another
+# folder than the DEF's, here the build folder above it.
+.PHONY: check-gds-fails
+
+check-gds-fails: $(FLOW_BUILD)/final/6_final.gds
+	mkdir -p $(FLOW_BUILD)/cases
+	$(STREAM_TECH_FILE) --output $(FLOW_BUILD)/cases/klayout.lyt --reference-dir $(FLOW_BUILD)
+	if $(STREAM) $(FLOW_BUILD)/final/6_final.def $(FLOW_BUILD)/cases/klayout.lyt $(FLOW_BUILD)/cases/misread.gds \
+	    $(FLOW_BUILD)/logs/gds_misread.log > /dev/null; then \
+	    echo "streaming passed a technology file with misplaced LEF paths"; exit 1; fi
+	grep "the DEF reader warned" $(FLOW_BUILD)/logs/gds_misread.log
+
+# ----------------------------------------------------------------------------
 # Supply feed points
 # ----------------------------------------------------------------------------
 .PHONY: power-sources check-power-sources check-power-sources-fails
@@ -172,3 +275,119 @@ early: $(FLOW_BUILD)/global_place.odb
 
 ci:
 	bash tests/ci.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off run on the routed block, then the project's own checks on
+# the same database with the parasitics that sign-off extracted. Both always
+# run, and either failing fails the target.
+.PHONY: signoff signoff-checks
+
+SIGNOFF_OUT = build/signoff/platte_sae
+SPEF_LINKS  = $(FLOW_BUILD)/checks/spef
+
+signoff: gds
+	mkdir -p $(FLOW_BUILD)/logs
+	status=0; \
+	signoff run signoff/platte_sae.toml -j $(NUM_CORES) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks:
+	mkdir -p $(SPEF_LINKS)
+	test -s $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+	test -s $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+	ln -sfn $(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef $(SPEF_LINKS)/slow.spef
+	ln -sfn $(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef $(SPEF_LINKS)/fast.spef
+	$(MAKE) --no-print-directory -k checks CHECK_SPEF='$(SPEF_LINKS)/{corner}.spef'
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+# Checks beside the sign-off command, each with a bad input that it must
+# reject. The databases and netlist can be given on the command line, for
+# example make clock_report CHECK_DB=build/cts/cts.odb. Without CHECK_SPEF the
+# timing checks estimate parasitics from placement, and {corner} in its path
+# stands for slow or fast.
+.PHONY: checks scan_shift fourstate clock_report capture_report utilization \
+        scan_shift-fails fourstate-fails clock_report-fails capture_report-fails utilization-fails
+
+CHECK_THREADS      ?= 2
+CHECK_NETLIST      ?= $(FLOW_BUILD)/final/6_final.v
+CHECK_DB           ?= $(FLOW_BUILD)/final/6_final.odb
+CHECK_SPEF         ?=
+CHECK_FLOORPLAN_DB ?= $(FLOW_BUILD)/floorplan.odb
+CHECK_PLACED_DB    ?= $(FLOW_BUILD)/place.odb
+CHECK_FINAL_DB     ?= $(FLOW_BUILD)/final/6_final.odb
+CHECK_REPORTS       = $(FLOW_BUILD)/reports
+CHECK_CASES         = $(FLOW_BUILD)/checks/cases
+export CHECK_THREADS
+export CHECK_WORK = $(FLOW_BUILD)/checks
+
+checks: scan_shift fourstate clock_report capture_report utilization \
+        scan_shift-fails fourstate-fails clock_report-fails capture_report-fails utilization-fails
+
+scan_shift:
+	python3 tests/signoff/scan_shift.py $(CHECK_NETLIST) $(CHECK_REPORTS)/scan_shift.txt \
+	    --work $(CHECK_WORK)/scan_shift --threads $(CHECK_THREADS)
+
+fourstate:
+	python3 tests/signoff/fourstate.py $(CHECK_REPORTS)/fourstate.txt --work $(CHECK_WORK)/fourstate \
+	    --netlist $(CHECK_NETLIST)
+
+clock_report:
+	bash tests/signoff/by_corner.sh clock_report $(CHECK_DB) $(CHECK_REPORTS)/clock_report.txt $(CHECK_SPEF)
+
+capture_report:
+	bash tests/signoff/by_corner.sh capture_report $(CHECK_DB) $(CHECK_REPORTS)/capture_report.txt $(CHECK_SPEF)
+
+utilization:
+	mkdir -p $(CHECK_WORK)
+	UTILIZATION_FLOORPLAN=$(CHECK_FLOORPLAN_DB) UTILIZATION_PLACED=$(CHECK_PLACED_DB) UTILIZATION_FINAL=$(CHECK_FINAL_DB) \
+	    UTILIZATION_REPORT=$(CHECK_REPORTS)/utilization.txt timeout 600 \
+	    openroad -exit -no_init -threads $(CHECK_THREADS) tests/signoff/utilization.tcl 2>&1 | tee $(CHECK_WORK)/utilization.log
+
+# The shift must corrupt lane 0's chain once its capture flops are reset by
+# the enable bit (Platte-SAE Design Review, finding R5).
+scan_shift-fails:
+	mkdir -p $(CHECK_CASES)
+	python3 tests/cases/scan_lane_reset.py $(CHECK_NETLIST) $(CHECK_CASES)/scan_lane_reset.v
+	if python3 tests/signoff/scan_shift.py $(CHECK_CASES)/scan_lane_reset.v $(CHECK_CASES)/scan_shift.txt \
+	    --work $(CHECK_CASES)/scan_shift --threads $(CHECK_THREADS); then \
+	    echo "scan_shift passed a lane reset that follows the enable bit"; exit 1; fi
+	grep -E "^LANE chain 5 .* errors [1-9]" $(CHECK_CASES)/scan_shift.txt
+
+fourstate-fails:
+	mkdir -p $(CHECK_CASES)
+	sed -f tests/cases/fourstate_strobe_reset.sed rtl/sae_out.sv > $(CHECK_CASES)/sae_out.sv
+	if python3 tests/signoff/fourstate.py $(CHECK_CASES)/fourstate.txt --work $(CHECK_CASES)/fourstate \
+	    --replace rtl/sae_out.sv=$(CHECK_CASES)/sae_out.sv; then \
+	    echo "fourstate passed an out_strobe that reset leaves unknown"; exit 1; fi
+	grep "^rtl: UNKNOWN out_strobe" $(CHECK_CASES)/fourstate.txt
+
+clock_report-fails:
+	mkdir -p $(CHECK_CASES)
+	CASE_DB=$(CHECK_DB) CASE_OUT=$(CHECK_CASES)/late_leaf.odb \
+	    openroad -exit -no_init -threads $(CHECK_THREADS) tests/cases/clock_report_late_leaf.tcl
+	if bash tests/signoff/by_corner.sh clock_report $(CHECK_CASES)/late_leaf.odb $(CHECK_CASES)/clock_report.txt; then \
+	    echo "clock_report passed an AXI register clocked late"; exit 1; fi
+	grep -E "^axi_clk +registers .* FAIL" $(CHECK_CASES)/clock_report.txt
+
+capture_report-fails:
+	mkdir -p $(CHECK_CASES)
+	CASE_DB=$(CHECK_DB) CASE_OUT=$(CHECK_CASES)/slow_bit.odb \
+	    openroad -exit -no_init -threads $(CHECK_THREADS) tests/cases/capture_report_slow_bit.tcl
+	if bash tests/signoff/by_corner.sh capture_report $(CHECK_CASES)/slow_bit.odb $(CHECK_CASES)/capture_report.txt; then \
+	    echo "capture_report passed a lane with one capture input delayed"; exit 1; fi
+	grep -E "^1 .* FAIL.*spread" $(CHECK_CASES)/capture_report.txt
+
+utilization-fails:
+	mkdir -p $(CHECK_CASES)
+	CASE_DB=$(CHECK_PLACED_DB) CASE_OUT=$(CHECK_CASES)/extra_macros.odb \
+	    openroad -exit -no_init -threads $(CHECK_THREADS) tests/cases/utilization_extra_macros.tcl
+	if UTILIZATION_FLOORPLAN=$(CHECK_FLOORPLAN_DB) UTILIZATION_PLACED=$(CHECK_CASES)/extra_macros.odb \
+	    UTILIZATION_FINAL=$(CHECK_FINAL_DB) UTILIZATION_REPORT=$(CHECK_CASES)/utilization.txt timeout 600 \
+	    openroad -exit -no_init -threads $(CHECK_THREADS) tests/signoff/utilization.tcl > $(CHECK_CASES)/utilization.log 2>&1; then \
+	    echo "utilization passed two more SRAMs in the placed database"; exit 1; fi
+	grep -E "^placed .* FAIL" $(CHECK_CASES)/utilization.txt

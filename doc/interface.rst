@@ -424,6 +424,8 @@ Offset   Name            Type  Fields
 0x30     PHASE           RO    accumulator, bits 39 to 8
 =======  ==============  ====  =========================================================
 
-The sticky bits of LANE_STATUS are set by the core whatever the state of the AXI slave,
-and only a write of 1 or core_rst_n clears them. SEEKED is set by every seek, the start
+Fields without a stated reset value read 0 after core_rst_n, the read-only records
+(MARKER, PHASE_ERROR, SYNC_PHASE, ARRIVAL, STEER, DROP_COUNT, SYNC_SET and SYNC_POSITION)
+included, until the event that loads them. The sticky bits of LANE_STATUS are set by the
+core whatever the state of the AXI slave, and only a write of 1 or core_rst_n clears them. SEEKED is set by every seek, the start
 at live included.
