@@ -69,3 +69,66 @@ export MAX_UTILIZATION_PCT ?= 60
 # within the reach of the first load.
 export TIE_FANOUT          ?= 8
 export TIE_REACH           ?= 30.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The floorplan sets the same layer range and its adjustments in the database.
+export MIN_ROUTING_LAYER         ?= Metal2
+export MAX_ROUTING_LAYER         ?= TopMetal1
+export GRT_CONGESTION_ITERATIONS ?= 50
+# Loads per net, the library's default_max_fanout
+export ROUTE_MAX_FANOUT          ?= 8
+
+export ANTENNA_DIODE             ?= sg13g2_antennanp
+export ANTENNA_ITERATIONS        ?= 5
+export ANTENNA_RATIO_MARGIN      ?= 10
+export ANTENNA_ROUTE_ROUNDS      ?= 3
+
+# Decap cells break Metal1 spacing (M1.b) beside some cells, so only plain
+# fill cells are placed, before detailed routing.
+export FILL_CELLS                ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export DETAIL_ROUTE_ITERATIONS   ?= 64
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+KIT_DIR         = $(FLOW_HOME)/platforms/$(PLATFORM)
+STREAM_TECH     = $(KIT_DIR)/sg13g2.lyt
+STREAM_MAP      = $(KIT_DIR)/sg13g2.map
+STREAM_LEFS     = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+STREAM_GDS      = $(KIT_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+
+# The SRAM's GDS holds a few empty bit-cell placeholders.
+STREAM_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export CTS_BUF_LIST         ?= sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF         ?= sg13g2_buf_16
+export CTS_CLUSTER_SIZE     ?= 8
+export CTS_CLUSTER_DIAMETER ?= 60
+export CTS_BUF_DISTANCE     ?= 100
+export CTS_SETUP_MARGIN     ?= 0.02
+export CTS_HOLD_MARGIN      ?= 0.05
+
+# Trunk, spine and tap buffers
+export TRUNK_BUF            ?= sg13g2_buf_16
+export TAP_BUF              ?= sg13g2_buf_16
+export READ_BUF             ?= sg13g2_buf_8
+export LANE_BUF             ?= sg13g2_buf_8
+export LANE_INVERTER        ?= sg13g2_inv_4
+export SPINE_PITCH          ?= 8.0
+
+# Group balancing below the taps
+export PAD_BUF              ?= sg13g2_buf_4
+export PAD_DELAY            ?= 0.13
+export BALANCE_ROUNDS       ?= 6
+
+# Wire resistance (kohm/um) and capacitance (pF/um) of the trunks on Metal5
+# and the spines on TopMetal1, both at double width, from the technology LEF
+export TRUNK_H_RESISTANCE   ?= 2.6e-4
+export TRUNK_H_CAPACITANCE  ?= 9.0e-5
+export TRUNK_V_RESISTANCE   ?= 6.4e-6
+export TRUNK_V_CAPACITANCE  ?= 1.2e-4
