@@ -32,6 +32,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 72.680],
     ["TopMetal1", 1505.160, 72.680],
     ["TopMetal1", 1565.160, 72.680],
+    ["TopMetal1", 1625.160, 72.680],
     ["TopMetal1", 65.160, 172.680],
     ["TopMetal1", 125.160, 172.680],
     ["TopMetal1", 185.160, 172.680],
@@ -58,6 +59,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 172.680],
     ["TopMetal1", 1505.160, 172.680],
     ["TopMetal1", 1565.160, 172.680],
+    ["TopMetal1", 1625.160, 172.680],
     ["TopMetal1", 65.160, 272.680],
     ["TopMetal1", 125.160, 272.680],
     ["TopMetal1", 185.160, 272.680],
@@ -84,6 +86,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 272.680],
     ["TopMetal1", 1505.160, 272.680],
     ["TopMetal1", 1565.160, 272.680],
+    ["TopMetal1", 1625.160, 272.680],
     ["TopMetal1", 65.160, 372.680],
     ["TopMetal1", 125.160, 372.680],
     ["TopMetal1", 185.160, 372.680],
@@ -110,6 +113,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 372.680],
     ["TopMetal1", 1505.160, 372.680],
     ["TopMetal1", 1565.160, 372.680],
+    ["TopMetal1", 1625.160, 372.680],
     ["TopMetal1", 65.160, 472.680],
     ["TopMetal1", 125.160, 472.680],
     ["TopMetal1", 185.160, 472.680],
@@ -136,6 +140,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 472.680],
     ["TopMetal1", 1505.160, 472.680],
     ["TopMetal1", 1565.160, 472.680],
+    ["TopMetal1", 1625.160, 472.680],
     ["TopMetal1", 65.160, 572.680],
     ["TopMetal1", 125.160, 572.680],
     ["TopMetal1", 185.160, 572.680],
@@ -162,6 +167,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 572.680],
     ["TopMetal1", 1505.160, 572.680],
     ["TopMetal1", 1565.160, 572.680],
+    ["TopMetal1", 1625.160, 572.680],
     ["TopMetal1", 65.160, 672.680],
     ["TopMetal1", 125.160, 672.680],
     ["TopMetal1", 185.160, 672.680],
@@ -188,6 +194,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 672.680],
     ["TopMetal1", 1505.160, 672.680],
     ["TopMetal1", 1565.160, 672.680],
+    ["TopMetal1", 1625.160, 672.680],
     ["TopMetal1", 65.160, 772.680],
     ["TopMetal1", 125.160, 772.680],
     ["TopMetal1", 185.160, 772.680],
@@ -214,6 +221,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 772.680],
     ["TopMetal1", 1505.160, 772.680],
     ["TopMetal1", 1565.160, 772.680],
+    ["TopMetal1", 1625.160, 772.680],
     ["TopMetal1", 65.160, 872.680],
     ["TopMetal1", 125.160, 872.680],
     ["TopMetal1", 185.160, 872.680],
@@ -240,6 +248,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 872.680],
     ["TopMetal1", 1505.160, 872.680],
     ["TopMetal1", 1565.160, 872.680],
+    ["TopMetal1", 1625.160, 872.680],
     ["TopMetal1", 65.160, 972.680],
     ["TopMetal1", 125.160, 972.680],
     ["TopMetal1", 185.160, 972.680],
@@ -266,6 +275,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 972.680],
     ["TopMetal1", 1505.160, 972.680],
     ["TopMetal1", 1565.160, 972.680],
+    ["TopMetal1", 1625.160, 972.680],
     ["TopMetal1", 65.160, 1072.680],
     ["TopMetal1", 125.160, 1072.680],
     ["TopMetal1", 185.160, 1072.680],
@@ -292,6 +302,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 1072.680],
     ["TopMetal1", 1505.160, 1072.680],
     ["TopMetal1", 1565.160, 1072.680],
+    ["TopMetal1", 1625.160, 1072.680],
     ["TopMetal1", 65.160, 1172.680],
     ["TopMetal1", 125.160, 1172.680],
     ["TopMetal1", 185.160, 1172.680],
@@ -318,6 +329,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 1172.680],
     ["TopMetal1", 1505.160, 1172.680],
     ["TopMetal1", 1565.160, 1172.680],
+    ["TopMetal1", 1625.160, 1172.680],
     ["TopMetal1", 65.160, 1272.680],
     ["TopMetal1", 125.160, 1272.680],
     ["TopMetal1", 185.160, 1272.680],
@@ -344,6 +356,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 1272.680],
     ["TopMetal1", 1505.160, 1272.680],
     ["TopMetal1", 1565.160, 1272.680],
+    ["TopMetal1", 1625.160, 1272.680],
     ["TopMetal1", 65.160, 1372.680],
     ["TopMetal1", 125.160, 1372.680],
     ["TopMetal1", 185.160, 1372.680],
@@ -370,6 +383,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 1372.680],
     ["TopMetal1", 1505.160, 1372.680],
     ["TopMetal1", 1565.160, 1372.680],
+    ["TopMetal1", 1625.160, 1372.680],
     ["TopMetal1", 65.160, 1472.680],
     ["TopMetal1", 125.160, 1472.680],
     ["TopMetal1", 185.160, 1472.680],
@@ -396,6 +410,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 1472.680],
     ["TopMetal1", 1505.160, 1472.680],
     ["TopMetal1", 1565.160, 1472.680],
+    ["TopMetal1", 1625.160, 1472.680],
     ["TopMetal1", 65.160, 1572.680],
     ["TopMetal1", 125.160, 1572.680],
     ["TopMetal1", 185.160, 1572.680],
@@ -422,6 +437,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 1572.680],
     ["TopMetal1", 1505.160, 1572.680],
     ["TopMetal1", 1565.160, 1572.680],
+    ["TopMetal1", 1625.160, 1572.680],
     ["TopMetal1", 65.160, 1672.680],
     ["TopMetal1", 125.160, 1672.680],
     ["TopMetal1", 185.160, 1672.680],
@@ -448,6 +464,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 1672.680],
     ["TopMetal1", 1505.160, 1672.680],
     ["TopMetal1", 1565.160, 1672.680],
+    ["TopMetal1", 1625.160, 1672.680],
     ["TopMetal1", 65.160, 1772.680],
     ["TopMetal1", 125.160, 1772.680],
     ["TopMetal1", 185.160, 1772.680],
@@ -474,6 +491,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 1772.680],
     ["TopMetal1", 1505.160, 1772.680],
     ["TopMetal1", 1565.160, 1772.680],
+    ["TopMetal1", 1625.160, 1772.680],
     ["TopMetal1", 65.160, 1872.680],
     ["TopMetal1", 125.160, 1872.680],
     ["TopMetal1", 185.160, 1872.680],
@@ -500,6 +518,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 1872.680],
     ["TopMetal1", 1505.160, 1872.680],
     ["TopMetal1", 1565.160, 1872.680],
+    ["TopMetal1", 1625.160, 1872.680],
     ["TopMetal1", 65.160, 1972.680],
     ["TopMetal1", 125.160, 1972.680],
     ["TopMetal1", 185.160, 1972.680],
@@ -526,6 +545,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 1972.680],
     ["TopMetal1", 1505.160, 1972.680],
     ["TopMetal1", 1565.160, 1972.680],
+    ["TopMetal1", 1625.160, 1972.680],
     ["TopMetal1", 65.160, 2072.680],
     ["TopMetal1", 125.160, 2072.680],
     ["TopMetal1", 185.160, 2072.680],
@@ -552,6 +572,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 2072.680],
     ["TopMetal1", 1505.160, 2072.680],
     ["TopMetal1", 1565.160, 2072.680],
+    ["TopMetal1", 1625.160, 2072.680],
     ["TopMetal1", 65.160, 2172.680],
     ["TopMetal1", 125.160, 2172.680],
     ["TopMetal1", 185.160, 2172.680],
@@ -578,6 +599,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 2172.680],
     ["TopMetal1", 1505.160, 2172.680],
     ["TopMetal1", 1565.160, 2172.680],
+    ["TopMetal1", 1625.160, 2172.680],
     ["TopMetal1", 65.160, 2272.680],
     ["TopMetal1", 125.160, 2272.680],
     ["TopMetal1", 185.160, 2272.680],
@@ -604,6 +626,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 2272.680],
     ["TopMetal1", 1505.160, 2272.680],
     ["TopMetal1", 1565.160, 2272.680],
+    ["TopMetal1", 1625.160, 2272.680],
     ["TopMetal1", 65.160, 2372.680],
     ["TopMetal1", 125.160, 2372.680],
     ["TopMetal1", 185.160, 2372.680],
@@ -630,6 +653,7 @@ sources.VDD = [
     ["TopMetal1", 1445.160, 2372.680],
     ["TopMetal1", 1505.160, 2372.680],
     ["TopMetal1", 1565.160, 2372.680],
+    ["TopMetal1", 1625.160, 2372.680],
 ]
 sources.VSS = [
     ["TopMetal1", 35.160, 122.680],
@@ -1253,4 +1277,31 @@ sources.VSS = [
     ["TopMetal1", 1475.160, 2322.680],
     ["TopMetal1", 1535.160, 2322.680],
     ["TopMetal1", 1595.160, 2322.680],
+    ["TopMetal1", 35.160, 2422.680],
+    ["TopMetal1", 95.160, 2422.680],
+    ["TopMetal1", 155.160, 2422.680],
+    ["TopMetal1", 215.160, 2422.680],
+    ["TopMetal1", 275.160, 2422.680],
+    ["TopMetal1", 335.160, 2422.680],
+    ["TopMetal1", 395.160, 2422.680],
+    ["TopMetal1", 455.160, 2422.680],
+    ["TopMetal1", 515.160, 2422.680],
+    ["TopMetal1", 575.160, 2422.680],
+    ["TopMetal1", 635.160, 2422.680],
+    ["TopMetal1", 695.160, 2422.680],
+    ["TopMetal1", 755.160, 2422.680],
+    ["TopMetal1", 815.160, 2422.680],
+    ["TopMetal1", 875.160, 2422.680],
+    ["TopMetal1", 935.160, 2422.680],
+    ["TopMetal1", 995.160, 2422.680],
+    ["TopMetal1", 1055.160, 2422.680],
+    ["TopMetal1", 1115.160, 2422.680],
+    ["TopMetal1", 1175.160, 2422.680],
+    ["TopMetal1", 1235.160, 2422.680],
+    ["TopMetal1", 1295.160, 2422.680],
+    ["TopMetal1", 1355.160, 2422.680],
+    ["TopMetal1", 1415.160, 2422.680],
+    ["TopMetal1", 1475.160, 2422.680],
+    ["TopMetal1", 1535.160, 2422.680],
+    ["TopMetal1", 1595.160, 2422.680],
 ]

@@ -22,9 +22,9 @@ record() {
 }
 
 # Function checks, in the background beside the flow
-# Bench and mutants need only the sources, so they share the machine with
+# Bench, mutants and coverage need only the sources, so they share the machine with
 # synthesis and placement. Four cores go to them and eight to the flow.
-signoff run signoff/platte_sae.toml --only lock,design,bench,mutants -j 4 \
+signoff run signoff/platte_sae.toml --only lock,design,bench,mutants,coverage -j 4 \
     --out build/ci/function > build/ci/function.log 2>&1 &
 function_pid=$!
 
