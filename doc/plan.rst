@@ -360,6 +360,23 @@ Gap between macro pairs                    44 um
 repair add 15 to 30% of cell area, so the placed and final layouts read about 57 to 58%.
 They are held to a ceiling of 60%.
 
+The synthesized netlist replaces the planned cell figures. The table below gives the
+outline of run r05 (``runs/``), on the RTL with the wide sums in their own adders, at
+``FARROW_ORDER`` 2.
+
+=========================================  ===============================
+Item                                       Run r05
+=========================================  ===============================
+Synthesized cells                          58,416
+Cell area before scan                      0.817 mm\ :sup:`2`
+Core at 52.1%                              1,609.9 x 2,411.6 um
+Die                                        1,650.1 x 2,455.2 um, 4.051 mm\ :sup:`2`
+Placed cells, with scan and repair         61,725, 54.5%
+Cells after the clock trees (r06)          63,321, 55.5%
+=========================================  ===============================
+
+The die lies within the 4.07 mm\ :sup:`2` goal of the sign-off limits.
+
 8.2 Regions
 -----------
 
@@ -405,12 +422,23 @@ Manhattan distance away (1,530 plus 2,295 um). A buffered trunk runs from the pi
 along the south edge to the west side of the core region. A vertical spine on TopMetal1
 with a double-width, double-space rule then climbs the whole height. The spine is one net
 driven from its base, so the four stripe taps see nearly the same delay. The tree builder
-works below each tap and reaches the core region, the channel registers and the macros'
-``B_CLK`` pins of its stripe. ``B_CLK`` slew is held at or below 0.15 ns because the
-read port hold of section 11.2 grows with it.
+works below each tap and reaches the core region and the channel registers of its
+stripe. The trunk runs on Metal5 and the spine at x = 886 um, in the gap between two
+TopMetal1 straps just east of the macro column.
 
-``axi_clk`` follows the same trunk and spine to the AXI slave under the north pins. Its
-arrival there is held within 0.1 ns of ``core_clk``'s mean arrival. Skew is measured
+Each stripe tap also drives one buffer in the channel that feeds both ``B_CLK`` pins of
+the stripe, so the macros are clocked about 1.0 ns before the registers. This is the
+early macro clock that section 11.1 allows for the read path, and it also shortens the
+hold repair of section 11.2, since the read port inputs are launched after the macro's
+edge. ``B_CLK`` slew is held at or below 0.15 ns because the read port hold grows with
+it. Clock gates whose registers span two stripes are copied, one for each stripe, so
+that every gated branch hangs from one tap. After the tree is built, each group of
+registers is padded with buffers to the latest group's mean, and the clock network is
+then held so that timing repair does not resize or remove its buffers.
+
+``axi_clk`` follows the same trunk and a spine of its own beside ``core_clk``'s, at
+x = 894 um, to one tap at the AXI slave's mean height. Its arrival there is held within
+0.1 ns of ``core_clk``'s mean arrival by pad buffers ahead of the tap. Skew is measured
 over the registers of both clocks together. The output registers' arrivals are held
 within 0.3 ns of their mean, because the output budget counts from that mean.
 
@@ -418,7 +446,8 @@ within 0.3 ns of their mean, because the output budget counts from that mean.
 ---------------
 
 Each ``lane_clkN`` pin sits in the middle of its lane's pin group. One short branch feeds
-the capture flops, and a second branch feeds the write logic and the two ``A_CLK`` pins.
+the capture flops, a second branch feeds the write logic and the two ``A_CLK`` pins,
+and a third the lane's reset synchronizer.
 The falling-edge flops share the branch through one inverter. The lane-side macro inputs
 are launched from falling-edge flops, half a lane cycle (12.5 ns) before the write edge,
 so their 1.03 ns hold is met by construction.
@@ -442,7 +471,8 @@ Lane clock skew over the capture flops       0.2 ns        0.5 ns    0.3 ns
 ===========================================  ============  ========  =========
 
 Every tree obeys the library's fanout limit of 8. The project's own scripts measure
-insertion, skew and port-to-flop spread per clock at both corners.
+insertion, skew and port-to-flop spread per clock at both corners, from the port to the
+clock pins at each corner's delays, without the OCV derate that the timing checks add.
 
 10 Power grid
 =============
@@ -458,8 +488,8 @@ The static drop limit is 3% per rail. It is judged at the power of the sustained
 workload, with the feed points at the crossings of the block's straps with the chip's
 TopMetal2 straps, and not over the whole length of the block's straps. The chip's strap
 pitch is not known yet. The plan assumes horizontal TopMetal2 straps with one ``VDD``
-and one ``VSS`` strap in every 100 um of height, the first pair 50 um from the south edge
-of the core. Chip integration must confirm this pitch, because a coarser pitch raises the
+and one ``VSS`` strap in every 100 um of height, ``VDD`` first at 50 um from the south
+edge of the core and ``VSS`` midway between the ``VDD`` straps. Chip integration must confirm this pitch, because a coarser pitch raises the
 block's drop.
 
 11 Timing budgets

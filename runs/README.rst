@@ -10,21 +10,23 @@ Platte-SAE Runs
 =============
 
 Every run took the full-size block through the flow's own stages up to the
-stage named. Slack is taken on the placed database with ideal clocks and
-placement parasitics, setup at the slow corner (1.08 V, 125 C) and hold at the
-fast corner, both with the 5% derates of the constraints. No run has reached
-the clock tree yet, so there are no routing overflow or DRC figures. The SRAM
-timing is the macro's own Liberty at each corner, with its -55 C view at the
-fast corner because it has no -40 C view.
+stage named. Up to placement, slack is taken with ideal clocks and placement
+parasitics; from the clock tree on, with propagated clocks and the parasitics of
+the stage (placement estimates at the tree, global-route estimates after global
+route). Setup is taken at the slow corner (1.08 V, 125 C) and hold at the fast
+corner, both with the 5% derates of the constraints. The SRAM timing is the
+macro's own Liberty at each corner, with its -55 C view at the fast corner
+because it has no -40 C view.
 
 The following table lists each run. Cells are the placed instances without
 the macros, area is their cell area, and utilization counts cells and macros
-over the core. The RTL column names the version of ``rtl/sae_dpll.sv`` by the
-first eight digits of its SHA-256, since that file changed between runs.
+over the core. Overflow is the global router's total after its last iteration.
+The RTL column names the version of ``rtl/sae_dpll.sv`` by the first eight
+digits of its SHA-256 up to r04, and the commit of the RTL from r05 on.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 6 8 10 7 9 13 8 15
+   :widths: 6 8 6 8 10 7 9 13 8 8 15
 
    * - Run
      - Stage
@@ -35,6 +37,7 @@ first eight digits of its SHA-256, since that file changed between runs.
      - WNS core_clk (ns)
      - TNS (ns)
      - Worst hold (ns)
+     - Overflow
      - RTL
    * - r01a
      - place
@@ -45,6 +48,7 @@ first eight digits of its SHA-256, since that file changed between runs.
      - -1.12
      - not kept
      - not kept
+     - not reached
      - before the DPLL change
    * - r01b
      - place
@@ -55,6 +59,7 @@ first eight digits of its SHA-256, since that file changed between runs.
      - -0.002
      - -0.002 (1 endpoint)
      - 0.051
+     - not reached
      - 0d25e840
    * - r02a
      - place
@@ -65,6 +70,7 @@ first eight digits of its SHA-256, since that file changed between runs.
      - 0.003
      - 0.000
      - 0.059
+     - not reached
      - 0d25e840
    * - r02b
      - place
@@ -75,6 +81,7 @@ first eight digits of its SHA-256, since that file changed between runs.
      - 0.001
      - 0.000
      - 0.051
+     - not reached
      - 768b8314
    * - r03
      - place
@@ -85,6 +92,7 @@ first eight digits of its SHA-256, since that file changed between runs.
      - 0.001
      - 0.000
      - 0.051
+     - not reached
      - 768b8314
    * - r04a
      - place
@@ -95,6 +103,7 @@ first eight digits of its SHA-256, since that file changed between runs.
      - 0.008 (axi_clk -0.125)
      - -0.125 (1 endpoint)
      - 0.053
+     - not reached
      - b41c163 with the 3.0 ns core_rst_n budget
    * - r04b
      - place
@@ -105,7 +114,30 @@ first eight digits of its SHA-256, since that file changed between runs.
      - 0.008 (axi_clk +0.142)
      - 0.000
      - 0.053
+     - not reached
      - as r04a, with port buffers
+   * - r05
+     - place
+     - 2
+     - 61,725
+     - 909,635
+     - 54.5%
+     - 0.819 (axi_clk +0.141)
+     - 0.000
+     - 0.056
+     - not reached
+     - 8e3299e
+   * - r06
+     - global route
+     - 2
+     - 63,321 at the tree
+     - 951,259 at the tree
+     - 55.5% at the tree
+     - 0.048 (axi_clk +0.498)
+     - 0.000
+     - 0.051
+     - 0
+     - 8e3299e
 
 2 Records
 =========
@@ -120,5 +152,8 @@ Each run that decided something has a record beside this table.
   lane write logic held in regions of the lane strip.
 * ``r04_reset_gate.rst`` covers r04a and r04b, after the AXI ready outputs
   were gated with the raw ``core_rst_n``.
+* ``r05_adders.rst`` covers r05, with the wide sums of the RTL in their own
+  adders.
+* ``r06_trees.rst`` covers r06, the clock trees and global route.
 
 The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.

@@ -9,7 +9,7 @@ sets the phase of a Farrow resampler. All eight streams leave the block as one
 aligned 128-bit set on the sync-pulse time base, one set per 2.875 core cycles. An
 AXI4-Lite register file holds gains, offsets, timestamps and lock status.
 
-![Placed layout](doc/layout_place.png)
+![Layout](doc/layout_place.png)
 
 The picture is the placed database of run r04b (macros in blue, cell density in
 orange, pins at the edges), drawn by `flow/scripts/picture.py`.
@@ -17,48 +17,53 @@ orange, pins at the edges), drawn by `flow/scripts/picture.py`.
 ## Status
 
 The block is **not signed off**. The RTL, testbench, reference model, constraints for
-both modes and the flow through detailed placement exist at full size, and CI runs them
-at every landing. The clock trees, routing, GDS and the whole `signoff run` are not
-built yet, so no routed or sign-off figure exists, and every target that needs them is
-open. The placement figures come from run r04b (`runs/`), made from the RTL and scripts
-of the commit that adds this table, and the testbench figures from
-`signoff run --only lock,design,bench` on the same commit.
+both modes and the flow through the clock trees and global route exist at full size.
+Detailed routing, the GDS and the whole `signoff run` have not completed yet, so no
+routed or sign-off figure exists, and every target that needs them is open. The
+placement figures come from run r05 and the tree and global-route figures from run r06
+(`runs/`), both made from the RTL of commit 8e3299e and the scripts of commit c901455.
+The testbench figures come from `signoff run --only lock,design,bench,mutants` and
+`--only coverage` on commit 8e3299e.
 
 The table gives each target of the specification against the measured result, with the
-run that gave it.
+run that gave it. Insertion and skew are measured from the port without the OCV derate.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput | 2.875 core cycles per set | 2.8750 | bench `+test=workload` | met |
 | Steering latency | at most 6 core cycles | 5 | bench `+test=workload`, STEER register | met |
-| Placed cells | about 32,000 (estimate), ceiling 64,000 | 58,555 at `FARROW_ORDER` 2 (order 3: 81,587) | r04b, r01b | over the estimate, under the ceiling |
-| Utilization | 52% at the floorplan, at most 60% placed and final | 52.1% floorplan, 54.6% placed | r04b | met so far |
-| Setup, slow corner, OCV, all clocks | positive slack | core_clk +0.008 ns, axi_clk +0.142 ns, lanes +2.41 ns, placed, ideal clocks | r04b | placed only |
-| Hold, slow and fast | positive slack | +0.053 ns at the fast corner, placed | r04b | placed only, slow-corner hold not judged |
-| core_clk and axi_clk insertion and skew | 2.7 ns, 0.6 ns | no tree yet | none | open |
-| Lane capture skew, data spread, insertion | 0.5, 0.5, 2.7 ns, both edges | no tree yet | none | open |
+| Synthesized cells | about 32,000 (estimate); sign-off holds 1.5 x 64,000 | 58,416 | r05 | over the estimate |
+| Outline | die at most 4,070,000 um2 at 52% | 1,650.1 x 2,455.2 um, 4,051,373 um2, 52.1% | r05 | met |
+| Utilization | at most 60% placed and final | 54.5% placed, 55.5% after the trees | r05, r06 | met so far |
+| Setup, slow corner, OCV | positive slack | core_clk +0.048 ns, axi_clk +0.498 ns, lanes +2.99 ns at global route | r06 | not yet extracted |
+| Hold, slow and fast | positive slack | +0.051 ns fast, +0.296 ns slow at global route | r06 | not yet extracted |
+| core_clk and axi_clk insertion | at most 2.7 ns | 2.02 ns slow, 0.98 ns fast | r06 | estimated parasitics |
+| core_clk and axi_clk skew | at most 0.6 ns | 0.424 ns slow, 0.271 ns fast | r06 | estimated parasitics |
+| Lane capture skew, insertion | 0.5 ns, 2.7 ns | 0.093 ns, 1.35 ns | r06 | estimated parasitics |
+| Lane data spread, edge slack | 0.5 ns, positive | not run on this netlist | none | open |
 | Static IR drop | at most 3% per rail | not run | none | open |
 | DRC, LVS | clean | not run | none | open |
+| Mutants | 85% and 70% caught | 30 of 30, 19 of 20 | `--only mutants` | met |
+| Coverage | 90% lines and branches | 99.32%, 98.97% | `--only coverage` | met |
 
-Open items besides the unbuilt stages:
+Open items besides the unfinished stages:
 
-- Seven mutants survive the testbench (the mutants check passes its bars with them):
-  three of the thirty drawn over all modules and four of the twenty in control logic,
-  in `sae_dpll` (KI = 30 against KI = 31, an error exactly at SEEK_THRESHOLD),
-  `sae_ring_rd` (one bit of the tap window), `sae_timestamp` (the held-marker pairing
-  path and the capture enable of the held address) and `sae_regs` (the load enables of
-  MARKER and SYNC_PHASE). Each still needs a better test.
-- The placed cell count is 1.8 times the specification's estimate at the smallest
+- One mutant survives in control logic: the capture enable of the held marker address
+  in `sae_timestamp`, inverted, loads the address on every edge but the capture edge.
+  No output can see it, since the lane holds the address from the request toggle until
+  the acknowledge returns and the core reads it only on the edge after the capture,
+  but the proof needs that handshake across two clocks and does not finish. The
+  mutants check passes its bars with it.
+- In `shift` the setup of `core_rst_n` to the register file's flops misses by 0.18 ns
+  after the tree (r06). The reset synchronizers are bypassed in that mode, so the pin
+  drives about 6,000 reset pins, and its 11.0 ns bound counts from the mean clock
+  arrival as well as from the pin.
+- One read-data flop's clock pin has 0.330 ns of slew at the slow corner (r06), above
+  sign-off's 150 ps at the typical corner.
+- Nothing forces the clock trunks onto Metal5 and the spines onto TopMetal1 in routing.
+- The placed cell count is 1.9 times the specification's estimate at the smallest
   accepted Farrow order. The 40-bit phase datapaths of the time stamper and loop filter
   and the register file's timestamps set most of it.
-- After a read-guard failure the tap window is not invalidated, so a tap read inside the
-  guard can stay in the window for up to `FARROW_ORDER` - 1 later sets. UNDERRUN is set
-  in that case, and the specification says only that the failing set is zero.
-- After a lane becomes live its read point is 512 samples behind the write pointer, so
-  its samples are undefined until the ring has been written that far or the first pair
-  seeks.
-- Shift-mode hold is not repaired yet, and the crossings check, which needs the final
-  netlist, has not run.
 
 ## Using it
 
@@ -72,12 +77,19 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's self-check, `signoff run signoff/platte_sae.toml --only
-lock,design,bench,mutants`, the flow through global placement with its checks (an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+lock,design,bench,mutants,coverage`, the flow through global placement with its checks
+(an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply stops it), the floorplan and scan check (`tests/check_floorplan.tcl`,
-also shown failing on a flipped macro), and `signoff run --early` on the placed
-database. `make place` runs the flow through detailed placement and `make picture`
-draws the placed layout.
+also shown failing on a flipped macro), the check that the committed supply feed points
+are those of the grid, and `signoff run --early` on the placed database.
+
+Outside CI, `make signoff` rebuilds everything from a clean checkout to GDS, runs
+`signoff run signoff/platte_sae.toml` and then the project's own checks of
+`tests/signoff/` (scan shift through every chain, a four-state simulation, the clock and
+per-lane capture reports at both corners, utilization), each of which is also shown
+rejecting a bad input. Stages can be run alone: `make place`, `make cts`,
+`make global_route`, `make detail_route`, `make finish`, `make gds`, `make checks`.
+Results go to `build/flow/`.
 
 ## Contents
 
@@ -87,7 +99,7 @@ draws the placed layout.
 | `rtl/` | SystemVerilog RTL, one module per file, top `platte_sae` |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model of the lane slice and its vector generator |
-| `tests/` | CI script, floorplan check, generated vectors and bad inputs in `tests/cases/` |
+| `tests/` | CI script, floorplan check, the project's sign-off checks, bad inputs in `tests/cases/` |
 | `flow/` | ORFS configuration, SDC for `func` and `shift`, the team's Tcl stages |
-| `signoff/` | sign-off configuration, the specification's limits, pending items |
+| `signoff/` | sign-off configuration, the specification's limits, supply feed points |
 | `runs/` | table and records of the flow runs |
