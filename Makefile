@@ -235,6 +235,17 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb flow/scripts/write_def.tcl flow
 	    -rd out_file=$@ -rd large_width=1200 -rd small_file=doc/layout_place.png -rd small_width=600 \
 	    -r flow/scripts/picture.py 2>&1 | { grep -v "No mapping for layer" || true; } | tee $(FLOW_BUILD)/logs/picture.log
 
+# The routed picture is drawn from the GDS, with the routing layers of the
+# top cell and the macro outlines.
+.PHONY: picture-routed
+
+picture-routed: $(FLOW_BUILD)/final/layout.png
+
+$(FLOW_BUILD)/final/layout.png: $(FLOW_BUILD)/final/6_final.gds flow/scripts/picture_routed.py
+	klayout -zz -rd gds_file=$(FLOW_BUILD)/final/6_final.gds -rd out_file=$@ -rd large_width=1200 \
+	    -rd small_file=doc/layout.png -rd small_width=600 -r flow/scripts/picture_routed.py \
+	    2>&1 | tee $(FLOW_BUILD)/logs/picture_routed.log
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

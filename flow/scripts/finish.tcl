@@ -16,8 +16,34 @@ file mkdir $build/final
 # Routed design
 # ----------------------------------------------------------------------------
 # Fill and diodes came in during routing, so every supply pin is connected
-# once more and the placement checked as it is streamed.
+# once more and the placement checked as it is streamed. global_connect skips
+# dont_touch cells, and the clock tree's buffers reached this stage with
+# their supply pins on no net, so those cells are released for the
+# connection and held again after it.
+set held {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend held $inst
+            break
+        }
+    }
+}
+foreach inst $held { $inst setDoNotTouch 0 }
 global_connect
+foreach inst $held { $inst setDoNotTouch 1 }
+
+set floating 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr floating }
+    }
+}
+if {$floating} {
+    utl::error FLW 124 "$floating supply pins are on no net"
+}
+utl::info FLW 125 "[llength $held] dont_touch cells connected to the supplies"
 check_placement -verbose
 
 set unrouted {}
