@@ -6,6 +6,10 @@ include = ["signoff/platte_sae.limits.toml", "signoff/platte_sae.power.toml"]
 design  = "design.json"
 patience = 4
 
+# axi_clk is core_clk divided by two at the chip's clock pad, rising edges
+# aligned, so the two keep a fixed phase
+related_clocks = [["axi_clk", "core_clk"]]
+
 [files]
 synth = "build/flow/results/1_2_yosys.v"
 odb   = "build/flow/final/6_final.odb"
@@ -145,12 +149,25 @@ reason = "asserted at once and released through sae_reset_sync in each domain"
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_regs/enable*"]
+from   = ["enable", "u_core_reset_sync.stage2_reg"]
 modes  = ["func"]
-reason = "a lane enable bit of 0 holds its lane in reset through that lane's sae_reset_sync"
+reason = "the core's synchronized reset and a lane enable bit of 0 hold the lane in reset through that lane's sae_reset_sync"
 
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift, and the tester holds core_rst_n high throughout"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "registers are 32-bit words, so address bits 1 and 0 are ignored, and so is the protection type"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
