@@ -76,7 +76,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - ``test_mode`` masks the enable bits out of the lane resets.
      - scan shift simulation with zeros through the enable bits while chains 5 to 8
        flush
-     - open, scan shift simulation not yet run
+     - closed, the scan shift simulation of run r07 passes on the final netlist
    * - R6
      - Disabling and re-enabling a lane reset the Gray pointer from 11_1111_1111, so the
        core could capture a pointer never written, the toggle's fall looked like a new
@@ -104,7 +104,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - The spine is one net driven from its base, ``axi_clk`` is held within 0.1 ns of
        ``core_clk``'s mean, and the combined skew is planned at 0.5 ns.
      - insertion and skew script over both clocks at both corners after the tree
-     - open, clock tree not yet built
+     - open, run r07 reads 0.714 ns of skew and axi_clk 0.164 ns early, because the spine was routed below TopMetal1
    * - R9
      - ``set_max_delay -datapath_only`` does not exist in OpenSTA, so no mode or corner
        would read the SDC.
@@ -122,7 +122,7 @@ The findings, their fixes and the runs that cover them are listed below.
        slew stays at or below 0.15 ns, and the channel leaves room for about 90 delay
        chains.
      - hold at the slow corner in the first routed sign-off run
-     - open, no routed run yet
+     - closed, run r07 has +0.267 ns of hold at the slow corner and B_CLK slew at most 0.056 ns
    * - R11
      - Block supply pins on TopMetal2 would collide with chip straps of unknown pitch, and
        feeding the drop over their whole length hid the chip's share.
@@ -131,7 +131,7 @@ The findings, their fixes and the runs that cover them are listed below.
        and the drop is judged with feed points at an assumed chip strap pitch stated in
        the Platte-SAE Integration Notes.
      - sign-off ``ir`` check with those feed points
-     - open, no routed run yet
+     - closed, run r07 reads 0.04% on each rail with those feed points
    * - R12
      - Scan flops, the tree and repair grow 0.62 mm\ :sup:`2` of cells to 0.80 to
        0.84 mm\ :sup:`2`, so the final layout reads 57 to 58%, and a check held at 52%

@@ -138,6 +138,17 @@ digits of its SHA-256 up to r04, and the commit of the RTL from r05 on.
      - 0.051
      - 0
      - 8e3299e
+   * - r07
+     - GDS, sign-off
+     - 2
+     - 64,717
+     - 962,706
+     - 55.8%
+     - 0.509 (sign-off, all clocks)
+     - 0.000
+     - 0.059
+     - 0
+     - 8e3299e
 
 2 Records
 =========
@@ -155,5 +166,9 @@ Each run that decided something has a record beside this table.
 * ``r05_adders.rst`` covers r05, with the wide sums of the RTL in their own
   adders.
 * ``r06_trees.rst`` covers r06, the clock trees and global route.
+* ``r07_first_signoff.rst`` covers r07, detailed routing, the GDS and the first
+  whole sign-off run, with 0 router violations, 0 antenna nets and LVS clean.
 
 The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.
+The sign-off verdicts, the worst path of each mode and corner, and the clock and
+per-lane capture reports of r07 are kept in ``excerpts/r07_*.txt``.

@@ -149,9 +149,9 @@ reason = "asserted at once and released through sae_reset_sync in each domain"
 
 [[crossing]]
 scheme = "reset"
-from   = ["enable", "u_core_reset_sync.stage2_reg"]
+from   = ["enable"]
 modes  = ["func"]
-reason = "the core's synchronized reset and a lane enable bit of 0 hold the lane in reset through that lane's sae_reset_sync"
+reason = "a lane enable bit of 0 holds its lane in reset through that lane's sae_reset_sync"
 
 [[crossing]]
 scheme = "other"

@@ -9,44 +9,66 @@ sets the phase of a Farrow resampler. All eight streams leave the block as one
 aligned 128-bit set on the sync-pulse time base, one set per 2.875 core cycles. An
 AXI4-Lite register file holds gains, offsets, timestamps and lock status.
 
-![Layout](doc/layout_place.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed database of run r04b (macros in blue, cell density in
-orange, pins at the edges), drawn by `flow/scripts/picture.py`.
+The picture is the routed GDS of run r07 (macros in blue, Metal2 to TopMetal1 over
+them), drawn by `flow/scripts/picture_routed.py`.
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, reference model, constraints for
-both modes and the flow through the clock trees and global route exist at full size.
-Detailed routing, the GDS and the whole `signoff run` have not completed yet, so no
-routed or sign-off figure exists, and every target that needs them is open. The
-placement figures come from run r05 and the tree and global-route figures from run r06
-(`runs/`), both made from the RTL of commit 8e3299e and the scripts of commit c901455.
-The testbench figures come from `signoff run --only lock,design,bench,mutants` and
-`--only coverage` on commit 8e3299e.
+The block is **not signed off**. The whole flow, from synthesis through the clock
+trees, routing and the GDS, ran once at full size (run r07), and the whole sign-off
+ran once on it, in two parts at once. Every check passed except the five below, and
+DRC had not finished when this status was written. The figures come from run r07
+(`runs/r07_first_signoff.rst`), made from the RTL of commit 8e3299e and the scripts of
+commit 4d32f98, with the sign-off configuration of commit 3e23f22. The RTL is not
+frozen yet.
 
-The table gives each target of the specification against the measured result, with the
-run that gave it. Insertion and skew are measured from the port without the OCV derate.
+The table gives each target of the specification against the measured result.
+Insertion and skew are measured from the port at each corner's delays, without the
+OCV derate, by the project's clock and capture reports on the sign-off parasitics.
 
-| Target | Specification | Measured | Run | State |
-|---|---|---|---|---|
-| Throughput | 2.875 core cycles per set | 2.8750 | bench `+test=workload` | met |
-| Steering latency | at most 6 core cycles | 5 | bench `+test=workload`, STEER register | met |
-| Synthesized cells | about 32,000 (estimate); sign-off holds 1.5 x 64,000 | 58,416 | r05 | over the estimate |
-| Outline | die at most 4,070,000 um2 at 52% | 1,650.1 x 2,455.2 um, 4,051,373 um2, 52.1% | r05 | met |
-| Utilization | at most 60% placed and final | 54.5% placed, 55.5% after the trees | r05, r06 | met so far |
-| Setup, slow corner, OCV | positive slack | core_clk +0.048 ns, axi_clk +0.498 ns, lanes +2.99 ns at global route | r06 | not yet extracted |
-| Hold, slow and fast | positive slack | +0.051 ns fast, +0.296 ns slow at global route | r06 | not yet extracted |
-| core_clk and axi_clk insertion | at most 2.7 ns | 2.02 ns slow, 0.98 ns fast | r06 | estimated parasitics |
-| core_clk and axi_clk skew | at most 0.6 ns | 0.424 ns slow, 0.271 ns fast | r06 | estimated parasitics |
-| Lane capture skew, insertion | 0.5 ns, 2.7 ns | 0.093 ns, 1.35 ns | r06 | estimated parasitics |
-| Lane data spread, edge slack | 0.5 ns, positive | not run on this netlist | none | open |
-| Static IR drop | at most 3% per rail | not run | none | open |
-| DRC, LVS | clean | not run | none | open |
-| Mutants | 85% and 70% caught | 30 of 30, 19 of 20 | `--only mutants` | met |
-| Coverage | 90% lines and branches | 99.32%, 98.97% | `--only coverage` | met |
+| Target | Specification | Measured (run r07) | State |
+|---|---|---|---|
+| Throughput | 2.875 core cycles per set | 2.8750 | met |
+| Steering latency | at most 6 core cycles | 5 | met |
+| Synthesized cells | about 32,000 (estimate); sign-off holds 1.5 x 64,000 | 58,416 synthesized, 64,717 in the final layout | over the estimate |
+| Outline | die at most 4,070,000 um2 at 52% | 1,650.1 x 2,455.2 um, 4,051,373 um2, 52.08% | met |
+| Utilization | at most 60% final | 55.84% | met |
+| Setup, slow corner, OCV, both modes | positive | +0.509 ns func, +0.284 ns shift | met |
+| Hold, slow and fast, both modes | positive | +0.267 ns slow, +0.059 ns fast | met |
+| core_clk and axi_clk insertion | at most 2.7 ns | 2.314 ns slow, 1.156 ns fast | met |
+| core_clk and axi_clk skew | at most 0.6 ns | 0.714 ns slow, 0.423 ns fast | **missed** |
+| axi_clk against core_clk mean (design review R8) | within 0.1 ns | -0.164 ns slow, -0.146 ns fast | **missed** |
+| Lane capture skew | at most 0.5 ns | 0.027 ns | met |
+| Lane data spread | at most 0.5 ns | 0.287 ns | met |
+| Lane insertion | at most 2.7 ns | 1.196 ns | met |
+| Lane edge slack, both edges, both corners | positive | setup +3.003 ns, hold +3.622 ns | met |
+| Static IR drop | at most 3% per rail | 0.04% on VDD and VSS | met |
+| LVS | clean | pass | met |
+| DRC | clean | not finished | open |
+| Mutants | 85% and 70% caught | 30 of 30, 19 of 20 | met |
+| Coverage | 90% lines and branches | 99.32%, 98.97% | met |
 
-Open items besides the unfinished stages:
+What failed in run r07, each listed in `signoff/pending`:
+
+- `crossings`: the raw `axi_rst_n` and `core_rst_n`, which gate the AXI ready outputs,
+  also reach the data inputs of the slave's accept and request flops. This needs an
+  RTL change in `sae_axi_slave`. Two further faults of this check were in the
+  configuration and are corrected (`axi_clk` and `core_clk` declared related, the
+  enable bits under their netlist name).
+- `clocks`: one clock pin (`u_lane2/u_ring_rd/odd_word[0]`) has 159 ps of slew at the
+  typical corner, against 150 ps.
+- `electrical`: `A_ADDR[3]` of both lane 1 banks at 0.642 ns of slew against 0.595 ns,
+  `B_DOUT[11]` of one bank and one repair buffer over their capacitance limits.
+- `structure`: the constant response bit 0 and the unread address and protection
+  inputs, which the specification allows; they are now listed with that reason and
+  pass.
+- The project's clock report: `core_clk_spine` was routed on Metal2 and Metal3 rather
+  than TopMetal1, so the four stripe taps no longer arrive together and the skew of
+  the two clocks and the match of `axi_clk` are missed.
+
+Other open items:
 
 - One mutant survives in control logic: the capture enable of the held marker address
   in `sae_timestamp`, inverted, loads the address on every edge but the capture edge.
@@ -54,13 +76,8 @@ Open items besides the unfinished stages:
   the acknowledge returns and the core reads it only on the edge after the capture,
   but the proof needs that handshake across two clocks and does not finish. The
   mutants check passes its bars with it.
-- In `shift` the setup of `core_rst_n` to the register file's flops misses by 0.18 ns
-  after the tree (r06). The reset synchronizers are bypassed in that mode, so the pin
-  drives about 6,000 reset pins, and its 11.0 ns bound counts from the mean clock
-  arrival as well as from the pin.
-- One read-data flop's clock pin has 0.330 ns of slew at the slow corner (r06), above
-  sign-off's 150 ps at the typical corner.
-- Nothing forces the clock trunks onto Metal5 and the spines onto TopMetal1 in routing.
+- `runs/signoff.csv` holds only the function group's figures, since the other part of
+  the run had not ended when it was recorded.
 - The placed cell count is 1.9 times the specification's estimate at the smallest
   accepted Farrow order. The 40-bit phase datapaths of the time stamper and loop filter
   and the register file's timestamps set most of it.
@@ -88,7 +105,8 @@ Outside CI, `make signoff` rebuilds everything from a clean checkout to GDS, run
 `tests/signoff/` (scan shift through every chain, a four-state simulation, the clock and
 per-lane capture reports at both corners, utilization), each of which is also shown
 rejecting a bad input. Stages can be run alone: `make place`, `make cts`,
-`make global_route`, `make detail_route`, `make finish`, `make gds`, `make checks`.
+`make global_route`, `make detail_route`, `make finish`, `make gds`, `make checks`,
+`make picture-routed`.
 Results go to `build/flow/`.
 
 ## Contents
