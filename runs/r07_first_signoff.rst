@@ -51,40 +51,42 @@ corner and +0.015 ns of hold at the fast corner.
 3 Sign-off
 ==========
 
-The results of both parts are listed below. DRC had not ended when this record was
-written; section 5 says what that leaves open.
+The results of both parts are listed below. The second part ended with SIGNOFF FAIL
+after 3,289 s of DRC, and the function part with SIGNOFF PARTIAL.
 
-=============  ======  ==================================================================
-Check          Result  Finding
-=============  ======  ==================================================================
-design         pass
-bench          pass    2.875 core cycles per set, steering latency 5
-coverage       pass    99.32% of lines, 98.97% of branches
-mutants        pass    30 of 30 and 19 of 20; one survivor in ``sae_timestamp``
-gatesim        pass    every run on the synthesized and the final netlist
-size           pass
-equiv          pass    in ``func``, scan outputs not compared
-rtl            pass
-structure      fail    ``s_axi_bresp[0]``, ``s_axi_rresp[0]`` constant; 10 AXI inputs unread
-crossings      fail    5,980 crossings unlisted, raw resets into the AXI handshake
-placement      pass
-macros         pass
-grid           pass
-routing        pass    no router marker, open or short
-antenna        pass
-power          pass    every pin annotated from the workload
-ir             pass    0.04% on ``VDD`` and on ``VSS`` at the 648 feed points of each
-lvs            pass    the SRAMs as the kit's black boxes
-corners        pass
-parasitics     pass
-slack          pass    every mode and corner
-clocks         fail    one clock pin at 159.41 ps at the typical corner
-electrical     fail    two ``A_ADDR`` slews, ``B_DOUT`` and one buffer over capacitance
-sdc            pass
-constrained    pass
-exceptions     pass
-drc            open    not finished at the time of writing
-=============  ======  ==================================================================
+===========  ======  =====================================================================
+Check        Result  Finding
+===========  ======  =====================================================================
+design       pass
+bench        pass    2.875 core cycles per set, steering latency 5
+coverage     pass    99.32% of lines, 98.97% of branches
+mutants      pass    30 of 30 and 19 of 20; one survivor in ``sae_timestamp``
+gatesim      pass    every run on the synthesized and the final netlist
+size         pass
+equiv        pass    in ``func``, scan outputs not compared
+rtl          pass
+structure    fail    ``s_axi_bresp[0]``, ``s_axi_rresp[0]`` constant; 10 AXI inputs unread
+crossings    fail    5,980 crossings unlisted, raw resets into the AXI handshake
+placement    pass
+macros       pass
+grid         pass
+routing      pass    no router marker, open or short
+antenna      pass
+power        pass    every pin annotated from the workload
+ir           pass    0.04% on ``VDD`` and on ``VSS`` at the 648 feed points of each
+lvs          pass    the SRAMs as the kit's black boxes
+corners      pass
+parasitics   pass
+slack        pass    every mode and corner
+clocks       fail    one clock pin at 159.41 ps at the typical corner
+electrical   fail    two ``A_ADDR`` slews, ``B_DOUT`` and one buffer over capacitance
+sdc          pass
+constrained  pass
+exceptions   pass
+drc          pass    the kit's main rules; density not checked
+goals        error   die area met; the bench figures were measured in the other part
+record       n/a     15 figures written to ``runs/signoff.csv``
+===========  ======  =====================================================================
 
 The worst slacks of the sign-off timing, read from its reports, are the following.
 
@@ -166,6 +168,13 @@ Lane setup slack, worst edge         3.003 ns        3.180 ns   positive
 Lane hold slack, worst edge          3.622 ns        3.824 ns   positive
 ===================================  ==============  =========  =============
 
-DRC had not ended when this record was written, so the run's verdict and its
-``runs/signoff.csv`` hold only the function group's figures (``--record`` writes
-a file only when its run ends).
+6 Not judged
+============
+
+The ``goals`` check of the second part reported an error for the two bench figures,
+because that part did not run the bench; the function part measured them (2.875 core
+cycles per set and 5 cycles of steering latency, against goals of 2.875 and 6), and the
+die area goal passed. A single whole run, as ``make signoff`` starts it, judges all
+three together; it has not been run yet. DRC ran the kit's main rules without the
+density rules, which need metal fill that the flow does not add yet. The power of the
+workload is 72.3 mW at the typical corner.

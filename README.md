@@ -18,8 +18,8 @@ them), drawn by `flow/scripts/picture_routed.py`.
 
 The block is **not signed off**. The whole flow, from synthesis through the clock
 trees, routing and the GDS, ran once at full size (run r07), and the whole sign-off
-ran once on it, in two parts at once. Every check passed except the five below, and
-DRC had not finished when this status was written. The figures come from run r07
+ran once on it, in two parts at once. Every check passed except the ones below, DRC
+and LVS among those that passed. The figures come from run r07
 (`runs/r07_first_signoff.rst`), made from the RTL of commit 8e3299e and the scripts of
 commit 4d32f98, with the sign-off configuration of commit 3e23f22. The RTL is not
 frozen yet.
@@ -46,11 +46,11 @@ OCV derate, by the project's clock and capture reports on the sign-off parasitic
 | Lane edge slack, both edges, both corners | positive | setup +3.003 ns, hold +3.622 ns | met |
 | Static IR drop | at most 3% per rail | 0.04% on VDD and VSS | met |
 | LVS | clean | pass | met |
-| DRC | clean | not finished | open |
+| DRC | clean | pass (the kit's main rules; density not checked) | met |
 | Mutants | 85% and 70% caught | 30 of 30, 19 of 20 | met |
 | Coverage | 90% lines and branches | 99.32%, 98.97% | met |
 
-What failed in run r07, each listed in `signoff/pending`:
+What failed in run r07, each listed in `signoff/pending` unless it is now corrected:
 
 - `crossings`: the raw `axi_rst_n` and `core_rst_n`, which gate the AXI ready outputs,
   also reach the data inputs of the slave's accept and request flops. This needs an
@@ -76,8 +76,10 @@ Other open items:
   the acknowledge returns and the core reads it only on the edge after the capture,
   but the proof needs that handshake across two clocks and does not finish. The
   mutants check passes its bars with it.
-- `runs/signoff.csv` holds only the function group's figures, since the other part of
-  the run had not ended when it was recorded.
+- The sign-off ran in two parts at once (function, and the rest), so the part
+  without the bench reported its bench goals as not measured; the function part
+  measured them within their goals. No single whole run (`make signoff`) has been made
+  yet. DRC did not check density, because the flow adds no metal fill yet.
 - The placed cell count is 1.9 times the specification's estimate at the smallest
   accepted Farrow order. The 40-bit phase datapaths of the time stamper and loop filter
   and the register file's timestamps set most of it.
