@@ -106,6 +106,7 @@ $(FLOW_BUILD)/cts.stamp: SETTINGS = $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(MAC
                                  $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
                                  $(CTS_BUF_DISTANCE) $(TRUNK_BUF) $(TAP_BUF) $(READ_BUF) $(LANE_BUF) \
                                  $(LANE_INVERTER) $(SPINE_PITCH) $(PAD_BUF) $(PAD_DELAY) $(BALANCE_ROUNDS) \
+                                 $(SLEW_BUF) $(CLOCK_SLEW_LIMIT) \
                                  $(TRUNK_H_RESISTANCE) $(TRUNK_H_CAPACITANCE) $(TRUNK_V_RESISTANCE) $(TRUNK_V_CAPACITANCE)
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.odb FORCE
 	$(stamp)
@@ -130,10 +131,11 @@ ROUTE_SETUP = $(SETUP) flow/scripts/route_slack.tcl
 
 # OpenROAD can crash and still exit with 0, so each stage checks that its
 # database was written.
-$(FLOW_BUILD)/global_route.stamp: INPUTS = $(FLOW_BUILD)/cts.odb flow/scripts/global_route.tcl $(ROUTE_SETUP)
+$(FLOW_BUILD)/global_route.stamp: INPUTS = $(FLOW_BUILD)/cts.odb flow/scripts/global_route.tcl flow/scripts/clock_guides.tcl $(ROUTE_SETUP)
 $(FLOW_BUILD)/global_route.stamp: SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_CONGESTION_ITERATIONS) $(ROUTE_MAX_FANOUT) \
                                           $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ANTENNA_DIODE) \
-                                          $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN)
+                                          $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN) \
+                                          $(TRUNK_LAYER) $(SPINE_LAYER)
 $(FLOW_BUILD)/global_route.stamp: $(FLOW_BUILD)/cts.odb FORCE
 	$(stamp)
 

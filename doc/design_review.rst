@@ -223,3 +223,19 @@ The findings, their fixes and the runs that cover them are listed below.
      - ``+test=exact`` at becoming live, and the model check
        ``lane_zero_until_first_seek``
      - closed
+   * - R16
+     - The slave's accept, request and held-address flops took their next state from
+       the AXI ready outputs, which are gated with the raw ``axi_rst_n`` and
+       ``core_rst_n``. A reset falling between two ``axi_clk`` edges therefore reached
+       the data inputs of several flops at once, each of which could resolve it
+       differently, and the sign-off ``crossings`` check of run r07 failed on it.
+     - medium
+     - The ready outputs stay gated with the raw resets, but the slave's own state uses
+       only its synchronized view. A handshake is held for two edges until the
+       synchronizers show both resets as they were at the handshake edge, and reaches
+       the register file only if both were high then; one that the master could not see
+       is dropped (interface specification, section 3.1).
+     - ``+test=reset_write``, a core reset in each cycle of a write (a slave that
+       passes the held handshake on without the synchronized core reset answers a write
+       that was never accepted); the sign-off ``crossings`` check
+     - open, until the next sign-off run

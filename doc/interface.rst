@@ -128,8 +128,13 @@ axi_clk periods (52.2 ns) are needed, rounded up to 60 ns.
 No port accepts a transfer while the logic behind it is in reset. The AXI ready outputs
 (s_axi_awready, s_axi_wready, s_axi_arready) are gated with the raw core_rst_n and
 axi_rst_n, so they are low while either reset is low, and they stay low until the slave
-has seen core_rst_n high through its synchronizer. A handshake whose edge coincides with
-the fall of a reset is either taken, and then answered SLVERR, or not taken at all. A lane writes no sample to its ring until its reset has been
+has seen core_rst_n high through its synchronizer. No flop of the slave takes a raw reset
+as data: the slave holds each handshake for two axi_clk edges, until its synchronizers
+show both resets as they were at the handshake edge, and passes it to the register file
+only if both were high then. A handshake taken while core_rst_n was low, which the master
+did not see, is dropped and gets no response. Each access therefore reaches the register
+file two axi_clk cycles after its handshake. A handshake whose edge coincides with the
+fall of a reset is either taken, and then answered SLVERR, or not taken at all. A lane writes no sample to its ring until its reset has been
 released. sync_in is ignored while core_rst_n is low, and it must stay high and low for at least
 two core_clk cycles each (17.4 ns) to be seen. out_data and out_strobe are 0
 while core_rst_n is low.

@@ -80,9 +80,16 @@ export GRT_CONGESTION_ITERATIONS ?= 50
 # Loads per net, the library's default_max_fanout
 export ROUTE_MAX_FANOUT          ?= 8
 
+# Margins (percent) on the slew and load limits for repair on the global
+# route, which reads less than the extracted parasitics (run r07)
+export ROUTE_SLEW_MARGIN         ?= 20
+export ROUTE_CAP_MARGIN          ?= 25
+
+# Antenna margin: at 10 percent, 53 diodes after global routing left nets
+# for three rounds of detailed routing, about 14 minutes each (run r07)
 export ANTENNA_DIODE             ?= sg13g2_antennanp
 export ANTENNA_ITERATIONS        ?= 5
-export ANTENNA_RATIO_MARGIN      ?= 10
+export ANTENNA_RATIO_MARGIN      ?= 30
 export ANTENNA_ROUTE_ROUNDS      ?= 3
 
 # Decap cells break Metal1 spacing (M1.b) beside some cells, so only plain
@@ -120,6 +127,15 @@ export READ_BUF             ?= sg13g2_buf_8
 export LANE_BUF             ?= sg13g2_buf_8
 export LANE_INVERTER        ?= sg13g2_inv_4
 export SPINE_PITCH          ?= 8.0
+
+# Layers that the route guides hold the trunks and spines to
+export TRUNK_LAYER          ?= Metal5
+export SPINE_LAYER          ?= TopMetal1
+
+# Buffer for a register or macro clock pin whose slew at the slow corner
+# exceeds CLOCK_SLEW_LIMIT (ns) on the tree's estimate
+export SLEW_BUF             ?= sg13g2_buf_4
+export CLOCK_SLEW_LIMIT     ?= 0.25
 
 # Group balancing below the taps
 export PAD_BUF              ?= sg13g2_buf_4

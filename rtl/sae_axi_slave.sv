@@ -71,31 +71,46 @@ module sae_axi_slave (
 
     logic write_accept;
     logic read_accept;
+    logic confirm_first;
+    logic confirm_second;
+    logic confirm_write;
     logic waiting;
     logic write_response;
     logic read_response;
 
     // No transfer is taken while either reset is low, nor before the slave
-    // has seen the core out of reset. The raw resets close the ports at once,
-    // and the handshake uses the same gated ready that the master sees.
-    logic ports_open;
-
-    assign ports_open = axi_rst_n & core_rst_n & core_active;
-
+    // has seen the core out of reset. The ready outputs are gated with the raw
+    // resets, so that they fall at once, but no flop of the slave reads a raw
+    // reset as data: a handshake on the slave's own state is held for two
+    // edges, until the synchronizers show both resets as they were sampled at
+    // the handshake edge, and is carried to the register file only if both
+    // were high then. The master saw ready high at that edge exactly when both
+    // resets were high before it, so both sides agree on every handshake but
+    // one whose edge coincides with the fall of a reset, which may go either
+    // way (interface specification, section 3.1).
     logic idle;
     logic start_write;
     logic start_read;
     logic write_handshake;
     logic read_handshake;
+    logic confirmed;
     logic completed;
 
-    assign idle            = ~(write_accept | read_accept | waiting | write_response | read_response);
+    assign idle            = ~(write_accept | read_accept | confirm_first | confirm_second | waiting |
+                               write_response | read_response);
     assign start_write     = idle & core_active & s_axi_awvalid & s_axi_wvalid;
     assign start_read      = idle & core_active & s_axi_arvalid & ~start_write;
-    assign write_handshake = write_accept & ports_open & s_axi_awvalid & s_axi_wvalid;
-    assign read_handshake  = read_accept & ports_open & s_axi_arvalid;
+    assign write_handshake = write_accept & core_active & s_axi_awvalid & s_axi_wvalid;
+    assign read_handshake  = read_accept & core_active & s_axi_arvalid;
+    assign confirmed       = confirm_second & core_active;
     assign completed       = waiting & (acknowledge == request);
 
+    // bus_active and core_active are each two edges behind the reset that
+    // they sample, so at the edge that ends confirm_second they show the
+    // resets as they were at the handshake edge. A low axi_rst_n then has
+    // already cleared the slave through bus_active; a low core_rst_n drops the
+    // handshake, which the master did not see.
+    //
     // The request toggle resets to 0 so that it starts from a known level. A
     // toggle that this makes is taken by the register file as a read, which
     // changes nothing.
@@ -103,6 +118,9 @@ module sae_axi_slave (
         if (!bus_active) begin
             write_accept   <= 1'b0;
             read_accept    <= 1'b0;
+            confirm_first  <= 1'b0;
+            confirm_second <= 1'b0;
+            confirm_write  <= 1'b0;
             waiting        <= 1'b0;
             write_response <= 1'b0;
             read_response  <= 1'b0;
@@ -111,12 +129,17 @@ module sae_axi_slave (
         end else begin
             write_accept   <= start_write | (write_accept & ~write_handshake);
             read_accept    <= start_read | (read_accept & ~read_handshake);
-            waiting        <= write_handshake | read_handshake | (waiting & ~completed);
+            confirm_first  <= write_handshake | read_handshake;
+            confirm_second <= confirm_first;
+            waiting        <= confirmed | (waiting & ~completed);
             write_response <= (completed & request_write) | (write_response & ~s_axi_bready);
             read_response  <= (completed & ~request_write) | (read_response & ~s_axi_rready);
             if (write_handshake || read_handshake) begin
+                confirm_write <= write_handshake;
+            end
+            if (confirmed) begin
                 request       <= ~request;
-                request_write <= write_handshake;
+                request_write <= confirm_write;
             end
         end
     end
@@ -153,9 +176,9 @@ module sae_axi_slave (
 
     // Ready falls with either raw reset, valid with axi_rst_n alone, so a
     // response to a request taken in core reset still goes out as SLVERR.
-    assign s_axi_awready = write_accept & ports_open;
-    assign s_axi_wready  = write_accept & ports_open;
-    assign s_axi_arready = read_accept & ports_open;
+    assign s_axi_awready = write_accept & core_active & axi_rst_n & core_rst_n;
+    assign s_axi_wready  = write_accept & core_active & axi_rst_n & core_rst_n;
+    assign s_axi_arready = read_accept & core_active & axi_rst_n & core_rst_n;
     assign s_axi_bvalid  = write_response & axi_rst_n;
     assign s_axi_rvalid  = read_response & axi_rst_n;
 

@@ -274,3 +274,42 @@ proc skew_endpoints {} {
     }
     return $padded
 }
+
+# Register and macro clock pins whose slew at the slow corner exceeds a
+# limit, as {pin slew ...}, worst first
+proc clock_slew_misses {limit} {
+    set misses {}
+    foreach net [lindex [clock_cone [clock_source_nets]] 1] {
+        foreach iterm [net_loads $net] {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {![[[$iterm getInst] getMaster] isBlock] && ![get_property $pin is_register_clock]} continue
+            set slew [get_property $pin slew_max]
+            if {$slew > $limit} { lappend misses [list $pin $slew] }
+        }
+    }
+    return [lsort -real -decreasing -index 1 $misses]
+}
+
+# A clock pin far from its net's other loads got 159 ps of slew at the
+# typical corner after routing, against the 150 ps limit (run r07:
+# u_lane2/u_ring_rd/odd_word[0], alone on a branch net 635 um wide). Each
+# clock pin over the limit at the slow corner gets a buffer of its own beside
+# it, driven from the same net. Returns the number of buffers.
+proc repair_clock_slew {limit} {
+    set added 0
+    foreach miss [clock_slew_misses $limit] {
+        lassign $miss pin slew
+        set iterm [sta::sta_to_db_pin $pin]
+        set leaf [get_nets -of_objects $pin]
+        unset_dont_touch $leaf
+        set name [string map {/ _ \\ {} [ _ ] _ $ _} [[$iterm getInst] getName]]_slew
+        insert_buffer -buffer_cell $::env(SLEW_BUF) -load_pins $pin \
+            -location [pin_location $iterm] -buffer_name $name -net_name $name
+        set_dont_touch $leaf
+        set_dont_touch [get_nets -of_objects $pin]
+        set_dont_touch [get_cells $name]
+        utl::info FLW 134 [format "%s: %.3f ns of slew at the slow corner, buffered" [get_full_name $pin] $slew]
+        incr added
+    }
+    return $added
+}

@@ -267,6 +267,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
     balance_groups lane$lane $capture_roots($lane)
 }
 
+utl::info FLW 135 "[repair_clock_slew $::env(CLOCK_SLEW_LIMIT)] clock pins buffered for slew"
+detailed_placement
+estimate_clock_parasitics
+
 # Repair leaves the clock network alone. Without this, setup repair removes
 # and resizes tree buffers, which spread the stripes' arrivals by 0.2 ns. The
 # clock gates stay free, since a held gate also stops repair on its enable.

@@ -7,6 +7,7 @@ set stage_start [clock seconds]
 read_db $build/cts.odb
 source flow/scripts/setup.tcl
 source flow/scripts/route_slack.tcl
+source flow/scripts/clock_guides.tcl
 set ::clock_tree_built 1
 read_constraints flow/constraints/func.sdc
 
@@ -117,6 +118,10 @@ puts $report [format "global route took %d s" [expr {[clock seconds] - $step_sta
 # ----------------------------------------------------------------------------
 # Repair runs only where the routed estimate misses a margin or a limit.
 # Cells that it adds or moves are legalized and their nets routed again.
+# Electrical repair always runs, with margins on the slew and load limits:
+# judged on the routed parasitics, one SRAM address pin had 0.642 ns of slew
+# against 0.595, one SRAM output 77 fF against 64 and one buffer 333 fF
+# against 300 (run r07), where the global route estimate had none.
 set step_start [clock seconds]
 estimate_parasitics -global_routing
 write_clock_slacks $build/reports/global_route_slack_before.txt "before repair, global routing parasitics"
@@ -130,11 +135,9 @@ puts $report [format "before repair: setup %.3f ns, hold %.3f ns, %d slew and lo
 
 set repair_setup [expr {$setup_slack < $::env(SETUP_SLACK_MARGIN)}]
 set repair_hold  [expr {$hold_slack < $::env(HOLD_SLACK_MARGIN)}]
-if {$electrical || $repair_setup || $repair_hold} {
+if {1} {
     global_route -start_incremental
-    if {$electrical} {
-        repair_design
-    }
+    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
     if {$repair_setup} {
         repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
     }
@@ -163,6 +166,12 @@ foreach inst [$block getInsts] {
 puts $report [format "antenna repair: %d diodes, %d nets still over the ratio, took %d s" \
     $diodes $antennas [expr {[clock seconds] - $step_start}]]
 global_connect
+
+# ----------------------------------------------------------------------------
+# Trunks and spines
+# ----------------------------------------------------------------------------
+# Last, since the repairs above route again and write new guides.
+hold_clock_nets_to_layers
 
 # ----------------------------------------------------------------------------
 # Reports
