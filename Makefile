@@ -8,6 +8,7 @@ SHELL       := bash
 include flow/config.mk
 
 export FLOW_BUILD := build/flow
+PYTHON_EXE ?= python3
 export NUM_CORES
 
 ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -298,13 +299,16 @@ ci:
 .PHONY: signoff signoff-checks
 
 SIGNOFF_OUT = build/signoff/platte_sae
+# The run writes its figures to runs/signoff.csv, which the record check reads.
+SIGNOFF_ARGS ?= --record
 SPEF_LINKS  = $(FLOW_BUILD)/checks/spef
 
 signoff: gds
 	mkdir -p $(FLOW_BUILD)/logs
 	status=0; \
-	signoff run signoff/platte_sae.toml -j $(NUM_CORES) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log || status=1; \
+	signoff run signoff/platte_sae.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	$(MAKE) --no-print-directory views views-fails || status=1; \
 	exit $$status
 
 signoff-checks:
@@ -314,6 +318,50 @@ signoff-checks:
 	ln -sfn $(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef $(SPEF_LINKS)/slow.spef
 	ln -sfn $(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef $(SPEF_LINKS)/fast.spef
 	$(MAKE) --no-print-directory -k checks CHECK_SPEF='$(SPEF_LINKS)/{corner}.spef'
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# From the routed database and the sign-off run's parasitics, into
+# build/views: GDS, LEF abstract, Liberty at the slow and fast corners (each
+# in a session of its own), netlist, SPEF at both corners and the
+# constraints of both modes. Each is then read back in the tool that uses it.
+.PHONY: views views-fails
+
+VIEWS_DIR  = build/views
+VIEWS_SPEF = $(SIGNOFF_OUT)/parasitics
+export VIEWS_DIR
+
+views: gds
+	test -s $(VIEWS_SPEF)/slow_1p08V_125C.spef
+	test -s $(VIEWS_SPEF)/fast_1p32V_m40C.spef
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/constraints $(FLOW_BUILD)/logs
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner SIGNOFF_SPEF_DIR=$(VIEWS_SPEF) $(OPENROAD) flow/scripts/views_timing.tcl \
+	        2>&1 | tee $(FLOW_BUILD)/logs/views_$$corner.log; \
+	    test -s $(VIEWS_DIR)/platte_sae_$$corner.lib; \
+	done
+	$(OPENROAD) flow/scripts/views_abstract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_abstract.log
+	test -s $(VIEWS_DIR)/platte_sae.lef
+	cp $(FLOW_BUILD)/final/6_final.gds $(VIEWS_DIR)/platte_sae.gds
+	cp $(FLOW_BUILD)/final/6_final.v $(VIEWS_DIR)/platte_sae.v
+	cp $(VIEWS_SPEF)/slow_1p08V_125C.spef $(VIEWS_DIR)/platte_sae_slow.spef
+	cp $(VIEWS_SPEF)/fast_1p32V_m40C.spef $(VIEWS_DIR)/platte_sae_fast.spef
+	cp flow/constraints/* $(VIEWS_DIR)/constraints/
+	sta -no_init -exit flow/scripts/views_read.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_read.log
+	grep -q '^PASS: views read back' $(FLOW_BUILD)/logs/views_read.log
+	$(PYTHON_EXE) flow/scripts/views_check.py $(VIEWS_DIR)/platte_sae.lef $(VIEWS_DIR)/platte_sae.gds
+
+# The pin check must reject an abstract whose first signal pin has moved
+# 20 um away from its label.
+views-fails: views
+	mkdir -p $(FLOW_BUILD)/checks/cases
+	python3 tests/cases/move_lef_pin.py $(VIEWS_DIR)/platte_sae.lef $(FLOW_BUILD)/checks/cases/moved_pin.lef
+	if $(PYTHON_EXE) flow/scripts/views_check.py $(FLOW_BUILD)/checks/cases/moved_pin.lef \
+	        $(VIEWS_DIR)/platte_sae.gds; then \
+	    echo "views_check.py accepted an abstract with a moved pin"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Project checks
