@@ -25,10 +25,21 @@ read_liberty -corner $corner ${sram_lib}_$sram_suffix.lib
 # The port budgets count from the registers' mean clock arrival, so the
 # parasitics come first.
 read_spef -corner $corner $::env(SIGNOFF_SPEF_DIR)/$spef.spef
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+    incr ::drivers_left_out
+}
+set ::drivers_left_out 0
 utl::teeStringBegin
 set ::clock_tree_built 1
 source flow/constraints/func.sdc
 set output [utl::teeStringEnd]
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+if {$::drivers_left_out == 0} {
+    utl::error FLW 152 "the constraints set no driving cell, so the reading of them has changed"
+}
+utl::info FLW 154 "$::drivers_left_out set_driving_cell commands left out"
 if {[regexp -line {^.*(STA-03\d\d|not found).*$} $output line]} {
     utl::error FLW 151 "the constraints name objects that do not exist: $line"
 }
