@@ -66,6 +66,8 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
 	$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/floorplan.log
 
 $(FLOW_BUILD)/pdn.stamp: INPUTS = $(FLOW_BUILD)/floorplan.odb flow/scripts/pdn.tcl $(SETUP)
+# Its own empty settings, so that it inherits none from the target that pulls it in
+$(FLOW_BUILD)/pdn.stamp: SETTINGS =
 $(FLOW_BUILD)/pdn.stamp: $(FLOW_BUILD)/floorplan.odb FORCE
 	$(stamp)
 

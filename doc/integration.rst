@@ -20,7 +20,17 @@ connect, supply, test and start the block.
 2 Hand-off views
 ================
 
-The Makefile builds the views below from a clean checkout.
+``make views`` builds the views below from the routed database and the parasitics of the
+sign-off run, and ``make signoff`` runs it after the sign-off. They go to
+``build/views/`` and are not committed: ``platte_sae.gds``, ``platte_sae.lef``,
+``platte_sae_slow.lib`` and ``platte_sae_fast.lib``, ``platte_sae.v``,
+``platte_sae_slow.spef`` and ``platte_sae_fast.spef``, and the constraints in
+``constraints/`` (``func.sdc`` and ``shift.sdc`` with the files that they source). Each
+Liberty model is written in an OpenROAD session with only its own corner loaded, from the
+functional constraints with their driving cells left out, so that no arc carries a port
+driver. ``make views`` then reads both models, the netlist and both SPEF files in
+OpenSTA, and the abstract and the GDS in KLayout, and fails on any read error or on a
+signal pin of the abstract without its label in the GDS.
 
 ======================  ==========================================================================
 View                    Contents
@@ -63,9 +73,10 @@ South   23    from the west corner ``core_clk``, ``axi_clk``, ``core_rst_n``, ``
 ======  ====  ================================================================================
 
 The west pins follow the pad ring's order of the lane pads, so the lane wiring needs no
-crossings. Every input is timed with an ``sg13g2_buf_4`` driver, every clock input with an
-``sg13g2_buf_8`` driver, and every output with a 10 fF load. A chip that drives or loads
-the pins harder must time the block with its Liberty at those values.
+crossings. The block's own constraints time every input with an ``sg13g2_buf_4`` driver, every clock
+input with an ``sg13g2_buf_8`` driver, and every output with a 10 fF load. The Liberty
+models carry no driver: their tables give the timing at each input slew and output load,
+so the chip times the block with its own drivers and loads.
 
 4 Clocks at the boundary
 ========================
