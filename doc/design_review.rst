@@ -104,7 +104,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - The spine is one net driven from its base, ``axi_clk`` is held within 0.1 ns of
        ``core_clk``'s mean, and the combined skew is planned at 0.5 ns.
      - insertion and skew script over both clocks at both corners after the tree
-     - open, run r07 reads 0.714 ns of skew and axi_clk 0.164 ns early, because the spine was routed below TopMetal1
+     - closed, run r08 reads 0.414 ns of skew at the slow corner and 0.190 ns at the fast, and axi_clk +0.049 and +0.007 ns from core_clk's mean, with the spines held on TopMetal1 by route guides (run r07 had 0.714 ns, the spine routed on Metal2)
    * - R9
      - ``set_max_delay -datapath_only`` does not exist in OpenSTA, so no mode or corner
        would read the SDC.
@@ -122,7 +122,7 @@ The findings, their fixes and the runs that cover them are listed below.
        slew stays at or below 0.15 ns, and the channel leaves room for about 90 delay
        chains.
      - hold at the slow corner in the first routed sign-off run
-     - closed, run r07 has +0.267 ns of hold at the slow corner and B_CLK slew at most 0.056 ns
+     - closed, run r08 has +0.246 ns of hold at the slow corner and B_CLK slew at most 0.054 ns (r07: +0.267 ns, 0.056 ns)
    * - R11
      - Block supply pins on TopMetal2 would collide with chip straps of unknown pitch, and
        feeding the drop over their whole length hid the chip's share.
@@ -238,4 +238,4 @@ The findings, their fixes and the runs that cover them are listed below.
      - ``+test=reset_write``, a core reset in each cycle of a write (a slave that
        passes the held handshake on without the synchronized core reset answers a write
        that was never accepted); the sign-off ``crossings`` check
-     - open, until the next sign-off run
+     - closed, the ``crossings`` check of run r08 passes

@@ -149,6 +149,17 @@ digits of its SHA-256 up to r04, and the commit of the RTL from r05 on.
      - 0.059
      - 0
      - 8e3299e
+   * - r08
+     - GDS, sign-off
+     - 2
+     - 64,885
+     - 964,675
+     - 55.9%
+     - 0.205 (sign-off, all clocks)
+     - 0.000
+     - 0.059
+     - 0
+     - 189a49d
 
 2 Records
 =========
@@ -168,7 +179,11 @@ Each run that decided something has a record beside this table.
 * ``r06_trees.rst`` covers r06, the clock trees and global route.
 * ``r07_first_signoff.rst`` covers r07, detailed routing, the GDS and the first
   whole sign-off run, with 0 router violations, 0 antenna nets and LVS clean.
+* ``r08_closure_one.rst`` covers r08, the frozen RTL to GDS and the first whole
+  ``make signoff``: every check passes or is open on one SRAM output's load, and the
+  project's checks and views pass.
 
 The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.
 The sign-off verdicts, the worst path of each mode and corner, and the clock and
-per-lane capture reports of r07 are kept in ``excerpts/r07_*.txt``.
+per-lane capture reports of r07 are kept in ``excerpts/r07_*.txt``, and those of r08,
+with its tree, global-route and detailed-route reports, in ``excerpts/r08_*.txt``.

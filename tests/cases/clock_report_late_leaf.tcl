@@ -21,6 +21,8 @@ set clock_pin [$flop findITerm CLK]
 set net [$clock_pin getNet]
 set master [[ord::get_db] findMaster sg13g2_buf_1]
 lassign [$flop getLocation] x y
+# The flow holds the clock nets; the bad case lifts that on this one net
+$net setDoNotTouch 0
 $clock_pin disconnect
 for {set stage 0} {$stage < 12} {incr stage} {
     set buffer [odb::dbInst_create $block $master late_leaf_$stage]

@@ -11,75 +11,92 @@ AXI4-Lite register file holds gains, offsets, timestamps and lock status.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed GDS of run r07 (macros in blue, Metal2 to TopMetal1 over
+The picture is the routed GDS of run r08 (macros in blue, Metal2 to TopMetal1 over
 them), drawn by `flow/scripts/picture_routed.py`.
 
 ## Status
 
-The block is **not signed off**. The whole flow, from synthesis through the clock
-trees, routing and the GDS, ran once at full size (run r07), and the whole sign-off
-ran once on it, in two parts at once. Every check passed except the ones below, DRC
-and LVS among those that passed. The figures come from run r07
-(`runs/r07_first_signoff.rst`), made from the RTL of commit 8e3299e and the scripts of
-commit 4d32f98, with the sign-off configuration of commit 3e23f22. The RTL is not
-frozen yet.
+The block is **not signed off**. The RTL is frozen at commit 189a49d. Run r08 took it
+from a clean synthesis through the clock trees, routing and the GDS with the scripts of
+that commit, and `make signoff` (Makefile of commit ab0bb4d) then ran the whole sign-off
+in one part, the project's own checks and the hand-off views
+(`runs/r08_closure_one.rst`). The figures below come from run r08. The run ended SIGNOFF FAIL, on one capacitance
+miss and on three rows of `signoff/pending` that r08 had made stale; with those rows
+removed, `crossings`, `clocks` and `electrical` were run again on the same layout
+(`--only`) and gave PASS, PASS and OPEN, the last on the one row that stays.
+
+The die of the frozen RTL is 1,650.40 um wide and 2,455.61 um tall, 4,052,729 um2, at
+52.1% floorplan utilization, within the specification's goal of 4,070,000 um2. Later RTL
+changes need a reason from a report, a review or a failing test, named in their commit.
 
 The table gives each target of the specification against the measured result.
 Insertion and skew are measured from the port at each corner's delays, without the
 OCV derate, by the project's clock and capture reports on the sign-off parasitics.
 
-| Target | Specification | Measured (run r07) | State |
+| Target | Specification | Measured (run r08) | State |
 |---|---|---|---|
-| Throughput | 2.875 core cycles per set | 2.8750 | met |
+| Throughput | 2.875 core cycles per set | 2.875 | met |
 | Steering latency | at most 6 core cycles | 5 | met |
-| Synthesized cells | about 32,000 (estimate); sign-off holds 1.5 x 64,000 | 58,416 synthesized, 64,717 in the final layout | over the estimate |
-| Outline | die at most 4,070,000 um2 at 52% | 1,650.1 x 2,455.2 um, 4,051,373 um2, 52.08% | met |
-| Utilization | at most 60% final | 55.84% | met |
-| Setup, slow corner, OCV, both modes | positive | +0.509 ns func, +0.284 ns shift | met |
-| Hold, slow and fast, both modes | positive | +0.267 ns slow, +0.059 ns fast | met |
-| core_clk and axi_clk insertion | at most 2.7 ns | 2.314 ns slow, 1.156 ns fast | met |
-| core_clk and axi_clk skew | at most 0.6 ns | 0.714 ns slow, 0.423 ns fast | **missed** |
-| axi_clk against core_clk mean (design review R8) | within 0.1 ns | -0.164 ns slow, -0.146 ns fast | **missed** |
-| Lane capture skew | at most 0.5 ns | 0.027 ns | met |
-| Lane data spread | at most 0.5 ns | 0.287 ns | met |
-| Lane insertion | at most 2.7 ns | 1.196 ns | met |
-| Lane edge slack, both edges, both corners | positive | setup +3.003 ns, hold +3.622 ns | met |
-| Static IR drop | at most 3% per rail | 0.04% on VDD and VSS | met |
+| Synthesized cells | about 32,000 (estimate); sign-off holds 1.5 x 64,000 | 58,512 synthesized, 64,885 in the final layout | over the estimate |
+| Outline | die at most 4,070,000 um2 at 52% | 1,650.40 x 2,455.61 um, 4,052,729 um2, 52.1% | met |
+| Utilization | at most 60% final | 55.89% | met |
+| Setup, slow corner, OCV, both modes | positive | +0.205 ns func, +0.646 ns shift | met |
+| Hold, slow and fast, both modes | positive | +0.246 ns slow, +0.059 ns fast | met |
+| core_clk and axi_clk insertion | at most 2.7 ns | 1.919 ns slow, 0.842 ns fast | met |
+| core_clk and axi_clk skew | at most 0.6 ns | 0.414 ns slow, 0.190 ns fast | met |
+| axi_clk against core_clk mean (design review R8) | within 0.1 ns | +0.049 ns slow, +0.007 ns fast | met |
+| Lane capture skew | at most 0.5 ns | 0.122 ns | met |
+| Lane data spread | at most 0.5 ns | 0.243 ns | met |
+| Lane insertion | at most 2.7 ns | 1.405 ns | met |
+| Lane edge slack, both edges, both corners | positive | setup +3.072 ns, hold +3.543 ns | met |
+| Clock pin slew (sign-off `clocks`) | at most 150 ps typical | every pin within | met |
+| Pin loads (sign-off `electrical`) | within each pin's limit | `B_DOUT[9]` of one SRAM 68.49 fF against 64 fF | **missed** |
+| Static IR drop | at most 3% per rail | 0.039% on VSS, 0.036% on VDD | met |
 | LVS | clean | pass | met |
-| DRC | clean | pass (the kit's main rules; density not checked) | met |
-| Mutants | 85% and 70% caught | 30 of 30, 19 of 20 | met |
-| Coverage | 90% lines and branches | 99.32%, 98.97% | met |
+| DRC | clean | pass, 0 markers (the kit's main rules; density not checked) | met |
+| Mutants | 85% and 70% caught | 29 of 30, 19 of 20 | met |
+| Coverage | 90% lines and branches | 99.33%, 98.97% | met |
+| Power, workload at the typical corner | none given | 72.59 mW | shown |
 
-What failed in run r07, each listed in `signoff/pending` unless it is now corrected:
+What fails in run r08, each listed in `signoff/pending` with its figure:
 
-- `crossings`: the raw `axi_rst_n` and `core_rst_n`, which gate the AXI ready outputs,
-  also reach the data inputs of the slave's accept and request flops. This needs an
-  RTL change in `sae_axi_slave`. Two further faults of this check were in the
-  configuration and are corrected (`axi_clk` and `core_clk` declared related, the
-  enable bits under their netlist name).
-- `clocks`: one clock pin (`u_lane2/u_ring_rd/odd_word[0]`) has 159 ps of slew at the
-  typical corner, against 150 ps.
-- `electrical`: `A_ADDR[3]` of both lane 1 banks at 0.642 ns of slew against 0.595 ns,
-  `B_DOUT[11]` of one bank and one repair buffer over their capacitance limits.
-- `structure`: the constant response bit 0 and the unread address and protection
-  inputs, which the specification allows; they are now listed with that reason and
-  pass.
-- The project's clock report: `core_clk_spine` was routed on Metal2 and Metal3 rather
-  than TopMetal1, so the four stripe taps no longer arrive together and the skew of
-  the two clocks and the match of `axi_clk` are missed.
+- `electrical`: `B_DOUT[9]` of lane 3's odd SRAM bank drives 68.49 fF against its 64 fF
+  limit at the slow corner. The read data flops take `B_DOUT` with no buffer in front,
+  so the wire from the pin to the flop has to shrink.
+
+The project's own checks (scan shift through nine chains, four-state simulation, clock
+report, per-lane capture report, utilization) all pass on r08, and each rejects its bad
+input. The clock report's bad case stopped in the run before it wrote its bad tree,
+since the tree stage now holds every clock net; it lifts that hold on its one net now,
+and run again on the r08 database the report rejected it. The views were built and read
+back.
+
+Corrected since run r07, at their causes (commit 189a49d):
+
+- `crossings`: the AXI slave no longer takes the raw resets as data; it holds each
+  handshake for two edges and judges it on its synchronizers (design review R16).
+- `clocks`: the one clock pin over 150 ps of slew gets its own buffer at the tree stage.
+- `electrical`: the SRAM address slews and the overloaded repair buffer, by margins on
+  the repair after global routing.
+- The spines of `core_clk` and `axi_clk` are held on TopMetal1 and the trunks on Metal5 by
+  route guides (18,944 um of TopMetal1 in r08, 5,355 um in r07).
 
 Other open items:
 
-- One mutant survives in control logic: the capture enable of the held marker address
-  in `sae_timestamp`, inverted, loads the address on every edge but the capture edge.
-  No output can see it, since the lane holds the address from the request toggle until
-  the acknowledge returns and the core reads it only on the edge after the capture,
-  but the proof needs that handshake across two clocks and does not finish. The
-  mutants check passes its bars with it.
-- The sign-off ran in two parts at once (function, and the rest), so the part
-  without the bench reported its bench goals as not measured; the function part
-  measured them within their goals. No single whole run (`make signoff`) has been made
-  yet. DRC did not check density, because the flow adds no metal fill yet.
+- Two mutants survive, and the mutants check passes its bars with them. One is the
+  capture enable of the held marker address in `sae_timestamp`, inverted, which no output
+  can see, since the lane holds the address from the request toggle until the
+  acknowledge returns and the core reads it only on the edge after the capture; the proof
+  needs that handshake across two clocks and does not finish. The other is new in r08:
+  `core_active` stuck at 1 in the slave's read handshake. It changes only the cycle at
+  which `s_axi_arready` rises again after a core reset that caught a read waiting for its
+  handshake, which the bench does not check cycle by cycle. It needs a cycle-exact check
+  of the ready outputs after a core reset.
+- DRC does not check density, because the flow adds no metal fill yet.
+- The integration notes do not yet give the Liberty models' setup, hold and
+  clock-to-output beside the block's own timing of the same ports, and no release has
+  been made.
+- Detailed routing still needs two antenna rounds of about 14 minutes each.
 - The placed cell count is 1.9 times the specification's estimate at the smallest
   accepted Farrow order. The 40-bit phase datapaths of the time stamper and loop filter
   and the register file's timestamps set most of it.
@@ -106,7 +123,10 @@ Outside CI, `make signoff` rebuilds everything from a clean checkout to GDS, run
 `signoff run signoff/platte_sae.toml` and then the project's own checks of
 `tests/signoff/` (scan shift through every chain, a four-state simulation, the clock and
 per-lane capture reports at both corners, utilization), each of which is also shown
-rejecting a bad input. Stages can be run alone: `make place`, `make cts`,
+rejecting a bad input. It ends with `make views`, which builds the hand-off views into `build/views/` (GDS, LEF
+abstract, Liberty at the slow and fast corners, netlist, SPEF at both corners and the
+constraints of both modes) and reads each back in OpenSTA or KLayout; the integration
+notes describe them. Stages can be run alone: `make place`, `make cts`,
 `make global_route`, `make detail_route`, `make finish`, `make gds`, `make checks`,
 `make picture-routed`.
 Results go to `build/flow/`.
