@@ -85,7 +85,8 @@
       "+test=ring +seed=7",
       "+test=registers +seed=8",
       "+test=align +seed=9",
-      "+test=loop +seed=10"
+      "+test=loop +seed=10",
+      "+test=reset_ready +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -128,7 +128,15 @@ axi_clk periods (52.2 ns) are needed, rounded up to 60 ns.
 No port accepts a transfer while the logic behind it is in reset. The AXI ready outputs
 (s_axi_awready, s_axi_wready, s_axi_arready) are gated with the raw core_rst_n and
 axi_rst_n, so they are low while either reset is low, and they stay low until the slave
-has seen core_rst_n high through its synchronizer. No flop of the slave takes a raw reset
+has seen core_rst_n high through its synchronizer. That takes the core domain's
+two-stage reset synchronizer on core_clk and the slave's two-stage synchronizer on
+axi_clk. With core_rst_n falling and rising clear of the clock edges, a write or read
+that waits with its valid inputs high through a core reset sees its ready outputs rise
+just after the fourth rising edge of axi_clk after core_rst_n rises, neither earlier nor
+later. The one exception is a transfer whose valid inputs rose in the axi_clk cycle that
+follows the one in which core_rst_n fell: the slave offered it at the edge at which its
+synchronizer first showed the reset, so its ready rises just after the third edge.
+No flop of the slave takes a raw reset
 as data: the slave holds each handshake for two axi_clk edges, until its synchronizers
 show both resets as they were at the handshake edge, and passes it to the register file
 only if both were high then. A handshake taken while core_rst_n was low, which the master
