@@ -65,6 +65,10 @@ export HOLD_SLACK_MARGIN   ?= 0.05
 export SETUP_SLACK_MARGIN  ?= 0.0
 export MAX_UTILIZATION_PCT ?= 60
 
+# SRAM read flops farther than this (um) from their B_DOUT pin after global
+# placement are moved to the pin
+export READ_FLOP_REACH     ?= 80.0
+
 # One tie cell serves at most the library's default_max_fanout of loads, all
 # within the reach of the first load.
 export TIE_FANOUT          ?= 8

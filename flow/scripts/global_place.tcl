@@ -120,6 +120,46 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM read registers
+# ----------------------------------------------------------------------------
+# The read data flops take B_DOUT with no buffer, against the SRAM's 64 fF
+# output limit. Their loads pulled some of them over 300 um from the pin
+# (68 fF in run r08), so each one beyond the reach is put at its pin on the
+# pin's side of the macro, and repair buffers its output net instead.
+set read_reach [expr {round($::env(READ_FLOP_REACH) * $dbu)}]
+set read_moved 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set macro_box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin   [$iterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        foreach sink [[$iterm getNet] getITerms] {
+            if {![$sink isInputSignal]} continue
+            set flop [$sink getInst]
+            if {![[$flop getMaster] isSequential]} continue
+            set box [$sink getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+            if {$distance <= $read_reach} continue
+
+            set width  [[$flop getMaster] getWidth]
+            set height [[$flop getMaster] getHeight]
+            if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
+                set y [snap_row [expr {[$macro_box yMin] - $halo - 2 * $height}]]
+            } else {
+                set y [snap_row [expr {[$macro_box yMax] + $halo + $height}]]
+            }
+            set x [expr {($pin_x - $width / 2) / $site_width * $site_width}]
+            $flop setLocation $x $y
+            incr read_moved
+        }
+    }
+}
+utl::info FLW 54 "$read_moved SRAM read flops beyond $::env(READ_FLOP_REACH) um moved to their pins"
+
+# ----------------------------------------------------------------------------
 # Scan chains and ties
 # ----------------------------------------------------------------------------
 # Chains are stitched on the placed flops, so each hop is short.
