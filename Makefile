@@ -6,6 +6,7 @@ SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
 
 include flow/config.mk
+include flow/eco.mk
 
 export FLOW_BUILD := build/flow
 PYTHON_EXE ?= python3
@@ -77,7 +78,7 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.stamp
 $(FLOW_BUILD)/global_place.stamp: INPUTS = $(FLOW_BUILD)/pdn.odb flow/scripts/global_place.tcl flow/scripts/scan.tcl \
                                            flow/scripts/share_ties.tcl $(SETUP)
 $(FLOW_BUILD)/global_place.stamp: SETTINGS = $(PLACE_DENSITY) $(TIE_FANOUT) $(TIE_REACH) $(LANE_CAPTURE_DEPTH) \
-                                          $(LANE_REGION_MARGIN) $(MACRO_HALO)
+                                          $(LANE_REGION_MARGIN) $(MACRO_HALO) $(READ_FLOP_REACH)
 $(FLOW_BUILD)/global_place.stamp: $(FLOW_BUILD)/pdn.odb FORCE
 	$(stamp)
 
@@ -123,10 +124,11 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.stamp
 # ----------------------------------------------------------------------------
 # Routing and GDS
 # ----------------------------------------------------------------------------
-.PHONY: global_route detail_route finish gds
+.PHONY: global_route detail_route route_eco finish gds
 
 global_route: $(FLOW_BUILD)/global_route.odb
 detail_route: $(FLOW_BUILD)/detail_route.odb
+route_eco:    $(FLOW_BUILD)/route_eco.odb
 finish:       $(FLOW_BUILD)/final/6_final.odb
 gds:          $(FLOW_BUILD)/final/6_final.gds
 
@@ -158,9 +160,24 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.stamp
 	$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/detail_route.log
 	test -f $@
 
-$(FLOW_BUILD)/finish.stamp: INPUTS = $(FLOW_BUILD)/detail_route.odb flow/scripts/finish.tcl $(SETUP)
+# The last electrical misses are repaired on the routed database.
+$(FLOW_BUILD)/route_eco.stamp: INPUTS = $(FLOW_BUILD)/detail_route.odb flow/scripts/route_eco_misses.tcl flow/scripts/route_eco_extract.tcl \
+                                        flow/scripts/route_eco.tcl flow/eco.mk $(ROUTE_SETUP)
+$(FLOW_BUILD)/route_eco.stamp: SETTINGS = $(ECO_CAP_SCALE) $(ECO_REACH) $(ECO_BUF) $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS) \
+                                       $(ANTENNA_DIODE) $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN) $(ANTENNA_ROUTE_ROUNDS)
+$(FLOW_BUILD)/route_eco.stamp: $(FLOW_BUILD)/detail_route.odb FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/route_eco.odb: $(FLOW_BUILD)/route_eco.stamp
+	rm -f $@ $(FLOW_BUILD)/route_eco_misses.txt
+	$(OPENROAD) flow/scripts/route_eco_misses.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_eco_misses.log
+	test -f $(FLOW_BUILD)/route_eco_misses.txt
+	$(OPENROAD) flow/scripts/route_eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_eco.log
+	test -f $@
+
+$(FLOW_BUILD)/finish.stamp: INPUTS = $(FLOW_BUILD)/route_eco.odb flow/scripts/finish.tcl $(SETUP)
 $(FLOW_BUILD)/finish.stamp: SETTINGS =
-$(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/detail_route.odb FORCE
+$(FLOW_BUILD)/finish.stamp: $(FLOW_BUILD)/route_eco.odb FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/final/6_final.odb: $(FLOW_BUILD)/finish.stamp
@@ -328,10 +345,11 @@ signoff-checks:
 # build/views: GDS, LEF abstract, Liberty at the slow and fast corners (each
 # in a session of its own), netlist, SPEF at both corners and the
 # constraints of both modes. Each is then read back in the tool that uses it.
-.PHONY: views views-fails
+.PHONY: views views-fails views-min-arcs views-ports views-ports-fails
 
-VIEWS_DIR  = build/views
-VIEWS_SPEF = $(SIGNOFF_OUT)/parasitics
+VIEWS_DIR     = build/views
+VIEWS_SPEF    = $(SIGNOFF_OUT)/parasitics
+PORTS_NETLIST = $(FLOW_BUILD)/final/6_final.v
 export VIEWS_DIR
 
 views: gds
@@ -340,10 +358,14 @@ views: gds
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/constraints $(FLOW_BUILD)/logs
 	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner SIGNOFF_SPEF_DIR=$(VIEWS_SPEF) $(OPENROAD) flow/scripts/views_slews.tcl \
+	        2>&1 | tee $(FLOW_BUILD)/logs/views_slews_$$corner.log; \
+	    test -s $(VIEWS_DIR)/input_slews_$$corner.tcl; \
 	    VIEW_CORNER=$$corner SIGNOFF_SPEF_DIR=$(VIEWS_SPEF) $(OPENROAD) flow/scripts/views_timing.tcl \
 	        2>&1 | tee $(FLOW_BUILD)/logs/views_$$corner.log; \
 	    test -s $(VIEWS_DIR)/platte_sae_$$corner.lib; \
 	done
+	$(MAKE) --no-print-directory views-min-arcs
 	$(OPENROAD) flow/scripts/views_abstract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_abstract.log
 	test -s $(VIEWS_DIR)/platte_sae.lef
 	cp $(FLOW_BUILD)/final/6_final.gds $(VIEWS_DIR)/platte_sae.gds
@@ -354,6 +376,7 @@ views: gds
 	sta -no_init -exit flow/scripts/views_read.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_read.log
 	grep -q '^PASS: views read back' $(FLOW_BUILD)/logs/views_read.log
 	$(PYTHON_EXE) flow/scripts/views_check.py $(VIEWS_DIR)/platte_sae.lef $(VIEWS_DIR)/platte_sae.gds
+	$(MAKE) --no-print-directory views-ports
 
 # The pin check must reject an abstract whose first signal pin has moved
 # 20 um away from its label.
@@ -364,6 +387,56 @@ views-fails: views
 	        $(VIEWS_DIR)/platte_sae.gds; then \
 	    echo "views_check.py accepted an abstract with a moved pin"; exit 1; \
 	fi
+	$(MAKE) --no-print-directory views-ports-fails
+
+# Port timing of each Liberty model against the routed netlist with the
+# sign-off parasitics, one corner per session, merged into port_timing.txt.
+VIEWS_PORTS = PORTS_NETLIST=$(PORTS_NETLIST) SIGNOFF_SPEF_DIR=$(VIEWS_SPEF) \
+              sta -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/views_ports.tcl
+
+# The models carry the late path of each output alone. Where the block's own
+# minimum clock-to-output lies below it, a lowered copy of the arc is added.
+views-min-arcs:
+	test -s $(PORTS_NETLIST)
+	mkdir -p $(FLOW_BUILD)/logs
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_PORTS) 2>&1 | tee $(FLOW_BUILD)/logs/views_late_$$corner.log; \
+	    test -s $(VIEWS_DIR)/port_arcs_$$corner.txt; \
+	    mv $(VIEWS_DIR)/port_arcs_$$corner.txt $(VIEWS_DIR)/port_arcs_late_$$corner.txt; \
+	    $(PYTHON_EXE) flow/scripts/views_min_arcs.py $(VIEWS_DIR)/platte_sae_$$corner.lib \
+	        $(VIEWS_DIR)/port_arcs_late_$$corner.txt $(VIEWS_DIR)/platte_sae_$$corner.lib.new; \
+	    mv $(VIEWS_DIR)/platte_sae_$$corner.lib.new $(VIEWS_DIR)/platte_sae_$$corner.lib; \
+	done
+
+views-ports:
+	test -s $(PORTS_NETLIST)
+	mkdir -p $(FLOW_BUILD)/logs
+	rm -f $(VIEWS_DIR)/port_arcs_slow.txt $(VIEWS_DIR)/port_arcs_fast.txt $(VIEWS_DIR)/port_timing.txt
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_PORTS) 2>&1 | tee $(FLOW_BUILD)/logs/views_ports_$$corner.log; \
+	done
+	$(PYTHON_EXE) flow/scripts/views_ports.py $(VIEWS_DIR)
+
+# The port check must reject a slow model whose first lane data input has its
+# setup at the rising edge raised by 0.2 ns, with a finding on that input that
+# the unchanged model does not give.
+SHIFTED_SETUP = $(FLOW_BUILD)/checks/cases/shifted_setup
+
+views-ports-fails:
+	test -s $(VIEWS_DIR)/port_arcs_fast.txt
+	test -s $(VIEWS_DIR)/port_timing.txt
+	rm -rf $(SHIFTED_SETUP)
+	mkdir -p $(SHIFTED_SETUP)
+	python3 tests/cases/shift_lib_setup.py $(VIEWS_DIR)/platte_sae_slow.lib $(SHIFTED_SETUP)/platte_sae_slow.lib \
+	    > $(SHIFTED_SETUP)/port.txt
+	cp $(VIEWS_DIR)/port_arcs_fast.txt $(SHIFTED_SETUP)/
+	VIEW_CORNER=slow VIEWS_DIR=$(SHIFTED_SETUP) $(VIEWS_PORTS) 2>&1 | tee $(FLOW_BUILD)/logs/views_ports_shifted.log
+	if $(PYTHON_EXE) flow/scripts/views_ports.py $(SHIFTED_SETUP) > $(SHIFTED_SETUP)/check.log; then \
+	    echo "views_ports.py accepted a model with a shifted setup"; exit 1; \
+	fi
+	grep -F "FAIL: slow $$(cat $(SHIFTED_SETUP)/port.txt) setup at lane_clk" $(SHIFTED_SETUP)/check.log \
+	    > $(SHIFTED_SETUP)/findings.txt
+	grep -vxF -f $(VIEWS_DIR)/port_timing.txt $(SHIFTED_SETUP)/findings.txt
 
 # ----------------------------------------------------------------------------
 # Project checks

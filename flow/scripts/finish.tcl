@@ -4,7 +4,7 @@
 
 set build $::env(FLOW_BUILD)
 set stage_start [clock seconds]
-read_db $build/detail_route.odb
+read_db $build/route_eco.odb
 source flow/scripts/setup.tcl
 set ::clock_tree_built 1
 read_constraints flow/constraints/func.sdc

@@ -3,9 +3,11 @@
 # ============================================================================
 # One corner is loaded per session: with both loaded, a model written for
 # the fast corner carries the slow corner's clock-to-output, which would hide
-# hold misses at the chip level. The constraints have no driving cell on any
-# port, so no arc carries a port driver's delay. The parasitics are those
-# that the sign-off run extracted.
+# hold misses at the chip level. The constraints' driving cells and output
+# load are left out, so that no arc carries a port driver's delay and no
+# output table counts a load that the chip adds again. Each input keeps its
+# driver's slew, from views_slews.tcl. The parasitics are those that the
+# sign-off run extracted.
 
 set corner $::env(VIEW_CORNER)
 set views  $::env(VIEWS_DIR)
@@ -25,21 +27,32 @@ read_liberty -corner $corner ${sram_lib}_$sram_suffix.lib
 # The port budgets count from the registers' mean clock arrival, so the
 # parasitics come first.
 read_spef -corner $corner $::env(SIGNOFF_SPEF_DIR)/$spef.spef
+
+# The slews go in ahead of the constraints: a set_load after them crashed
+# OpenROAD in its delay invalidation.
+source $views/input_slews_$corner.tcl
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {
     incr ::drivers_left_out
 }
+rename set_load sdc_set_load
+proc set_load {args} {
+    incr ::loads_left_out
+}
 set ::drivers_left_out 0
+set ::loads_left_out 0
 utl::teeStringBegin
 set ::clock_tree_built 1
 source flow/constraints/func.sdc
 set output [utl::teeStringEnd]
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
-if {$::drivers_left_out == 0} {
-    utl::error FLW 152 "the constraints set no driving cell, so the reading of them has changed"
+rename set_load {}
+rename sdc_set_load set_load
+if {$::drivers_left_out == 0 || $::loads_left_out == 0} {
+    utl::error FLW 152 "the constraints set no driving cell or no load, so the reading of them has changed"
 }
-utl::info FLW 154 "$::drivers_left_out set_driving_cell commands left out"
+utl::info FLW 154 "$::drivers_left_out set_driving_cell and $::loads_left_out set_load commands left out"
 if {[regexp -line {^.*(STA-03\d\d|not found).*$} $output line]} {
     utl::error FLW 151 "the constraints name objects that do not exist: $line"
 }

@@ -1,0 +1,206 @@
+# ============================================================================
+# route_eco.tcl  Electrical repair on the routed database
+# ============================================================================
+
+set build $::env(FLOW_BUILD)
+set stage_start [clock seconds]
+read_db $build/detail_route.odb
+source flow/scripts/setup.tcl
+source flow/scripts/route_slack.tcl
+set ::clock_tree_built 1
+read_constraints flow/constraints/func.sdc
+
+set block [ord::get_db_block]
+file mkdir $build/reports
+set report [open $build/reports/route_eco.txt w]
+
+# ----------------------------------------------------------------------------
+# Misses
+# ----------------------------------------------------------------------------
+# route_eco_misses.tcl found them on the extracted parasitics.
+set list [open $build/route_eco_misses.txt]
+set misses {}
+foreach line [split [read $list] \n] {
+    if {[string match "#*" $line]} {
+        puts $report "before: [string range $line 2 end]"
+    } elseif {[string trim $line] ne ""} {
+        lappend misses [string trim $line]
+        puts $report "  [string trim $line]"
+    }
+}
+close $list
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Each net with a miss keeps its driver's near loads. Its loads beyond
+# ECO_REACH move to a buffer at the driver, which drives the long wire.
+# Only the new buffers are legalized: every other placed cell is locked, and
+# the nets whose pins changed or moved are routed again.
+proc pin_list {net} {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    return [lsort $pins]
+}
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} { dict set pins_before [$net getName] [pin_list $net] }
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+set dbu   [$block getDefUnits]
+set reach [expr {round($::env(ECO_REACH) * $dbu)}]
+set nets {}
+foreach name $misses {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    if {$pin eq ""} {
+        utl::error FLW 135 "the miss at $name names no pin"
+    }
+    lappend nets [get_full_name [get_nets -of_objects $pin]]
+}
+set split 0
+foreach name [lsort -unique $nets] {
+    set net [get_nets $name]
+    set db_net [sta::sta_to_db_net $net]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [$db_net isDoNotTouch]} {
+        utl::error FLW 133 "net $name has a miss but no driver that the ECO may buffer"
+    }
+    lassign [pin_center [sta::sta_to_db_pin $driver]] driver_x driver_y
+    set far {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        lassign [pin_center [sta::sta_to_db_pin $load]] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far $load }
+    }
+    if {![llength $far]} {
+        utl::error FLW 134 "net $name has a miss but no load beyond $::env(ECO_REACH) um"
+    }
+    incr split
+    insert_buffer -buffer_cell $::env(ECO_BUF) -net $net -load_pins $far \
+        -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+        -buffer_name eco_split_$split -net_name eco_split_net_$split
+    puts $report [format "  %s: %d loads beyond %.0f um moved to eco_split_%d" $name [llength $far] $::env(ECO_REACH) $split]
+}
+puts $report "$split nets split"
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before [$inst getName]]} continue
+    if {[lindex [dict get $cells_before [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+set reroute [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_list $net]} {
+        dict set reroute $name $net
+    }
+}
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] &&
+        [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    incr moved
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set reroute [$net getName] $net }
+    }
+}
+dict for {name net} $reroute {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts $report "[dict size $reroute] nets routed again, $moved cells new, resized or moved"
+global_route -end_incremental
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Detailed routing and antennas
+# ----------------------------------------------------------------------------
+proc route_in_detail {report title} {
+    set start [clock seconds]
+    utl::teeStringBegin
+    set failed [catch {detailed_route \
+        -output_drc           $::env(FLOW_BUILD)/reports/route_eco_drc.rpt \
+        -droute_end_iter      $::env(DETAIL_ROUTE_ITERATIONS) \
+        -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        utl::error FLW 130 "$title: $message"
+    }
+    set counts [regexp -all -inline -line {Number of violations = (\d+)} $output]
+    if {![llength $counts]} {
+        utl::error FLW 131 "$title: the router reported no violation count"
+    }
+    set violations [lindex $counts end]
+    puts $report [format "%s: %d violations, took %d s" $title $violations [expr {[clock seconds] - $start}]]
+    flush $report
+    return $violations
+}
+
+set violations [route_in_detail $report "detailed route"]
+write_db $build/route_eco_routed.odb
+set antennas [check_antennas -report_file $build/reports/route_eco_antennas.txt]
+set round 0
+while {$antennas && $round < $::env(ANTENNA_ROUTE_ROUNDS)} {
+    incr round
+    remove_fillers
+    # The router may reroute a held clock net beside the changed ones (the
+    # spine in run r10), and a diode cannot join a dont_touch net.
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+    }
+    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+        -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    foreach net $held { $net setDoNotTouch 1 }
+    filler_placement $::env(FILL_CELLS)
+    check_placement -verbose
+    global_connect
+    set violations [route_in_detail $report "detailed route, antenna round $round"]
+    set antennas [check_antennas -report_file $build/reports/route_eco_antennas.txt]
+}
+puts $report [format "antennas: %d nets over the ratio after %d rounds" $antennas $round]
+
+if {$violations || $antennas} {
+    close $report
+    write_db $build/route_eco_failed.odb
+    utl::error FLW 132 "the ECO left $violations routing violations and $antennas antenna nets"
+}
+write_db $build/route_eco.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+source flow/scripts/route_eco_extract.tcl
+extract_scaled $::env(ECO_CAP_SCALE) $build/route_eco_after.spef
+set misses [electrical_misses]
+puts $report [format "after: %d pins over a slew or load limit at %.2f times the extracted capacitance" \
+    [llength $misses] $::env(ECO_CAP_SCALE)]
+foreach pin $misses { puts $report "  $pin" }
+write_clock_slacks $build/reports/route_eco_slack.txt "after the ECO, extracted parasitics"
+puts $report [format "stage took %d s" [expr {[clock seconds] - $stage_start}]]
+close $report
+puts [exec cat $build/reports/route_eco.txt]

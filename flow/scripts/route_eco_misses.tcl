@@ -1,0 +1,28 @@
+# ============================================================================
+# route_eco_misses.tcl  Electrical misses of the routed database
+# ============================================================================
+# Run in a session of its own, since extraction changes the database's wires
+# in memory and the router then stops on them (DRT-1010).
+
+set build $::env(FLOW_BUILD)
+read_db $build/detail_route.odb
+source flow/scripts/setup.tcl
+set ::clock_tree_built 1
+read_constraints flow/constraints/func.sdc
+file mkdir $build/reports
+
+# ----------------------------------------------------------------------------
+# Electrical misses on the extracted parasitics
+# ----------------------------------------------------------------------------
+# repair_design reads no extracted parasitics (EST-0027), so the misses are
+# found here and each net is split by hand. Capacitance is scaled by
+# ECO_CAP_SCALE, sign-off's 1.12 for the slow corner with a margin on top.
+source flow/scripts/route_eco_extract.tcl
+extract_scaled $::env(ECO_CAP_SCALE) $build/route_eco_before.spef
+set misses [electrical_misses]
+report_check_types -max_slew -max_capacitance -violators
+set list [open $build/route_eco_misses.txt w]
+puts $list [format "# %d pins over a slew or load limit at %.2f times the extracted capacitance" \
+    [llength $misses] $::env(ECO_CAP_SCALE)]
+foreach pin $misses { puts $list $pin }
+close $list

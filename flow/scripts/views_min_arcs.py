@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+# ============================================================================
+# views_min_arcs.py  Adds minimum clock-to-output arcs to a timing model
+# ============================================================================
+"""The timing model carries one clock-to-output arc per output and clock, on
+the late path. Where the block's own minimum clock-to-output, measured by
+views_ports.tcl, lies below that arc, a copy of the arc is added with its
+delays lowered by the difference. The chip's timer takes the larger arc for
+setup and the smaller for hold."""
+
+import re
+import sys
+
+TOLERANCE_NS = 0.001
+
+# The timer keeps one arc of each kind between two pins unless their
+# conditions differ, so the added arc holds while the bus is out of reset.
+CONDITION = "axi_rst_n"
+
+
+def fail(message):
+    print(f"FAIL: {message}")
+    sys.exit(1)
+
+
+def read_minimums(path):
+    minimums = []
+    ended = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#"):
+                if line.startswith("# end"):
+                    ended = True
+                continue
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 8:
+                fail(f"{path}: cannot read the line {line.rstrip()!r}")
+            port, arc, clock, edge = fields[:4]
+            if arc != "output_min":
+                continue
+            block, model, difference = float(fields[4]), float(fields[5]), float(fields[6])
+            offset = max(model - block, difference)
+            if offset > TOLERANCE_NS:
+                minimums.append((port, clock, edge, offset))
+    if not ended:
+        fail(f"{path} has no end line")
+    return minimums
+
+
+def group_end(text, start):
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    fail("unbalanced braces in the model")
+
+
+def lowered(group, offset):
+    def shift(match):
+        values = [float(value) - offset for value in match.group(2).split(",")]
+        return match.group(1) + ",".join(f"{value:.5f}" for value in values) + match.group(3)
+
+    body = re.sub(r'((?:cell_rise|cell_fall)\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]*)("\))',
+                  shift, group)
+    if body.count("cell_rise") + body.count("cell_fall") != 2:
+        fail("an arc without both cell_rise and cell_fall tables")
+    return body
+
+
+def main():
+    if len(sys.argv) != 4:
+        fail("usage: views_min_arcs.py MODEL.lib PORT_ARCS.txt OUT.lib")
+    model_path, arcs_path, out_path = sys.argv[1:]
+    text = open(model_path).read()
+    added = 0
+    for port, clock, edge, offset in read_minimums(arcs_path):
+        pin = re.search(r'\n(\s*)pin\("' + re.escape(port) + r'"\) \{', text)
+        if not pin:
+            fail(f"the model has no pin {port}")
+        pin_end = group_end(text, pin.start())
+        timing_type = "rising_edge" if edge == "rise" else "falling_edge"
+        position = pin.start()
+        arc = None
+        while True:
+            found = text.find("timing() {", position, pin_end)
+            if found < 0:
+                break
+            end = group_end(text, found)
+            group = text[found:end]
+            if f'related_pin : "{clock}";' in group and f"timing_type : {timing_type};" in group:
+                arc = (found, end, group)
+                break
+            position = end
+        if arc is None:
+            fail(f"the model has no {timing_type} arc from {clock} to {port}")
+        found, end, group = arc
+        indent = text[text.rfind("\n", 0, found) + 1:found]
+        copy = lowered(group, offset)
+        copy = copy.replace("timing() {", "timing() {\n" + indent +
+                            f"  /* minimum path, {offset:.4f} ns below the arc above */\n" + indent +
+                            f'  when : "{CONDITION}";\n' + indent + f'  sdf_cond : "{CONDITION}";', 1)
+        text = text[:end] + "\n" + indent + copy + text[end:]
+        added += 1
+        print(f"{port}: minimum arc from {clock} {edge}, {offset:.4f} ns below the late arc")
+    with open(out_path, "w") as handle:
+        handle.write(text)
+    print(f"{added} minimum arcs added to {out_path}")
+
+
+if __name__ == "__main__":
+    main()
