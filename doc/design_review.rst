@@ -11,10 +11,11 @@ Platte-SAE Design Review
 
 The design plan was reviewed before any design work, against the requirements and the
 plan alone, by reviewers who had no part in writing it. Each finding below is a fault
-shown by a concrete failing case. The fixes are part of the Platte-SAE Design Plan and
-the Platte-SAE Interface Specification. A finding is closed when its covering run is part
-of the testbench or of CI. It stays open while its covering run belongs to a flow stage
-that has not yet been run.
+shown by a concrete failing case. The fixes are part of the Platte-SAE Design Plan, the
+Platte-SAE Interface Specification and the flow. A finding is closed when the record of a
+run shows its covering test or check passing, and its status names that run. It stays
+open otherwise. The sign-off ``bench`` check runs every testbench run on the RTL, and
+``gatesim`` runs them on the synthesized and final netlists.
 
 2 Findings
 ==========
@@ -41,7 +42,7 @@ The findings, their fixes and the runs that cover them are listed below.
        read and Farrow latency is stated apart.
      - ``+test=workload``, its ``FIGURE steer_cycles`` with pairs at every position of
        the 23-cycle pattern
-     - closed
+     - closed, run r08 (steering latency 5)
    * - R2
      - With markers every 5,000 samples the held address moves by 904. When 0x200 became
        0x188, bit 9 could resolve a cycle after the toggle, and 0x388 was captured, 512
@@ -51,7 +52,7 @@ The findings, their fixes and the runs that cover them are listed below.
        cycle after the synchronized toggle changes, under a bus delay bound.
      - ``+test=markers``, marker addresses that flip many bits at once with drifting
        lane clocks
-     - closed
+     - closed, run r08
    * - R3
      - In an AXI-clocked register file a flag high from core edge 2k to 2k + 1 was never
        sampled, so about half of single-set underruns and timestamp loads were lost.
@@ -59,7 +60,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - Every status bit, sticky bit and timestamp is set on ``core_clk`` in
        ``sae_regs``, and the AXI side only reads.
      - ``+test=ring``, single-set underruns on both parities of ``core_clk``
-     - closed
+     - closed, run r08
    * - R4
      - The enables, gains and offsets lived in the AXI domain, so ``axi_rst_n`` alone
        reset or re-enabled lanes and every loop lost lock.
@@ -68,7 +69,7 @@ The findings, their fixes and the runs that cover them are listed below.
        resets only the slave's handshakes.
      - ``+test=reset_alone``, ``axi_rst_n`` alone in mid-traffic with lock and output
        checked throughout
-     - closed
+     - closed, run r08
    * - R5
      - A 0 shifted through a lane enable flop in chain 4 reset that lane in the middle of
        the shift, and its chain flushed zeros.
@@ -76,7 +77,8 @@ The findings, their fixes and the runs that cover them are listed below.
      - ``test_mode`` masks the enable bits out of the lane resets.
      - scan shift simulation with zeros through the enable bits while chains 5 to 8
        flush
-     - closed, the scan shift simulation of run r07 passes on the final netlist
+     - closed, the scan shift simulation of run r08 passes on the final netlist, with the
+       enable flops now in chains 0 and 1
    * - R6
      - Disabling and re-enabling a lane reset the Gray pointer from 11_1111_1111, so the
        core could capture a pointer never written, the toggle's fall looked like a new
@@ -87,7 +89,7 @@ The findings, their fixes and the runs that cover them are listed below.
        window check and the re-seek. NO_CLOCK reports a stopped clock.
      - ``+test=reset_alone`` (lane enable alone in mid-traffic) and ``+test=ring``
        (stopped lane clock, NO_CLOCK)
-     - closed
+     - closed, run r08
    * - R7
      - A marker seen on a falling edge and the next rising edge marked two words 25 ns
        apart, and the second change tore the held address from 511 to 512.
@@ -95,7 +97,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - A marker pulse marks one word, the first edge wins, and the lane takes no new
        marker until the acknowledge returns. Dropped markers are counted.
      - ``+test=markers``, markers on both edges, back to back and on a falling edge
-     - closed
+     - closed, run r08
    * - R8
      - 0.4 ns of core skew plus 0.3 ns allowed for ``axi_clk`` gave 0.7 ns against
        0.6 ns, and a trunk buffered once per stripe put lane 0's tap 0.48 ns behind lane
@@ -104,7 +106,10 @@ The findings, their fixes and the runs that cover them are listed below.
      - The spine is one net driven from its base, ``axi_clk`` is held within 0.1 ns of
        ``core_clk``'s mean, and the combined skew is planned at 0.5 ns.
      - insertion and skew script over both clocks at both corners after the tree
-     - closed, run r08 reads 0.414 ns of skew at the slow corner and 0.190 ns at the fast, and axi_clk +0.049 and +0.007 ns from core_clk's mean, with the spines held on TopMetal1 by route guides (run r07 had 0.714 ns, the spine routed on Metal2)
+     - closed, run r08 reads 0.414 ns of skew at the slow corner and 0.190 ns at the
+       fast, and ``axi_clk`` +0.049 and +0.007 ns from ``core_clk``'s mean, with the
+       spines held on TopMetal1 by route guides (run r07 had 0.714 ns, the spine routed
+       on Metal2)
    * - R9
      - ``set_max_delay -datapath_only`` does not exist in OpenSTA, so no mode or corner
        would read the SDC.
@@ -112,7 +117,8 @@ The findings, their fixes and the runs that cover them are listed below.
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` on the same
        paths.
      - ``signoff run --early`` in CI, which reads the SDC in every mode and corner
-     - closed
+     - closed, the sign-off ``sdc`` and ``slack`` checks of run r08 read the constraints in
+       every mode and corner
    * - R10
      - The 0.85 ns ``B_ADDR`` hold is the table entry at 8 ps slew. At 0.15 to 0.30 ns it
        is 0.92 to 1.06 ns, and ``B_REN`` and ``B_MEN`` hold about 0.5 ns against 0.35 ns
@@ -122,7 +128,8 @@ The findings, their fixes and the runs that cover them are listed below.
        slew stays at or below 0.15 ns, and the channel leaves room for about 90 delay
        chains.
      - hold at the slow corner in the first routed sign-off run
-     - closed, run r08 has +0.246 ns of hold at the slow corner and B_CLK slew at most 0.054 ns (r07: +0.267 ns, 0.056 ns)
+     - closed, run r08 has +0.246 ns of hold at the slow corner and ``B_CLK`` slew at
+       most 0.054 ns (run r07 +0.267 ns and 0.056 ns)
    * - R11
      - Block supply pins on TopMetal2 would collide with chip straps of unknown pitch, and
        feeding the drop over their whole length hid the chip's share.
@@ -131,7 +138,8 @@ The findings, their fixes and the runs that cover them are listed below.
        and the drop is judged with feed points at an assumed chip strap pitch stated in
        the Platte-SAE Integration Notes.
      - sign-off ``ir`` check with those feed points
-     - closed, run r07 reads 0.04% on each rail with those feed points
+     - closed, run r08 reads 0.039% on ``VSS`` and 0.036% on ``VDD`` with those feed
+       points (an estimate, at the typical corner alone)
    * - R12
      - Scan flops, the tree and repair grow 0.62 mm\ :sup:`2` of cells to 0.80 to
        0.84 mm\ :sup:`2`, so the final layout reads 57 to 58%, and a check held at 52%
@@ -140,7 +148,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - 52% is the floorplan's figure on the netlist before scan, and the placed and final
        figures are held to a ceiling of 60%.
      - CI floorplan check
-     - closed
+     - closed, run r08 reads 52.10% at the floorplan and 55.89% in the final layout
    * - C1
      - The phase error could not see a lane's sub-sample sampling phase. Lanes whose
        clocks differ by 0.4 sample locked 10 ns apart, and a lane wandering across the
@@ -149,7 +157,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - The sub-sample part of each marker's arrival after the sync event in core time,
        less the lane's calibrated DELAY, enters the phase error as delta.
      - ``+test=align``, lane 1 sampling 0.4 sample after lane 0
-     - closed
+     - closed, run r08
    * - C2
      - No rule said which sync pulse a marker belongs to. With pulses 5,000 samples
        apart, a lane whose marker came 2 cycles before the sync and one whose marker came
@@ -159,7 +167,7 @@ The findings, their fixes and the runs that cover them are listed below.
        MARKER_MISSED flags.
      - ``+test=align``, markers 2 cycles before and 100 samples after the sync event
        with pulses 5,000 samples apart, and short windows for the flags
-     - closed
+     - closed, run r08
    * - C3
      - An asynchronous reset of the AXI or core domain alone could clear the write
        strobe inside the register file's setup window, or let the slave accept a write
@@ -170,7 +178,7 @@ The findings, their fixes and the runs that cover them are listed below.
        register file answers requests with SLVERR while the core is in reset. The
        minimum reset lengths include this.
      - ``+test=reset_write``, each reset in each cycle of a write
-     - closed
+     - closed, run r08
    * - C4
      - Disabling a lane could create a false marker or ring error, because ready could
        lag the toggle and the pointer by one core cycle through separate synchronizers.
@@ -178,10 +186,10 @@ The findings, their fixes and the runs that cover them are listed below.
      - Marker capture, window check and pointer use are gated with the core-side enable
        bit and the armed condition.
      - ``+test=markers``, disabling a lane whose marker toggle is 1
-     - closed
+     - closed, run r08
    * - R13
-     - At placement with ideal clocks the slow-corner ``core_clk`` slack was +0.008 ns
-       only because timing repair stopped there. Before repair the error at edge 1 in
+     - At placement with ideal clocks (run r04b) the slow-corner ``core_clk`` slack was
+       +0.008 ns only because timing repair stopped there. Before repair the error at edge 1 in
        ``sae_timestamp`` (``clamp_input[37]`` to ``phase_error[37]``, 47 cells in a row)
        missed by 0.80 ns, the correction into the accumulator in ``sae_dpll``
        (``correction_pending`` to ``phase[38]``, 48 cells) by 0.42 ns, the tap window
@@ -196,10 +204,11 @@ The findings, their fixes and the runs that cover them are listed below.
        add, a copy of KI beside the loop filter's shifter, one load flop per tap window
        word, and each lane's registers decoded in a module of their own. The edge
        numbering of the steering pipeline is unchanged. No ``core_clk`` endpoint then
-       needs setup repair, and the placed slack is +0.819 ns.
+       needs setup repair, and the placed slack is +0.819 ns (run r05).
      - ``make place``, ``core_clk`` setup slack at the slow corner in its placement
        report; all testbench runs for the unchanged function
-     - open, placement is not run in CI
+     - closed, run r05 placed with +0.819 ns and no ``core_clk`` endpoint below +0.6 ns
+       before repair, and run r08 meets setup at sign-off with +0.205 ns
    * - R14
      - After a single-set underrun the words read inside the guard stayed in the tap
        window, so for up to ``FARROW_ORDER`` - 1 later sets the lane interpolated from
@@ -210,7 +219,7 @@ The findings, their fixes and the runs that cover them are listed below.
        accumulator, integrator, LOCKED and SEEKED are unchanged.
      - ``+test=ring``, forced single-set underruns, and the model check
        ``lane_guard_failure_refills``
-     - closed
+     - closed, run r08 (``+test=ring``), the model check in CI
    * - R15
      - From becoming live until its first pair seeked, a lane read 512 samples behind
        the write pointer, in ring words not written since the lane's reset. Whenever the
@@ -222,7 +231,7 @@ The findings, their fixes and the runs that cover them are listed below.
        that seek are zero as after any seek.
      - ``+test=exact`` at becoming live, and the model check
        ``lane_zero_until_first_seek``
-     - closed
+     - closed, run r08 (``+test=exact``), the model check in CI
    * - R16
      - The slave's accept, request and held-address flops took their next state from
        the AXI ready outputs, which are gated with the raw ``axi_rst_n`` and
@@ -238,4 +247,16 @@ The findings, their fixes and the runs that cover them are listed below.
      - ``+test=reset_write``, a core reset in each cycle of a write (a slave that
        passes the held handshake on without the synchronized core reset answers a write
        that was never accepted); the sign-off ``crossings`` check
-     - closed, the ``crossings`` check of run r08 passes
+     - closed, the ``crossings`` check of run r08 passes (on the rerun without the stale
+       pending rows)
+   * - R17
+     - In run r08 the read data flop of ``B_DOUT[9]`` of lane 3's odd bank was placed far
+       from the pin, which drove 68.49 fF against the SRAM's 64 fF limit at the slow
+       corner. The flop takes ``B_DOUT`` with no buffer, so repair could not split the
+       load.
+     - medium
+     - After global placement, each read data flop more than 80 um from its ``B_DOUT``
+       pin is moved into the channel beside the pin, and repair buffers the flop's
+       output net instead.
+     - sign-off ``electrical`` check, capacitance at the slow corner in both modes
+     - open, addressed by that change, pending run r09

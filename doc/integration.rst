@@ -52,10 +52,11 @@ Capture report          per lane and corner, the slack of each clock edge at the
 3 Outline and pins
 ==================
 
-The outline is a 1.5:1 rectangle with its long edges west and east. The planned core is
-1,530 um wide and 2,295 um tall. This is a planned figure that the first synthesis
-replaces, and the LEF gives the final outline. The block routes signals on Metal1 to
-TopMetal1 and leaves TopMetal2 free for the chip.
+The outline is a 1.5:1 rectangle with its long edges west and east, frozen with the RTL.
+The die of run r08 is 1,650.40 um wide and 2,455.61 um tall, and its core of 1,609.9 by
+2,411.6 um starts 20.16 um from the west edge and 22.68 um from the south edge. The LEF
+abstract of the hand-off views gives the outline exactly. The block routes signals on
+Metal1 to TopMetal1 and leaves TopMetal2 free for the chip.
 
 The pins are placed by side as listed below. The order within each side is given in the
 Platte-SAE Design Plan, section 7.2.
@@ -66,11 +67,30 @@ Side    Pins  Ports, in order
 West    72    lanes 0 to 3 from north to south, each lane north to south
               ``lane_dataN[15]`` to ``[8]``, ``lane_clkN``, ``lane_markerN``,
               ``lane_dataN[7]`` to ``[0]``
-East    129   ``out_data`` by lane in the same order, ``out_strobe`` between lanes 1 and 2
-North   114   ``axi_rst_n``, the ``s_axi_*`` write and read channels, ``sync_in``
+East    129   lanes 0 to 3 from north to south, each lane ``out_data[32N+31]`` to
+              ``[32N]``, and ``out_strobe`` alone between lanes 1 and 2
+North   114   from west to east ``axi_rst_n``, the write address, write data, write
+              response, read address and read data channels, each in the order of the
+              port list with buses from their highest bit, and ``sync_in``
 South   23    from the west corner ``core_clk``, ``axi_clk``, ``core_rst_n``, ``scan_en``,
-              ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+              ``test_mode``, ``scan_in[8]`` to ``[0]``, ``scan_out[8]`` to ``[0]``
 ======  ====  ================================================================================
+
+The west and east pins are on Metal3 and the north and south pins on Metal2. The pitch is
+10.08 um on the west, east and south edges and 5.28 um on the north edge. The positions
+of run r08 are listed below, in um from the die's south-west corner.
+
+==========================================  ==================================================
+Pins                                        Position
+==========================================  ==================================================
+Lane 0 to 3 groups, west and east           centred at y = 2,132.76, 1,530.06, 926.94 and
+                                            324.24, the pin centres of a group spanning
+                                            171.36 um on the west and 312.48 um on the east
+``out_strobe``                              y = 1,228.50, the middle of the core
+North pins                                  x = 949.44 (``axi_rst_n``) to 1,546.08
+                                            (``sync_in``)
+South pins                                  x = 20.16 (``core_clk``) to 241.92 (``scan_out[0]``)
+==========================================  ==================================================
 
 The west pins follow the pad ring's order of the lane pads, so the lane wiring needs no
 crossings. The block's own constraints time every input with an ``sg13g2_buf_4`` driver, every clock
@@ -83,9 +103,10 @@ so the chip times the block with its own drivers and loads.
 
 ``core_clk`` comes from the chip's clock pad and enters at the south-west corner.
 ``axi_clk`` is ``core_clk`` divided by two at that pad and enters on the pin beside it.
-Their rising edges must be aligned at the two pins. The block's constraints time the two
-clocks as one synchronous pair with no offset at the pins, so any skew that the chip adds
-between them must be included when the chip times the block's Liberty.
+Their rising edges must be aligned at the two pins. The block's constraints define each
+as a clock of its own at its pin (8.695 ns and 17.39 ns, both rising at 0) and time them
+as one synchronous pair in both directions, so any skew that the chip adds between them
+must be included when the chip times the block's Liberty.
 
 Each ``lane_clkN`` is forwarded by its board with its data. The data window of the
 specification, valid from 4.0 ns before to 4.0 ns after every edge, applies at the
@@ -93,31 +114,59 @@ block's pins. The chip's wiring from the lane pads to the block must therefore k
 lane's clock and data matched, so that the window seen at the pads still holds at the
 pins.
 
-``sync_in``, ``core_rst_n`` and ``axi_rst_n`` are asynchronous. ``sync_in`` is taken
-through a two-stage synchronizer on ``core_clk``, and its rising edge is the sync event.
-It must stay high and stay low for at least two ``core_clk`` cycles (17.4 ns) each time,
-because a shorter level can be missed by the synchronizer.
+``sync_in`` is asynchronous. It is taken through a two-stage synchronizer on
+``core_clk``, and its rising edge is the sync event. It must stay high and stay low for
+at least two ``core_clk`` cycles (17.4 ns) each time, because a shorter level can be
+missed by the synchronizer. The resets are covered in section 5.
 
 In scan shift mode every clock runs at 25 MHz.
+
+The budgets of the lane, output and AXI ports are the specification's and are given in
+the Platte-SAE Interface Specification, section 2.3. The block's constraints add the
+budgets below for the ports that the specification leaves out. Every port delay counts
+from the mean clock arrival at the block's registers, except on the lane inputs in
+functional mode, which count from the pins.
+
+==============================  ======  =========  ==================================================
+Ports                           Mode    Clock      Delay (ns)
+==============================  ======  =========  ==================================================
+``core_rst_n``                  both    axi_clk    input, 3.0 maximum
+``axi_rst_n``                   both    axi_clk    input, 7.0 maximum
+``sync_in``                     both    core_clk   0.0, with 8.0 from the pin into registers
+``scan_in``, ``scan_out``       shift   own chain  input and output, 16.0 (40% of 40 ns)
+``scan_in``, ``scan_out``       func    own chain  input and output, 20% of the chain's period
+==============================  ======  =========  ==================================================
 
 5 Resets
 ========
 
-Both resets are asynchronous inputs. ``core_rst_n`` is asserted at once and released
-through a synchronizer in each domain. ``axi_rst_n`` gates the slave's ready and valid
-outputs at once and reaches the slave's state through a synchronizer that asserts and
-releases on ``axi_clk`` edges. ``core_rst_n`` also closes the AXI ready outputs through
-a gate, so its path from the south pin to the north pins is timed. It is constrained as
-arriving within 3.0 ns of a ``core_clk`` edge, as from the chip's reset synchronizer, and
-``axi_rst_n`` within the 7.0 ns of the AXI inputs. The minimum low times below are those of the Platte-SAE
-Interface Specification, section 3.1, and they hold with every clock running.
+Both resets reach the block's state only through synchronizers. ``core_rst_n`` is
+asserted at once and released through a synchronizer in each domain. ``axi_rst_n``
+reaches the slave's state through a synchronizer that asserts and releases on
+``axi_clk`` edges. Each reset also gates AXI outputs without a register between: both
+gate the ready outputs, and ``axi_rst_n`` gates the valid outputs. These paths from the
+pins to the north outputs are timed against ``axi_clk``, with ``core_rst_n`` arriving at
+most 3.0 ns and ``axi_rst_n`` at most 7.0 ns after a rising edge of ``axi_clk`` (section
+4). The chip must therefore assert ``core_rst_n`` from a flop on the ``core_clk`` edges
+that coincide with rising edges of ``axi_clk``, and the bus master must drive
+``axi_rst_n`` like its other AXI outputs. A reset that falls at any other time is not
+timed against the master's ready inputs, so the handshake at the next ``axi_clk`` edge
+may go either way, as the Platte-SAE Interface Specification, section 3.1, allows for a
+handshake whose edge coincides with the fall of a reset. The rise of either reset may
+come at any time, because only the synchronizers act on it.
+
+The minimum low times below are those of the Platte-SAE Interface Specification, section
+3.1, and they hold with every clock running.
 
 ===============  ===========  ========================================================================
 Reset            Minimum low  Effect
 ===============  ===========  ========================================================================
 ``core_rst_n``   150 ns       resets the core domain, the register file and all four lane domains.
-                              The AXI ports close within two ``axi_clk`` cycles, and a transfer in
-                              flight is answered SLVERR.
+                              The AXI ready outputs fall at once, and a transfer in flight is
+                              answered SLVERR. A transfer that waits through the reset sees its
+                              ready rise just after the fourth rising edge of ``axi_clk`` after
+                              ``core_rst_n`` rises, with the one exception given in the
+                              Platte-SAE Interface Specification, section 3.1.
 ``axi_rst_n``    60 ns        resets the AXI slave only. Registers, lanes, lock and output are
                               untouched. The ready and valid outputs fall at once.
 ===============  ===========  ========================================================================
@@ -128,16 +177,16 @@ seen ``core_rst_n`` high. The bus master only has to wait for the ready outputs.
 whose clock does not run during ``core_rst_n`` stays in reset. Its NO_CLOCK bit reports
 it once it is enabled, and the other lanes work normally.
 
-The ready and valid outputs of the slave are gated with the raw ``axi_rst_n``. The chip
-sees a path from the ``axi_rst_n`` pin to those outputs that does not pass a register.
-
 6 Power
 =======
 
-The block's supply pins are vertical TopMetal1 straps of ``VDD`` and ``VSS`` over its
-whole height. The chip's horizontal TopMetal2 straps cross them and connect to them at
-the crossings. Inside the block the straps reach the cell rows and the macros' supply
-pins through Metal5.
+The block's supply pins are 27 ``VDD`` and 27 ``VSS`` straps on TopMetal1, 5.0 um wide and
+upright over the whole height of the die. The pattern repeats every 60 um, with each
+``VDD`` strap 30 um east of a ``VSS`` strap, and in run r08 the first ``VSS`` and ``VDD``
+straps are centred 35.16 and 65.16 um from the die's west edge. The chip's horizontal
+TopMetal2 straps cross them and connect to them at the crossings. Inside the block, via
+stacks join the straps to the Metal1 rails of the cell rows, and Metal5 straps 2.0 um wide
+at a 20 um pitch join them to the macros' Metal4 supply pins.
 
 The static drop limit of 3% per rail is the block's share of the chip's drop. It is
 judged with the block fed at the crossings with an assumed chip strap pitch: one ``VDD``
@@ -148,6 +197,11 @@ TopMetal1 strap of the same net. Integration must confirm this pitch, because a 
 raises the block's drop. The drops of the chip and the block add, so the chip must keep
 its own drop from the pads to the crossings within its own share and leave the block its
 3%.
+
+With these feed points, 648 on each net, run r08 gives a static drop of 0.039% on ``VSS``
+and 0.036% on ``VDD`` at the 72.59 mW of the sustained workload. Both figures are
+estimates, because the power is taken at the typical corner alone and the SRAMs enter
+only through their Liberty power tables and LEF abstracts.
 
 7 Scan
 ======
@@ -166,8 +220,9 @@ Chains       Clock                               Domain
 To shift, ``scan_en`` and ``test_mode`` are held at 1, and all six clocks run at 25 MHz,
 each chain on its own clock. ``test_mode`` bypasses the reset synchronizers, opens every
 clock gate and keeps the lane enable bits out of the lane resets. In functional mode both
-pins are held at 0. The chain lengths are in the flow's scan report. The SRAM macros are
-not in the chains, and their BIST pins are tied inactive inside the block.
+pins are held at 0. In run r08 chains 0 to 3 hold 1,481, 1,481, 1,481 and 1,479 flops,
+chain 4 holds 93 and chains 5 to 8 hold 139 each. The SRAM macros are not in the chains,
+and their BIST pins are tied inactive inside the block.
 
 8 Software start-up
 ===================
@@ -200,3 +255,24 @@ GUARD of the write pointer, which OFFSET corrects. MARKER_UNMATCHED and MARKER_M
 markers that fell outside the pairing window, which PAIR_WINDOW corrects.
 MARKER_DROPPED and DROP_COUNT count markers that came closer together than the marker
 handshake allows. STEER gives the last and the largest steering latency.
+
+9 Open items
+============
+
+The block is not signed off. The items below were open after run r08, and run r09, on the
+same frozen RTL, is in progress.
+
+=================================  =======================================================================
+Item                               State
+=================================  =======================================================================
+SRAM output load                   ``B_DOUT[9]`` of lane 3's odd bank drives 68.49 fF against its 64 fF
+                                   limit at the slow corner (run r08). Run r09 moves each read data flop
+                                   that global placement leaves more than 80 um from its ``B_DOUT`` pin to
+                                   the pin, which addresses the miss, pending that run.
+Density                            The flow adds no metal fill, so the density rules are not checked.
+Chip strap pitch                   The pitch of section 6 is assumed and must be confirmed.
+SRAM fast view                     The SRAM has no -40 C view, so the fast corner of the flow and of the
+                                   fast Liberty view takes its -55 C view. Fast-corner timing through the
+                                   SRAMs is therefore an estimate.
+Power and IR drop                  Estimates at the typical corner alone (section 6).
+=================================  =======================================================================
