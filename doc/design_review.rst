@@ -106,10 +106,11 @@ The findings, their fixes and the runs that cover them are listed below.
      - The spine is one net driven from its base, ``axi_clk`` is held within 0.1 ns of
        ``core_clk``'s mean, and the combined skew is planned at 0.5 ns.
      - insertion and skew script over both clocks at both corners after the tree
-     - closed, run r08 reads 0.414 ns of skew at the slow corner and 0.190 ns at the
+     - open; run r08 read 0.414 ns of skew at the slow corner and 0.190 ns at the
        fast, and ``axi_clk`` +0.049 and +0.007 ns from ``core_clk``'s mean, with the
        spines held on TopMetal1 by route guides (run r07 had 0.714 ns, the spine routed
-       on Metal2)
+       on Metal2). Run r10 misses it again (``axi_clk`` 0.128 ns before ``core_clk``'s
+       mean), since its ECO stage rerouted ``core_clk_spine`` off the guides.
    * - R9
      - ``set_max_delay -datapath_only`` does not exist in OpenSTA, so no mode or corner
        would read the SDC.
@@ -259,4 +260,4 @@ The findings, their fixes and the runs that cover them are listed below.
        pin is moved into the channel beside the pin, and repair buffers the flop's
        output net instead.
      - sign-off ``electrical`` check, capacitance at the slow corner in both modes
-     - open, addressed by that change, pending run r09
+     - closed, run r09 (largest ``B_DOUT`` load 15.74 fF)

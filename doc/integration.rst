@@ -27,10 +27,37 @@ sign-off run, and ``make signoff`` runs it after the sign-off. They go to
 ``platte_sae_slow.spef`` and ``platte_sae_fast.spef``, and the constraints in
 ``constraints/`` (``func.sdc`` and ``shift.sdc`` with the files that they source). Each
 Liberty model is written in an OpenROAD session with only its own corner loaded, from the
-functional constraints with their driving cells left out, so that no arc carries a port
-driver. ``make views`` then reads both models, the netlist and both SPEF files in
+functional constraints with their driving cells and output load left out, so that no arc
+carries a port driver and no output table counts a load that the chip adds again. Each
+input is held at the slew that its constraint driver gives into the routed pin, since
+the model keeps one setup and hold value per arc. The writer keeps only the late path of
+each output, so a lowered copy of the arc, conditioned on ``axi_rst_n``, carries the
+block's own minimum clock-to-output where that is smaller (the five AXI ready and valid
+outputs). ``make views`` then reads both models, the netlist and both SPEF files in
 OpenSTA, and the abstract and the GDS in KLayout, and fails on any read error or on a
 signal pin of the abstract without its label in the GDS.
+
+``make views`` also times both models against the routed netlist with the sign-off
+parasitics, port by port, and fails where an arc differs by more than 20 ps. The table
+below gives the worst arc of each interface from the views of run r09 (1,546 arcs, all
+within 20 ps). Times are in ns from the clock's edge at its pin, without derates, with
+inputs at their drivers' slews and outputs at 10 fF. The full table is written to
+``build/views/port_timing.txt``.
+
+================  ======================  =================  =================
+Interface         Arc                     Model, slow/fast   Block, slow/fast
+================  ======================  =================  =================
+Lane inputs       setup, worst lane       0.209 / 0.049      0.207 / 0.043
+Lane inputs       hold, worst lane        0.285 / 0.124      0.288 / 0.135
+AXI write inputs  setup                   2.161 / 0.676      2.160 / 0.676
+AXI write inputs  hold                    0.651 / 0.355      0.652 / 0.356
+AXI read inputs   setup                   1.241 / 0.347      1.240 / 0.347
+AXI read inputs   hold                    0.314 / 0.238      0.315 / 0.238
+AXI outputs       clock to output, max    3.769 / 1.511      3.771 / 1.511
+AXI outputs       clock to output, min    2.785 / 1.147      2.786 / 1.147
+``out_data``      clock to output, max    3.352 / 1.379      3.353 / 1.380
+``out_data``      clock to output, min    2.473 / 1.035      2.475 / 1.035
+================  ======================  =================  =================
 
 ======================  ==========================================================================
 View                    Contents
@@ -259,16 +286,18 @@ handshake allows. STEER gives the last and the largest steering latency.
 9 Open items
 ============
 
-The block is not signed off. The items below were open after run r08, and run r09, on the
-same frozen RTL, is in progress.
+The block is not signed off. The items below were open after run r10, the last whole
+sign-off run on the frozen RTL.
 
 =================================  =======================================================================
 Item                               State
 =================================  =======================================================================
-SRAM output load                   ``B_DOUT[9]`` of lane 3's odd bank drives 68.49 fF against its 64 fF
-                                   limit at the slow corner (run r08). Run r09 moves each read data flop
-                                   that global placement leaves more than 80 um from its ``B_DOUT`` pin to
-                                   the pin, which addresses the miss, pending that run.
+Open clock net                     The ECO stage's router left ``axi_clk_tap_pad10684``, a pad net of the
+                                   ``axi_clk`` tree, open between two buffers (run r10). Sign-off's
+                                   ``routing``, ``lvs``, ``parasitics`` and ``drc`` checks fail on it.
+Clock match                        The same stage rerouted ``core_clk_spine`` off its guides, and the mean
+                                   arrival of ``axi_clk`` fell 0.128 ns (slow) before that of ``core_clk``,
+                                   against 0.1 ns (run r10; +0.009 ns in run r09).
 Density                            The flow adds no metal fill, so the density rules are not checked.
 Chip strap pitch                   The pitch of section 6 is assumed and must be confirmed.
 SRAM fast view                     The SRAM has no -40 C view, so the fast corner of the flow and of the

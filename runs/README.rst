@@ -160,6 +160,28 @@ digits of its SHA-256 up to r04, and the commit of the RTL from r05 on.
      - 0.059
      - 0
      - 189a49d
+   * - r09
+     - GDS, sign-off
+     - 2
+     - 64,849
+     - 964,120
+     - 55.9%
+     - 0.222 (sign-off, all clocks)
+     - 0.000
+     - 0.035
+     - 0
+     - 189a49d
+   * - r10
+     - ECO, sign-off
+     - 2
+     - 64,860
+     - 964,306
+     - 55.9%
+     - 0.408 (sign-off, all clocks)
+     - 0.000
+     - 0.035
+     - 0
+     - 189a49d
 
 2 Records
 =========
@@ -182,6 +204,10 @@ Each run that decided something has a record beside this table.
 * ``r08_closure_one.rst`` covers r08, the frozen RTL to GDS and the first whole
   ``make signoff``: every check passes or is open on one SRAM output's load, and the
   project's checks and views pass.
+* ``r09_read_flops.rst`` covers r09, with the SRAM read flops placed at their pins: the
+  ``B_DOUT`` load closed, and three other pins over their limits.
+* ``r10_route_eco.rst`` covers r10, the electrical ECO stage on r09's routed database:
+  every pin within its limit, and one clock net left open by the ECO's router.
 
 The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.
 The sign-off verdicts, the worst path of each mode and corner, and the clock and
