@@ -105,6 +105,10 @@ report fails at both corners on the match of the two clocks:
    axi_clk mean arrival minus core_clk mean arrival, registers: -0.119 ns (within 0.1)  FAIL
 
 In r09 the same report gave +0.009 and -0.005 ns, with a ``core_clk`` mean of 1.795 ns.
+``make views`` built the hand-off views and read them back, and the port check found
+all 1,546 arcs of the two models within 20 ps of the block (``excerpts/r10_port_timing.txt``); each bad case of the checks and views was rejected. ``make
+signoff`` therefore ended with exit 1 on the sign-off verdict and the clock report.
+
 The antenna round of the ECO put a diode on ``core_clk_spine`` and the router rerouted
 it without the guides that hold the spine on TopMetal1. Both faults of this run come from
 the ECO's router rewiring held clock nets.
@@ -115,7 +119,11 @@ the ECO's router rewiring held clock nets.
 - The ECO stage must hold the clock nets' wiring (for example as special nets for its
   route, as the routed clock trees stand) and check every net's connectivity on its
   extraction before it writes the final database.
-- The open net ``axi_clk_tap_pad10684``. The ECO stage needs a connectivity check on its
+- The open net ``axi_clk_tap_pad10684``. A trial outside the flow on the r10 database
+  destroyed that net's wire and ran the router again. It routed with 0 violations and 0
+  antenna nets, but the extraction then found 35 partly connected drivers, the
+  ``axi_clk`` tap and trunk among them. A plain reroute is therefore no fix: the clock
+  nets have to be held. The ECO stage needs a connectivity check on its
   extraction, in a session of its own, and a reroute of each net that it names, before
   the final database is written. Every net's wire can also be compared with r09's.
 - The capture enable mutant in ``sae_timestamp``, density, and the detailed-route stage's

@@ -92,7 +92,7 @@ Corrected since run r08, at their causes:
   survived r08.
 - Hand-off views: the timing models are written at the drivers' slews and without the
   output load, carry the block's minimum clock-to-output, and are timed port by port
-  against the routed netlist (1,546 arcs within 20 ps on the views of r09).
+  against the routed netlist (1,546 arcs within 20 ps on the views of r09 and of r10).
 
 Other open items:
 
