@@ -149,7 +149,8 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.stamp
 	$(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/global_route.log
 	test -f $@
 
-$(FLOW_BUILD)/detail_route.stamp: INPUTS = $(FLOW_BUILD)/global_route.odb flow/scripts/detail_route.tcl $(ROUTE_SETUP)
+$(FLOW_BUILD)/detail_route.stamp: INPUTS = $(FLOW_BUILD)/global_route.odb flow/scripts/detail_route.tcl \
+                                        flow/scripts/route_eco_extract.tcl flow/scripts/route_check.tcl $(ROUTE_SETUP)
 $(FLOW_BUILD)/detail_route.stamp: SETTINGS = $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS) $(ANTENNA_DIODE) \
                                           $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN) $(ANTENNA_ROUTE_ROUNDS)
 $(FLOW_BUILD)/detail_route.stamp: $(FLOW_BUILD)/global_route.odb FORCE
@@ -162,18 +163,22 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.stamp
 
 # The last electrical misses are repaired on the routed database.
 $(FLOW_BUILD)/route_eco.stamp: INPUTS = $(FLOW_BUILD)/detail_route.odb flow/scripts/route_eco_misses.tcl flow/scripts/route_eco_extract.tcl \
-                                        flow/scripts/route_eco.tcl flow/eco.mk $(ROUTE_SETUP)
+                                        flow/scripts/route_eco.tcl flow/scripts/route_eco_check.tcl flow/scripts/route_check.tcl \
+                                        flow/scripts/clock_guides.tcl flow/eco.mk $(ROUTE_SETUP)
 $(FLOW_BUILD)/route_eco.stamp: SETTINGS = $(ECO_CAP_SCALE) $(ECO_REACH) $(ECO_BUF) $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS) \
                                        $(ANTENNA_DIODE) $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN) $(ANTENNA_ROUTE_ROUNDS)
 $(FLOW_BUILD)/route_eco.stamp: $(FLOW_BUILD)/detail_route.odb FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/route_eco.odb: $(FLOW_BUILD)/route_eco.stamp
-	rm -f $@ $(FLOW_BUILD)/route_eco_misses.txt
+	rm -f $@ $(FLOW_BUILD)/route_eco_misses.txt $(FLOW_BUILD)/route_eco_unchecked.odb $(FLOW_BUILD)/route_eco_check.pass
 	$(OPENROAD) flow/scripts/route_eco_misses.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_eco_misses.log
 	test -f $(FLOW_BUILD)/route_eco_misses.txt
 	$(OPENROAD) flow/scripts/route_eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_eco.log
-	test -f $@
+	test -f $(FLOW_BUILD)/route_eco_unchecked.odb
+	$(OPENROAD) flow/scripts/route_eco_check.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_eco_check.log
+	test -f $(FLOW_BUILD)/route_eco_check.pass
+	mv $(FLOW_BUILD)/route_eco_unchecked.odb $@
 
 $(FLOW_BUILD)/finish.stamp: INPUTS = $(FLOW_BUILD)/route_eco.odb flow/scripts/finish.tcl $(SETUP)
 $(FLOW_BUILD)/finish.stamp: SETTINGS =
@@ -447,7 +452,8 @@ views-ports-fails:
 # timing checks estimate parasitics from placement, and {corner} in its path
 # stands for slow or fast.
 .PHONY: checks scan_shift fourstate clock_report capture_report utilization \
-        scan_shift-fails fourstate-fails clock_report-fails capture_report-fails utilization-fails
+        scan_shift-fails fourstate-fails clock_report-fails capture_report-fails utilization-fails \
+        route_eco_check-fails
 
 CHECK_THREADS      ?= 2
 CHECK_NETLIST      ?= $(FLOW_BUILD)/final/6_final.v
@@ -462,7 +468,8 @@ export CHECK_THREADS
 export CHECK_WORK = $(FLOW_BUILD)/checks
 
 checks: scan_shift fourstate clock_report capture_report utilization \
-        scan_shift-fails fourstate-fails clock_report-fails capture_report-fails utilization-fails
+        scan_shift-fails fourstate-fails clock_report-fails capture_report-fails utilization-fails \
+        route_eco_check-fails
 
 scan_shift:
 	python3 tests/signoff/scan_shift.py $(CHECK_NETLIST) $(CHECK_REPORTS)/scan_shift.txt \
@@ -527,3 +534,17 @@ utilization-fails:
 	    openroad -exit -no_init -threads $(CHECK_THREADS) tests/signoff/utilization.tcl > $(CHECK_CASES)/utilization.log 2>&1; then \
 	    echo "utilization passed two more SRAMs in the placed database"; exit 1; fi
 	grep -E "^placed .* FAIL" $(CHECK_CASES)/utilization.txt
+
+# The ECO stage's connectivity check must stop a routed database in which one
+# net has lost its wiring.
+route_eco_check-fails:
+	mkdir -p $(CHECK_CASES)/route_eco
+	test -s $(FLOW_BUILD)/route_eco_opens_before.txt
+	CASE_DB=$(FLOW_BUILD)/route_eco.odb CASE_OUT=$(CHECK_CASES)/open_net.odb \
+	    openroad -exit -no_init -threads $(CHECK_THREADS) tests/cases/open_net.tcl
+	rm -f $(CHECK_CASES)/route_eco/reports/route_eco.txt
+	if ECO_CHECK_DB=$(CHECK_CASES)/open_net.odb ECO_CHECK_OUT=$(CHECK_CASES)/route_eco \
+	    openroad -exit -no_init -threads $(CHECK_THREADS) flow/scripts/route_eco_check.tcl \
+	    > $(CHECK_CASES)/route_eco_check.log 2>&1 && test -f $(CHECK_CASES)/route_eco/route_eco_check.pass; then \
+	    echo "the ECO check passed a net without wiring"; exit 1; fi
+	grep -E "^  open: " $(CHECK_CASES)/route_eco/reports/route_eco.txt

@@ -85,9 +85,14 @@ export GRT_CONGESTION_ITERATIONS ?= 50
 export ROUTE_MAX_FANOUT          ?= 8
 
 # Margins (percent) on the slew and load limits for repair on the global
-# route, which reads less than the extracted parasitics (run r07)
-export ROUTE_SLEW_MARGIN         ?= 20
-export ROUTE_CAP_MARGIN          ?= 25
+# route, which reads less than the extracted parasitics. At 20 and 25 (runs
+# r08 and r09) sign-off still read 0.678 ns of slew against 0.5952 on two
+# SRAM address pins and 302.6 fF against 300 on one flop, both nets that the
+# global-route estimate had within the margins: sign-off's slow corner reads
+# 1.12 times the nominal extracted capacitance, and coupling on long nets
+# comes on top. Hence 40 on both (run r11).
+export ROUTE_SLEW_MARGIN         ?= 40
+export ROUTE_CAP_MARGIN          ?= 40
 
 # Antenna margin: at 10 percent, 53 diodes after global routing left nets
 # for three rounds of detailed routing, about 14 minutes each (run r07)

@@ -108,9 +108,17 @@ write_db $build/detail_route.odb
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+# The extraction reaches the timer only through SPEF: until run r11 this
+# table was timed without wire parasitics. Drivers whose parasitics miss a
+# load are listed here; the ECO stage fails on any that it adds.
 report_wire_length -detailed_route -summary
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+source flow/scripts/route_eco_extract.tcl
+source flow/scripts/route_check.tcl
+extract_scaled 1.0 $build/detail_route.spef
+connectivity_opens $report nominal
+set misses [electrical_misses]
+puts $report [format "%d pins over a slew or load limit on the nominal extracted capacitance" [llength $misses]]
+foreach pin $misses { puts $report "  $pin" }
 write_clock_slacks $build/reports/detail_route_slack.txt "detailed route, extracted parasitics"
 puts $report [format "stage took %d s" [expr {[clock seconds] - $stage_start}]]
 close $report

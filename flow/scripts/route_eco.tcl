@@ -30,6 +30,16 @@ foreach line [split [read $list] \n] {
 }
 close $list
 
+# With no miss the routed database passes on untouched: any detailed route on
+# it reroutes neighbours, the clock nets among them (run r10).
+if {![llength $misses]} {
+    puts $report "no pin over a limit: the routed database passes on unchanged"
+    close $report
+    write_db $build/route_eco_unchecked.odb
+    puts [exec cat $build/reports/route_eco.txt]
+    exit
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -123,11 +133,31 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set reroute [$net getName] $net }
     }
 }
+# The clock nets with the trunk's non-default rule are routed afresh too.
+# When the router rips up such a net's wiring read from the database, it can
+# write it back open: in runs r10 and r11 the pad net axi_clk_tap_pad10684,
+# beside a changed net, came back with its Metal3 segment reduced to a point,
+# and the router counted no violation. Routed from nothing, as in the
+# detailed-route stage, these nets came out whole.
+set fresh 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set reroute [$net getName] $net
+        incr fresh
+    }
+}
 dict for {name net} $reroute {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts $report "[dict size $reroute] nets routed again, $moved cells new, resized or moved"
+puts $report "[dict size $reroute] nets routed again, $fresh of them clock nets with a non-default rule,\
+    $moved cells new, resized or moved"
 global_route -end_incremental
+# The incremental route writes new guides, and in run r10 the router then
+# took core_clk's spine off TopMetal1 when it rerouted it beside a changed
+# net. The trunks and spines get their held guides back, as after global
+# routing.
+source flow/scripts/clock_guides.tcl
+hold_clock_nets_to_layers
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
@@ -176,6 +206,7 @@ while {$antennas && $round < $::env(ANTENNA_ROUTE_ROUNDS)} {
     repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
         -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
     foreach net $held { $net setDoNotTouch 1 }
+    hold_clock_nets_to_layers
     filler_placement $::env(FILL_CELLS)
     check_placement -verbose
     global_connect
@@ -189,18 +220,9 @@ if {$violations || $antennas} {
     write_db $build/route_eco_failed.odb
     utl::error FLW 132 "the ECO left $violations routing violations and $antennas antenna nets"
 }
-write_db $build/route_eco.odb
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-source flow/scripts/route_eco_extract.tcl
-extract_scaled $::env(ECO_CAP_SCALE) $build/route_eco_after.spef
-set misses [electrical_misses]
-puts $report [format "after: %d pins over a slew or load limit at %.2f times the extracted capacitance" \
-    [llength $misses] $::env(ECO_CAP_SCALE)]
-foreach pin $misses { puts $report "  $pin" }
-write_clock_slacks $build/reports/route_eco_slack.txt "after the ECO, extracted parasitics"
-puts $report [format "stage took %d s" [expr {[clock seconds] - $stage_start}]]
+# route_eco_check.tcl reads it back, checks its connectivity and passes it on
+write_db $build/route_eco_unchecked.odb
+puts [format "stage took %d s" [expr {[clock seconds] - $stage_start}]]
+puts $report [format "repair took %d s" [expr {[clock seconds] - $stage_start}]]
 close $report
 puts [exec cat $build/reports/route_eco.txt]

@@ -26,3 +26,13 @@ puts $list [format "# %d pins over a slew or load limit at %.2f times the extrac
     [llength $misses] $::env(ECO_CAP_SCALE)]
 foreach pin $misses { puts $list $pin }
 close $list
+
+# Drivers whose parasitics miss a load on the routed database, the baseline
+# against which route_eco_check.tcl judges the ECO's result
+source flow/scripts/route_check.tcl
+set before [open $build/reports/route_eco_before.txt w]
+set opens [connectivity_opens $before "detailed route"]
+close $before
+set list [open $build/route_eco_opens_before.txt w]
+foreach name $opens { puts $list $name }
+close $list
