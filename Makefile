@@ -6,6 +6,7 @@ SHELL       := bash
 .SHELLFLAGS := -eo pipefail -c
 
 include flow/config.mk
+include flow/route.mk
 include flow/eco.mk
 
 export FLOW_BUILD := build/flow
@@ -136,10 +137,10 @@ ROUTE_SETUP = $(SETUP) flow/scripts/route_slack.tcl
 
 # OpenROAD can crash and still exit with 0, so each stage checks that its
 # database was written.
-$(FLOW_BUILD)/global_route.stamp: INPUTS = $(FLOW_BUILD)/cts.odb flow/scripts/global_route.tcl flow/scripts/clock_guides.tcl $(ROUTE_SETUP)
+$(FLOW_BUILD)/global_route.stamp: INPUTS = $(FLOW_BUILD)/cts.odb flow/scripts/global_route.tcl flow/scripts/clock_guides.tcl flow/route.mk $(ROUTE_SETUP)
 $(FLOW_BUILD)/global_route.stamp: SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(GRT_CONGESTION_ITERATIONS) $(ROUTE_MAX_FANOUT) \
                                           $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ANTENNA_DIODE) \
-                                          $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN) \
+                                          $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN) $(ROUTE_MAX_WIRE_LENGTH) \
                                           $(TRUNK_LAYER) $(SPINE_LAYER)
 $(FLOW_BUILD)/global_route.stamp: $(FLOW_BUILD)/cts.odb FORCE
 	$(stamp)
@@ -163,7 +164,8 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.stamp
 
 # The last electrical misses are repaired on the routed database.
 $(FLOW_BUILD)/route_eco.stamp: INPUTS = $(FLOW_BUILD)/detail_route.odb flow/scripts/route_eco_misses.tcl flow/scripts/route_eco_extract.tcl \
-                                        flow/scripts/route_eco.tcl flow/scripts/route_eco_check.tcl flow/scripts/route_check.tcl \
+                                        flow/scripts/route_eco.tcl flow/scripts/route_eco_route.tcl \
+                                        flow/scripts/route_eco_check.tcl flow/scripts/route_check.tcl \
                                         flow/scripts/clock_guides.tcl flow/eco.mk $(ROUTE_SETUP)
 $(FLOW_BUILD)/route_eco.stamp: SETTINGS = $(ECO_CAP_SCALE) $(ECO_REACH) $(ECO_BUF) $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS) \
                                        $(ANTENNA_DIODE) $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN) $(ANTENNA_ROUTE_ROUNDS)
@@ -171,10 +173,16 @@ $(FLOW_BUILD)/route_eco.stamp: $(FLOW_BUILD)/detail_route.odb FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/route_eco.odb: $(FLOW_BUILD)/route_eco.stamp
-	rm -f $@ $(FLOW_BUILD)/route_eco_misses.txt $(FLOW_BUILD)/route_eco_unchecked.odb $(FLOW_BUILD)/route_eco_check.pass
+	rm -f $@ $(FLOW_BUILD)/route_eco_misses.txt $(FLOW_BUILD)/route_eco_edited.odb $(FLOW_BUILD)/route_eco_unchecked.odb \
+	    $(FLOW_BUILD)/route_eco_check.pass
 	$(OPENROAD) flow/scripts/route_eco_misses.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_eco_misses.log
 	test -f $(FLOW_BUILD)/route_eco_misses.txt
 	$(OPENROAD) flow/scripts/route_eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_eco.log
+	# With no miss route_eco.tcl passes the routed database on itself
+	if [ ! -f $(FLOW_BUILD)/route_eco_unchecked.odb ]; then \
+	    test -f $(FLOW_BUILD)/route_eco_edited.odb; \
+	    $(OPENROAD) flow/scripts/route_eco_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_eco_route.log; \
+	fi
 	test -f $(FLOW_BUILD)/route_eco_unchecked.odb
 	$(OPENROAD) flow/scripts/route_eco_check.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_eco_check.log
 	test -f $(FLOW_BUILD)/route_eco_check.pass

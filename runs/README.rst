@@ -182,6 +182,17 @@ digits of its SHA-256 up to r04, and the commit of the RTL from r05 on.
      - 0.035
      - 0
      - 189a49d
+   * - r11
+     - GDS, ECO, sign-off
+     - 2
+     - 64,979
+     - 966,593
+     - 55.9%
+     - 0.285 (sign-off, all clocks)
+     - 0.000
+     - 0.038
+     - 0
+     - 189a49d
 
 2 Records
 =========
@@ -208,6 +219,8 @@ Each run that decided something has a record beside this table.
   ``B_DOUT`` load closed, and three other pins over their limits.
 * ``r10_route_eco.rst`` covers r10, the electrical ECO stage on r09's routed database:
   every pin within its limit, and one clock net left open by the ECO's router.
+* ``r11_eco_connectivity.rst`` covers r11, the whole flow again with the ECO's
+  connectivity check: SIGNOFF PASS, and the clock match of design review R8 missed.
 
 The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.
 The sign-off verdicts, the worst path of each mode and corner, and the clock and

@@ -129,5 +129,11 @@ the ECO's router rewiring held clock nets.
 - The capture enable mutant in ``sae_timestamp``, density, and the detailed-route stage's
   slack table read without wire parasitics, as in r09.
 
+Correction from run r11: the extraction of a clean routed database already leaves 34
+drivers partly annotated. They are the clock buffers that ``clock_trunk.tcl`` builds,
+whose nets share their instance's name, so that the SPEF reader loses their nodes. The
+35 of the trial above therefore showed one open at most, not 35
+(``r11_eco_connectivity.rst``, section 2).
+
 Excerpts: ``excerpts/r10_route_eco.txt`` (the stage's report), ``excerpts/r09_signoff.txt``
 and ``excerpts/r09_port_timing.txt``.

@@ -137,7 +137,8 @@ set repair_setup [expr {$setup_slack < $::env(SETUP_SLACK_MARGIN)}]
 set repair_hold  [expr {$hold_slack < $::env(HOLD_SLACK_MARGIN)}]
 if {1} {
     global_route -start_incremental
-    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN) \
+        -max_wire_length $::env(ROUTE_MAX_WIRE_LENGTH)
     if {$repair_setup} {
         repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
     }

@@ -133,18 +133,26 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set reroute [$net getName] $net }
     }
 }
-# The clock nets with the trunk's non-default rule are routed afresh too.
-# When the router rips up such a net's wiring read from the database, it can
-# write it back open: in runs r10 and r11 the pad net axi_clk_tap_pad10684,
-# beside a changed net, came back with its Metal3 segment reduced to a point,
-# and the router counted no violation. Routed from nothing, as in the
-# detailed-route stage, these nets came out whole.
+# The clock nets with the trunk's non-default rule are routed afresh too,
+# except the trunks and spines. When the router rips up such a net's wiring
+# read from the database, it can write it back open: in run r10 and in the
+# first ECO of run r11 the pad net axi_clk_tap_pad10684, beside a changed
+# net, came back with its Metal3 segment reduced to a point, and the router
+# counted no violation.
+# Routed from nothing, as in the detailed-route stage, these nets came out
+# whole. The trunks and spines keep their wiring: routed afresh in the ECO
+# (runs r11 and r12a, the sign-off parasitics of the latter read by the
+# clock report), the axi_clk spine came out in 212 pieces on TopMetal1,
+# Metal5 and Metal4, where the detailed route had laid one run on TopMetal1,
+# and axi_clk reached its registers 0.159 ns after core_clk (0.019 before the
+# ECO). Kept (run r12), they were rerouted too, the trunks on Metal3, but
+# the match stayed within 0.1 ns (-0.034 slow, -0.053 fast).
 set fresh 0
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        dict set reroute [$net getName] $net
-        incr fresh
-    }
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    if {[string match *_clk_trunk [$net getName]] || [string match *_clk_spine [$net getName]]} continue
+    dict set reroute [$net getName] $net
+    incr fresh
 }
 dict for {name net} $reroute {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -155,7 +163,8 @@ global_route -end_incremental
 # The incremental route writes new guides, and in run r10 the router then
 # took core_clk's spine off TopMetal1 when it rerouted it beside a changed
 # net. The trunks and spines get their held guides back, as after global
-# routing.
+# routing. The router runs in route_eco_route.tcl and reads them from the
+# database, as in the detailed-route stage.
 source flow/scripts/clock_guides.tcl
 hold_clock_nets_to_layers
 
@@ -163,66 +172,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-# ----------------------------------------------------------------------------
-# Detailed routing and antennas
-# ----------------------------------------------------------------------------
-proc route_in_detail {report title} {
-    set start [clock seconds]
-    utl::teeStringBegin
-    set failed [catch {detailed_route \
-        -output_drc           $::env(FLOW_BUILD)/reports/route_eco_drc.rpt \
-        -droute_end_iter      $::env(DETAIL_ROUTE_ITERATIONS) \
-        -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {$failed} {
-        utl::error FLW 130 "$title: $message"
-    }
-    set counts [regexp -all -inline -line {Number of violations = (\d+)} $output]
-    if {![llength $counts]} {
-        utl::error FLW 131 "$title: the router reported no violation count"
-    }
-    set violations [lindex $counts end]
-    puts $report [format "%s: %d violations, took %d s" $title $violations [expr {[clock seconds] - $start}]]
-    flush $report
-    return $violations
-}
-
-set violations [route_in_detail $report "detailed route"]
-write_db $build/route_eco_routed.odb
-set antennas [check_antennas -report_file $build/reports/route_eco_antennas.txt]
-set round 0
-while {$antennas && $round < $::env(ANTENNA_ROUTE_ROUNDS)} {
-    incr round
-    remove_fillers
-    # The router may reroute a held clock net beside the changed ones (the
-    # spine in run r10), and a diode cannot join a dont_touch net.
-    set held {}
-    foreach net [$block getNets] {
-        if {[$net isDoNotTouch]} {
-            $net setDoNotTouch 0
-            lappend held $net
-        }
-    }
-    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
-        -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-    foreach net $held { $net setDoNotTouch 1 }
-    hold_clock_nets_to_layers
-    filler_placement $::env(FILL_CELLS)
-    check_placement -verbose
-    global_connect
-    set violations [route_in_detail $report "detailed route, antenna round $round"]
-    set antennas [check_antennas -report_file $build/reports/route_eco_antennas.txt]
-}
-puts $report [format "antennas: %d nets over the ratio after %d rounds" $antennas $round]
-
-if {$violations || $antennas} {
-    close $report
-    write_db $build/route_eco_failed.odb
-    utl::error FLW 132 "the ECO left $violations routing violations and $antennas antenna nets"
-}
-# route_eco_check.tcl reads it back, checks its connectivity and passes it on
-write_db $build/route_eco_unchecked.odb
-puts [format "stage took %d s" [expr {[clock seconds] - $stage_start}]]
-puts $report [format "repair took %d s" [expr {[clock seconds] - $stage_start}]]
+write_db $build/route_eco_edited.odb
+puts $report [format "edits took %d s" [expr {[clock seconds] - $stage_start}]]
 close $report
 puts [exec cat $build/reports/route_eco.txt]
