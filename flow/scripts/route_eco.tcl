@@ -30,14 +30,63 @@ foreach line [split [read $list] \n] {
 }
 close $list
 
-# With no miss the routed database passes on untouched: any detailed route on
-# it reroutes neighbours, the clock nets among them (run r10).
-if {![llength $misses]} {
-    puts $report "no pin over a limit: the routed database passes on unchanged"
+# Nets named in ECO_REROUTE_NETS (eco.mk) are routed again from nothing, for
+# a rule that sign-off's deck finds and the router does not.
+set named {}
+foreach name $::env(ECO_REROUTE_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+        utl::error FLW 137 "ECO_REROUTE_NETS names $name, which is no routed signal net"
+    }
+    lappend named $net
+    puts $report "  $name: named in ECO_REROUTE_NETS, routed again"
+}
+
+# Metal patches of ECO_PATCHES (eco.mk): a net, a layer and a rectangle in um,
+# added to the net's wiring. Each fills a notch of the net's own metal, which
+# leaves the rest of the layout as it is.
+set patches $::env(ECO_PATCHES)
+if {[llength $patches] % 6} {
+    utl::error FLW 138 "ECO_PATCHES needs a net, a layer and four coordinates for each patch"
+}
+set dbu [$block getDefUnits]
+proc apply_patch {block report name layer_name x1 y1 x2 y2} {
+    set dbu [$block getDefUnits]
+    set net [$block findNet $name]
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || $layer eq "NULL"} {
+        utl::error FLW 139 "ECO_PATCHES names $name on $layer_name, which is no routed net or no layer"
+    }
+    set box [lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $dbu)}}]
+    lassign $box xl yl xh yh
+    # The patch is anchored at its centre, on the 5 nm grid
+    set cx [expr {(($xl + $xh) / 2) / 5 * 5}]
+    set cy [expr {(($yl + $yh) / 2) / 5 * 5}]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $cx $cy
+    $encoder addRect [expr {$xl - $cx}] [expr {$yl - $cy}] [expr {$xh - $cx}] [expr {$yh - $cy}]
+    $encoder end
+    puts $report [format "  %s: %s patch %.3f %.3f %.3f %.3f added" $name $layer_name $x1 $y1 $x2 $y2]
+}
+
+# With no miss and no named net the routed database passes on with only its
+# patches: any detailed route on it reroutes neighbours, the clock nets among
+# them (runs r10 and r14).
+if {![llength $misses] && ![llength $named]} {
+    foreach {name layer x1 y1 x2 y2} $patches {
+        apply_patch $block $report $name $layer $x1 $y1 $x2 $y2
+    }
+    puts $report "no pin over a limit and no net named: the routed database passes on\
+        with [expr {[llength $patches] / 6}] patches"
     close $report
     write_db $build/route_eco_unchecked.odb
     puts [exec cat $build/reports/route_eco.txt]
     exit
+}
+if {[llength $patches]} {
+    utl::error FLW 143 "ECO_PATCHES apply only to a database that is not routed again"
 }
 
 # ----------------------------------------------------------------------------
@@ -122,6 +171,7 @@ foreach net [$block getNets] {
         dict set reroute $name $net
     }
 }
+foreach net $named { dict set reroute [$net getName] $net }
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
