@@ -106,11 +106,11 @@ The findings, their fixes and the runs that cover them are listed below.
      - The spine is one net driven from its base, ``axi_clk`` is held within 0.1 ns of
        ``core_clk``'s mean, and the combined skew is planned at 0.5 ns.
      - insertion and skew script over both clocks at both corners after the tree
-     - open; run r08 read 0.414 ns of skew at the slow corner and 0.190 ns at the
-       fast, and ``axi_clk`` +0.049 and +0.007 ns from ``core_clk``'s mean, with the
-       spines held on TopMetal1 by route guides (run r07 had 0.714 ns, the spine routed
-       on Metal2). Run r10 misses it again (``axi_clk`` 0.128 ns before ``core_clk``'s
-       mean), since its ECO stage rerouted ``core_clk_spine`` off the guides.
+     - closed, run r15: 0.380 ns of skew at the slow corner and 0.173 ns at the fast,
+       and ``axi_clk`` -0.017 and -0.019 ns from ``core_clk``'s mean, with the spines
+       held on TopMetal1 by route guides and no ECO route over them. Runs r10 and r11
+       had missed the match (-0.128 and +0.159 ns), because their ECO stage rerouted
+       the spines (run r07 had 0.714 ns of skew, the spine routed on Metal2).
    * - R9
      - ``set_max_delay -datapath_only`` does not exist in OpenSTA, so no mode or corner
        would read the SDC.

@@ -39,24 +39,27 @@ signal pin of the abstract without its label in the GDS.
 
 ``make views`` also times both models against the routed netlist with the sign-off
 parasitics, port by port, and fails where an arc differs by more than 20 ps. The table
-below gives the worst arc of each interface from the views of run r09 (1,546 arcs, all
-within 20 ps). Times are in ns from the clock's edge at its pin, without derates, with
-inputs at their drivers' slews and outputs at 10 fF. The full table is written to
-``build/views/port_timing.txt``.
+below gives, for each interface, the largest setup, hold and maximum clock-to-output and
+the smallest minimum clock-to-output over its ports, from the views of run r15 (1,546
+arcs, all within 20 ps). The model and block columns are each taken on their own.
+Times are in ns from the clock's edge at its pin, without derates, with inputs at their
+drivers' slews and outputs at 10 fF. The full table is written to
+``build/views/port_timing.txt``, and the copy of run r15 is in the project's run records
+(``runs/excerpts/r15_port_timing.txt``).
 
 ================  ======================  =================  =================
 Interface         Arc                     Model, slow/fast   Block, slow/fast
 ================  ======================  =================  =================
-Lane inputs       setup, worst lane       0.209 / 0.049      0.207 / 0.043
-Lane inputs       hold, worst lane        0.285 / 0.124      0.288 / 0.135
-AXI write inputs  setup                   2.161 / 0.676      2.160 / 0.676
-AXI write inputs  hold                    0.651 / 0.355      0.652 / 0.356
-AXI read inputs   setup                   1.241 / 0.347      1.240 / 0.347
-AXI read inputs   hold                    0.314 / 0.238      0.315 / 0.238
-AXI outputs       clock to output, max    3.769 / 1.511      3.771 / 1.511
-AXI outputs       clock to output, min    2.785 / 1.147      2.786 / 1.147
-``out_data``      clock to output, max    3.352 / 1.379      3.353 / 1.380
-``out_data``      clock to output, min    2.473 / 1.035      2.475 / 1.035
+Lane inputs       setup, worst lane       0.207 / 0.047      0.212 / 0.045
+Lane inputs       hold, worst lane        0.282 / 0.130      0.283 / 0.137
+AXI write inputs  setup                   1.867 / 0.602      1.866 / 0.602
+AXI write inputs  hold                    0.873 / 0.398      0.874 / 0.399
+AXI read inputs   setup                   1.117 / 0.325      1.116 / 0.325
+AXI read inputs   hold                    0.584 / 0.297      0.585 / 0.297
+AXI outputs       clock to output, max    3.966 / 1.581      3.967 / 1.582
+AXI outputs       clock to output, min    2.885 / 1.214      2.886 / 1.214
+``out_data``      clock to output, max    3.305 / 1.365      3.306 / 1.365
+``out_data``      clock to output, min    2.455 / 1.046      2.456 / 1.046
 ================  ======================  =================  =================
 
 ======================  ==========================================================================
@@ -225,8 +228,9 @@ raises the block's drop. The drops of the chip and the block add, so the chip mu
 its own drop from the pads to the crossings within its own share and leave the block its
 3%.
 
-With these feed points, 648 on each net, run r08 gives a static drop of 0.039% on ``VSS``
-and 0.036% on ``VDD`` at the 72.59 mW of the sustained workload. Both figures are
+With these feed points, 648 on each net, run r15 gives a static drop of 0.039% on ``VSS``
+and 0.037% on ``VDD`` at the 73.05 mW of the sustained workload (run r08: 0.039% and
+0.036% at 72.59 mW). Both figures are
 estimates, because the power is taken at the typical corner alone and the SRAMs enter
 only through their Liberty power tables and LEF abstracts.
 
@@ -286,18 +290,13 @@ handshake allows. STEER gives the last and the largest steering latency.
 9 Open items
 ============
 
-The block is not signed off. The items below were open after run r10, the last whole
-sign-off run on the frozen RTL.
+The block is signed off: run r15, the last whole sign-off run on the frozen RTL, ended
+SIGNOFF PASS, and ``signoff run --release`` passed on the same database (release 1.0).
+The items below remain open.
 
 =================================  =======================================================================
 Item                               State
 =================================  =======================================================================
-Open clock net                     The ECO stage's router left ``axi_clk_tap_pad10684``, a pad net of the
-                                   ``axi_clk`` tree, open between two buffers (run r10). Sign-off's
-                                   ``routing``, ``lvs``, ``parasitics`` and ``drc`` checks fail on it.
-Clock match                        The same stage rerouted ``core_clk_spine`` off its guides, and the mean
-                                   arrival of ``axi_clk`` fell 0.128 ns (slow) before that of ``core_clk``,
-                                   against 0.1 ns (run r10; +0.009 ns in run r09).
 Density                            The flow adds no metal fill, so the density rules are not checked.
 Chip strap pitch                   The pitch of section 6 is assumed and must be confirmed.
 SRAM fast view                     The SRAM has no -40 C view, so the fast corner of the flow and of the

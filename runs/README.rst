@@ -193,6 +193,50 @@ digits of its SHA-256 up to r04, and the commit of the RTL from r05 on.
      - 0.038
      - 0
      - 189a49d
+   * - r12
+     - ECO variants
+     - 2
+     - 64,979
+     - 966,593
+     - 55.9%
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0
+     - 189a49d
+   * - r13
+     - route, GDS, sign-off
+     - 2
+     - 65,856
+     - 982,062
+     - 56.3%
+     - 0.464 (sign-off, all clocks)
+     - 0.000
+     - 0.047
+     - 0
+     - 189a49d
+   * - r14
+     - ECO reroute
+     - 2
+     - 65,856
+     - 982,062
+     - 56.3%
+     - not signed off
+     - not signed off
+     - not signed off
+     - 0
+     - 189a49d
+   * - r15
+     - ECO patch, sign-off, release
+     - 2
+     - 65,856
+     - 982,062
+     - 56.3%
+     - 0.464 (sign-off, all clocks)
+     - 0.000
+     - 0.047
+     - 0
+     - 189a49d
 
 2 Records
 =========
@@ -221,6 +265,13 @@ Each run that decided something has a record beside this table.
   every pin within its limit, and one clock net left open by the ECO's router.
 * ``r11_eco_connectivity.rst`` covers r11, the whole flow again with the ECO's
   connectivity check: SIGNOFF PASS, and the clock match of design review R8 missed.
+* ``r12_held_spines.rst`` covers r12, the ECO with the clock trunks and spines kept or
+  routed afresh, judged by the clock report on sign-off parasitics.
+* ``r13_wire_length.rst`` covers r13, the global-route repair by wire length: no pin
+  for the ECO, and one Metal2 notch at sign-off.
+* ``r14_notch_patch.rst`` covers r14 (the notch's net rerouted, stopped by the ECO's
+  connectivity check) and r15 (the notch patched): SIGNOFF PASS, the project's checks
+  and views, and release 1.0.
 
 The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.
 The sign-off verdicts, the worst path of each mode and corner, and the clock and

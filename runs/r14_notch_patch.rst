@@ -46,3 +46,75 @@ else in the database changes:
    0 drivers miss a load that they reached before the ECO
 
 The sign-off of r15 follows in section 3.
+
+3 Sign-off of r15
+=================
+
+The pending list was empty. ``make signoff`` (commit e2889b3, ``-j 12``) ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1376 s
+   SIGNOFF PASS platte_sae: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The verdict lines of every check are in ``excerpts/r15_signoff.txt``. The figures
+(``runs/signoff.csv``), equal to r13's except for the notch:
+
+- Setup +0.464 ns (``func``, slow) and +0.410 ns (``shift``).
+- Hold +0.250 ns (slow) and +0.047 ns (fast).
+- Electrical: every pin within its limit. The worst slew is 0.3967 ns of 0.5952, at
+  ``A_DIN[13]`` of lane 0's even bank.
+- 0 DRC markers over 862 rules (density not checked). LVS is clean, and every loaded net
+  is extracted.
+- IR drop 0.039% on ``VSS`` and 0.037% on ``VDD``, power 73.05 mW, worst clock pin slew
+  107.7 ps.
+- Coverage 99.33% of lines and 98.97% of branches. Mutants: 30 of 30, and 19 of 20 in
+  the control set (survivor 96 in ``sae_timestamp``).
+- Utilization 56.34%, with 65,856 placed cells.
+
+4 Project checks and views
+==========================
+
+Each of the project's checks passed, and each bad case was rejected:
+
+- scan shift through every chain;
+- the four-state simulation;
+- utilization: 52.10% at the floorplan, 54.49% placed, 56.34% final;
+- the ECO's connectivity check, which stopped the database with one net's wiring
+  removed;
+- the clock report, at the slow and the fast corner:
+
+.. code-block:: text
+
+   core_clk  registers    5922    1.613    1.811    1.993    0.380   PASS        PASS
+   axi_clk   registers      93    1.789    1.794    1.800    0.011   PASS        PASS
+   axi_clk mean arrival minus core_clk mean arrival, registers: -0.017 ns (within 0.1)  PASS
+   core_clk  registers    5922    0.703    0.787    0.875    0.173   PASS        PASS
+   axi_clk   registers      93    0.762    0.768    0.772    0.010   PASS        PASS
+   axi_clk mean arrival minus core_clk mean arrival, registers: -0.019 ns (within 0.1)  PASS
+
+- the per-lane capture report, in ``tests/signoff/capture_report_last.txt``. The worst
+  lane clock skew is 0.115 ns and the worst data spread 0.245 ns. The latest lane
+  insertion is 1.443 ns, the smallest setup slack +3.042 ns and the smallest hold slack
+  +3.535 ns.
+
+``make views`` built the hand-off views and read each one back. The port check
+found all 1,546 arcs of the two models within 20 ps of the block
+(``excerpts/r15_port_timing.txt``). It rejected the model with one setup shifted by
+0.2 ns, and the pin check rejected the abstract with a moved pin. ``make signoff``
+ended with exit 0.
+
+5 Release
+=========
+
+``signoff run signoff/platte_sae.toml --release`` (commit c82d2f5, with this run's
+figures in ``runs/signoff.csv``, ``-j 8``, its own ``--out``) gave:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS platte_sae: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The verdict lines are in ``excerpts/r15_release.txt``. Release 1.0 is commit c82d2f5.
+It holds the design files of commit e2889b3, and adds only the figures of r15's
+sign-off in ``runs/signoff.csv``, which the ``record`` check compares.

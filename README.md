@@ -11,25 +11,32 @@ AXI4-Lite register file holds gains, offsets, timestamps and lock status.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed GDS of run r10 (macros in blue, Metal2 to TopMetal1 over
+The picture is the routed GDS of run r15 (macros in blue, Metal2 to TopMetal1 over
 them), drawn by `flow/scripts/picture_routed.py`.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 189a49d. Run r09 took it
-through the whole flow again with the SRAM read flops placed at their pins, and run r10
-added the electrical ECO stage on r09's routed database; `make signoff` then ran the
-whole sign-off once on the result, with the pending list empty, followed by the
-project's own checks and the hand-off views (`runs/r09_read_flops.rst`,
-`runs/r10_route_eco.rst`). The flow and sign-off of r10 ran at commit 56923f3. The
-figures below come from run r10 unless a run is named.
+**Release 1.0 is commit c82d2f5** (tag `release-1.0`). Run r15 took the frozen RTL (commit 189a49d)
+through the whole flow to GDS, and `make signoff` then ended **SIGNOFF PASS**
+(29 checks passed; `frozen`, `rebuilt`, `levels`, `faults` and `record` not applicable).
+The project's own checks and the hand-off views passed too. `signoff run --release` on
+the same database also gave **SIGNOFF PASS**, with 30 checks passed and the record
+check among them. The block is signed off; the open items below remain.
 
-Run r10 ended **SIGNOFF FAIL**: 25 checks passed, and `routing`, `drc`, `lvs` and `parasitics` failed. All four failures are one fault of the ECO
-stage. Its detailed route rewired `axi_clk_tap_pad10684`, a pad net of the `axi_clk` tree
-beside the changed nets, and left it open between two buffers while reporting no
-violation. `routing`, `lvs` and `parasitics` fail on that net alone, and `drc` on two Min. Metal3 area markers at its open ends. The electrical
-misses that the ECO was made for are gone: `electrical` passes every pin, the SRAM
-outputs included. The five rows of `signoff/pending` list this net.
+The database of r15 was built in one build folder that started empty on this build
+machine, by successive `make` calls from committed files, each stage rerun where the
+content of its inputs changed (runs r11 to r15). One uninterrupted `make signoff` from a
+clean checkout of the release commit has not yet been completed.
+
+The flow and sign-off of r15 ran at commit e2889b3, and the figures below come from
+run r15 unless another run is named. The way there is recorded in
+`runs/r11_eco_connectivity.rst`, `runs/r12_held_spines.rst`, `runs/r13_wire_length.rst`
+and `runs/r14_notch_patch.rst`. Those runs, in short:
+
+- the ECO stage got a connectivity check and stopped writing open clock nets (r11);
+- the clock trunks and spines keep their wiring in the ECO (r12);
+- the global-route repair cuts wires over 500 um, so the ECO had no pin to repair (r13);
+- one Metal2 notch that the router does not see was patched (r14, r15).
 
 The die of the frozen RTL is 1,650.40 um wide and 2,455.61 um tall, 4,052,729 um2, at
 52.1% floorplan utilization, within the specification's goal of 4,070,000 um2. Later RTL
@@ -41,60 +48,49 @@ OCV derate, by the project's clock and capture reports on the sign-off parasitic
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Throughput | 2.875 core cycles per set | 2.875 (r10) | met |
-| Steering latency | at most 6 core cycles | 5 (r10) | met |
-| Synthesized cells | about 32,000 (estimate); sign-off holds 1.5 x 64,000 | 58,512 synthesized, 64,860 in the final layout (r10) | over the estimate |
+| Throughput | 2.875 core cycles per set | 2.875 (r15) | met |
+| Steering latency | at most 6 core cycles | 5 (r15) | met |
+| Synthesized cells | about 32,000 (estimate); sign-off holds 1.5 x 64,000 | 58,512 synthesized, 65,856 in the final layout (r15) | over the estimate |
 | Outline | die at most 4,070,000 um2 at 52% | 1,650.40 x 2,455.61 um, 4,052,729 um2, 52.1% | met |
-| Utilization | at most 60% final | 55.88% (r10) | met |
-| Setup, slow corner, OCV, both modes | positive | +0.408 ns func, +1.200 ns shift (r10) | met |
-| Hold, slow and fast, both modes | positive | +0.220 ns slow, +0.035 ns fast (r10) | met |
-| core_clk and axi_clk insertion | at most 2.7 ns | 2.080 ns slow, 0.980 ns fast (r10) | met |
-| core_clk and axi_clk skew | at most 0.6 ns | 0.483 ns slow, 0.276 ns fast (r10) | met |
-| axi_clk against core_clk mean (design review R8) | within 0.1 ns | -0.128 ns slow, -0.119 ns fast (r10); +0.009 and -0.005 ns in r09 | **missed** |
-| Lane capture skew | at most 0.5 ns | 0.115 ns (r10) | met |
-| Lane data spread | at most 0.5 ns | 0.246 ns (r10) | met |
-| Lane insertion | at most 2.7 ns | 1.353 ns (r10) | met |
-| Lane edge slack, both edges, both corners | positive | setup +3.048 ns, hold +3.547 ns (r10) | met |
-| Clock pin slew (sign-off `clocks`) | at most 150 ps typical | every pin within (r10) | met |
-| Pin loads and slews (sign-off `electrical`) | within each pin's limit | every pin within; worst 0.5396 ns of 0.5952, 269.3 fF of 300 (r10) | met |
-| Routing, LVS, parasitics | no open | one open net, `axi_clk_tap_pad10684`, left by the ECO stage (r10) | **missed** |
-| DRC | clean | 2 markers of M3.d at the ends of that open net (r10); density not checked | **missed** |
-| Static IR drop | at most 3% per rail | 0.038% on VSS and on VDD (r10) | met |
-| Mutants | 85% and 70% caught | 30 of 30, 19 of 20 (r10) | met |
-| Coverage | 90% lines and branches | 99.33%, 98.97% (r10) | met |
-| Power, workload at the typical corner | none given | 72.65 mW (r10) | shown |
+| Utilization | at most 60% final | 56.34% (r15) | met |
+| Setup, slow corner, OCV, both modes | positive | +0.464 ns func, +0.410 ns shift (r15) | met |
+| Hold, slow and fast, both modes | positive | +0.250 ns slow, +0.047 ns fast (r15) | met |
+| core_clk and axi_clk insertion | at most 2.7 ns | 1.993 ns slow, 0.875 ns fast (r15) | met |
+| core_clk and axi_clk skew | at most 0.6 ns | 0.380 ns slow, 0.173 ns fast (r15) | met |
+| axi_clk against core_clk mean (design review R8) | within 0.1 ns | -0.017 ns slow, -0.019 ns fast (r15) | met |
+| Lane capture skew | at most 0.5 ns | 0.115 ns (slow, lane 2) (r15) | met |
+| Lane data spread | at most 0.5 ns | 0.245 ns (slow, lane 0) (r15) | met |
+| Lane insertion | at most 2.7 ns | 1.443 ns (slow, lane 3) (r15) | met |
+| Lane edge slack, both edges, both corners | positive | setup +3.042 ns, hold +3.535 ns (r15) | met |
+| Clock pin slew (sign-off `clocks`) | at most 150 ps typical | every pin within, worst 107.7 ps (r15) | met |
+| Pin loads and slews (sign-off `electrical`) | within each pin's limit | every pin within; worst slew 0.3967 ns of 0.5952 (r15) | met |
+| Routing, LVS, parasitics | no open, no short | 0 router violations, LVS clean, every loaded net extracted (r15) | met |
+| DRC | clean | 0 markers over 862 rules (r15); density not checked | met, density open |
+| Static IR drop | at most 3% per rail | 0.039% on VSS, 0.037% on VDD (r15) | met |
+| Mutants | 85% and 70% caught | 30 of 30, 19 of 20 (r15) | met |
+| Coverage | 90% lines and branches | 99.33%, 98.97% (r15) | met |
+| Power, workload at the typical corner | none given | 73.05 mW (r15) | shown |
 
-What fails in run r10:
+Corrected since run r10, at their causes:
 
-- `routing`, `lvs` and `parasitics`: the open net `axi_clk_tap_pad10684` left by the ECO
-  stage's router (also two Min_Area markers on Metal3 at its open ends). The fix is a
-  connectivity check in the ECO stage (`report_parasitic_annotation -report_unannotated`
-  on the extraction finds it), and a reroute of each net it names.
+- The ECO stage left a clock pad net open (r10) while its router counted no violation.
+  The stage now ends with a connectivity check of its own, in a session of its own. It
+  reads the extraction back as SPEF and stops on any driver that misses a load it
+  reached before the ECO. It also routes the pad nets that carry the trunk's
+  non-default rule from nothing, and keeps the wiring of the trunks and spines, since
+  routed afresh they moved `axi_clk` 0.159 ns behind `core_clk` (r11). With no pin to
+  repair, it passes the routed database on untouched.
+- The ECO found long wires that the global-route estimate read short (r11). Repair on
+  the global route now also cuts wires over 500 um (`flow/route.mk`), and in r13 the ECO
+  found no pin over a limit at 1.23 times the extracted capacitance.
+- The detailed-route stage's slack table now reads its extraction through SPEF, and
+  lists electrical misses and drivers whose parasitics miss a load.
+- One Metal2 notch inside a net (0.2099 um against 0.21, run r13), which the router does
+  not count, is filled by a metal patch of the ECO stage (`ECO_PATCHES` in
+  `flow/eco.mk`). A reroute of that net instead (r14) broke the `axi_clk` spine beside it,
+  and the stage's connectivity check stopped it.
 
-- The project's clock report: the mean arrival of `axi_clk` is 0.128 ns (slow) and 0.119 ns
-  (fast) before that of `core_clk`, against 0.1 ns, where r09 gave +0.009 and -0.005 ns.
-  The `core_clk` registers now see 1.922 ns on average (1.795 ns in r09). The ECO's
-  antenna round put a diode on `core_clk_spine` and rerouted it, outside the route guides
-  that hold the spine to TopMetal1. The other project checks pass.
-
-The ECO stage therefore has to leave the clock nets' wiring alone: both faults come from
-its router rewiring held clock nets beside the changed ones.
-
-Corrected since run r08, at their causes:
-
-- `electrical`, `B_DOUT[9]` (run r09): global placement now moves each SRAM read flop
-  more than 80 um from its pin to the pin, and repair buffers the flop's output instead.
-- `electrical`, three pins of r09 (two SRAM write addresses at 0.678 ns against 0.5952,
-  one flop at 302.6 fF against 300): the ECO stage finds the misses on the extraction at
-  1.23 times its capacitance and splits each net's far loads onto a buffer at its driver.
-- `mutants`: `+test=reset_ready` checks the edge at which each AXI ready output rises after
-  a core reset (interface specification, section 3.1) and catches the slave mutant that
-  survived r08.
-- Hand-off views: the timing models are written at the drivers' slews and without the
-  output load, carry the block's minimum clock-to-output, and are timed port by port
-  against the routed netlist (1,546 arcs within 20 ps on the views of r09 and of r10).
-
-Other open items:
+Open items and known weaknesses:
 
 - One mutant survives, and the mutants check passes its bars with it: the capture enable
   of the held marker address in `sae_timestamp`, inverted, which no output can see, since
@@ -102,12 +98,16 @@ Other open items:
   the core reads it only on the edge after the capture. The proof needs that handshake
   across two clocks and does not finish.
 - DRC does not check density, because the flow adds no metal fill yet.
-- The detailed-route stage's slack table "extracted parasitics" is read without wire
-  parasitics (extraction reaches the timer only through SPEF), so its figures are not
-  those of the routed block; the ECO stage reads its extraction back as SPEF.
-- No release has been made.
-- The placed cell count is 1.9 times the specification's estimate at the smallest
-  accepted Farrow order. The 40-bit phase datapaths of the time stamper and loop filter
+- OpenROAD's own extraction loses the nodes of the 34 clock nets that share their name
+  with their buffer (the SPEF reader takes them for pins, STA-1652), so the flow's slack
+  tables after routing time those nets without their wires, and the ECO's connectivity
+  check judges only drivers that are not in that baseline. The final database
+  (`finish.tcl`) renames the instances apart, and sign-off reads the nets whole.
+- The ECO stage cannot route a net beside the clock spines without disturbing them
+  (r14). Holding them would take special nets in a session read from DEF, which the
+  stage does not do; its connectivity check stops such a result.
+- The synthesized cell count is 1.8 times the specification's estimate (58,512 against
+  about 32,000) at the smallest accepted Farrow order. The 40-bit phase datapaths of the time stamper and loop filter
   and the register file's timestamps set most of it.
 
 ## Using it
@@ -132,15 +132,20 @@ Outside CI, `make signoff` rebuilds everything from a clean checkout to GDS, run
 `signoff run signoff/platte_sae.toml` and then the project's own checks of
 `tests/signoff/` (scan shift through every chain, a four-state simulation, the clock and
 per-lane capture reports at both corners, utilization), each of which is also shown
-rejecting a bad input. It ends with `make views`, which builds the hand-off views into `build/views/` (GDS, LEF
+rejecting a bad input, as is the ECO stage's connectivity check. A whole `make signoff`
+takes about two and a half hours (the flow on 8 threads, sign-off on 12), and release
+1.0 came from
+`signoff run signoff/platte_sae.toml --release`. It ends with `make views`, which builds the hand-off views into `build/views/` (GDS, LEF
 abstract, Liberty at the slow and fast corners, netlist, SPEF at both corners and the
 constraints of both modes) and reads each back in OpenSTA or KLayout, and times both
 Liberty models port by port against the routed netlist (`build/views/port_timing.txt`,
 at most 20 ps apart); the integration notes describe them. Stages can be run alone: `make place`, `make cts`,
-`make global_route`, `make detail_route`, `make route_eco` (the electrical ECO on the
-routed database), `make finish`, `make gds`, `make checks`,
-`make picture-routed`.
-Results go to `build/flow/`.
+`make global_route`, `make detail_route`, `make route_eco` (the ECO on the routed
+database: electrical repair, named reroutes and metal patches, then a connectivity
+check), `make finish`, `make gds`, `make checks`, `make picture-routed`.
+Results go to `build/flow/`. The settings are in `flow/config.mk` (every stage),
+`flow/route.mk` (repair on the global route) and `flow/eco.mk` (the ECO), so that a
+change in the last two reruns only routing or only the ECO.
 
 ## Contents
 
@@ -151,6 +156,6 @@ Results go to `build/flow/`.
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model of the lane slice and its vector generator |
 | `tests/` | CI script, floorplan check, the project's sign-off checks, bad inputs in `tests/cases/` |
-| `flow/` | ORFS configuration, SDC for `func` and `shift`, the team's Tcl stages |
+| `flow/` | ORFS configuration, SDC for `func` and `shift`, the flow's own Tcl stages |
 | `signoff/` | sign-off configuration, the specification's limits, supply feed points |
 | `runs/` | table and records of the flow runs |
