@@ -118,3 +118,22 @@ figures in ``runs/signoff.csv``, ``-j 8``, its own ``--out``) gave:
 The verdict lines are in ``excerpts/r15_release.txt``. Release 1.0 is commit c82d2f5.
 It holds the design files of commit e2889b3, and adds only the figures of r15's
 sign-off in ``runs/signoff.csv``, which the ``record`` check compares.
+
+6 Clean checkout
+================
+
+A clean clone of commit c82d2f5 ran ``make gds NUM_CORES=8`` and
+``make signoff NUM_CORES=12``, with an empty build folder outside the project's folder.
+The flow took 37.8 minutes to the GDS. Its global and detailed route reports equal
+those of r13, apart from run times, and so does its ECO: no miss, and one patch. The
+sign-off ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1597 s
+   SIGNOFF PASS platte_sae: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``lock`` had nothing to compare there, since the clone lies outside the project's folder.
+The figures that the run wrote to its own ``runs/signoff.csv`` equal the committed
+ones. Its project checks and views had not finished when this record was committed
+(``excerpts/r15_clean_signoff.txt``).

@@ -25,8 +25,12 @@ check among them. The block is signed off; the open items below remain.
 
 The database of r15 was built in one build folder that started empty on this build
 machine, by successive `make` calls from committed files, each stage rerun where the
-content of its inputs changed (runs r11 to r15). One uninterrupted `make signoff` from a
-clean checkout of the release commit has not yet been completed.
+content of its inputs changed (runs r11 to r15). A clean checkout of the release commit
+c82d2f5, with an empty build folder, then ran `make gds` (37.8 minutes on 8 threads) and
+`make signoff` (12 threads). It gave **SIGNOFF PASS** (28 passed; `lock` not applicable
+there, since that copy lies outside the project's folder), and wrote figures equal to
+those of `runs/signoff.csv`. Its project checks and views were still running when these
+figures were committed, so r15's stand for them.
 
 The flow and sign-off of r15 ran at commit e2889b3, and the figures below come from
 run r15 unless another run is named. The way there is recorded in
