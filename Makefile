@@ -59,7 +59,7 @@ $(FLOW_BUILD)/results/1_synth.odb: $(FLOW_BUILD)/synth.stamp
 	$(ORFS) synth
 
 $(FLOW_BUILD)/floorplan.stamp: INPUTS = $(FLOW_BUILD)/results/1_synth.odb flow/scripts/floorplan.tcl flow/scripts/scan.tcl $(SETUP)
-$(FLOW_BUILD)/floorplan.stamp: SETTINGS = $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_COLUMN_X) $(MACRO_CHANNEL) $(MACRO_HALO) $(REGISTER_ROW_DEPTH)
+$(FLOW_BUILD)/floorplan.stamp: SETTINGS = $(DIE_AREA) $(CORE_AREA) $(MACRO_COLUMN_X) $(MACRO_CHANNEL) $(MACRO_HALO) $(REGISTER_ROW_DEPTH)
 $(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/results/1_synth.odb FORCE
 	$(stamp)
 

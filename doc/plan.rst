@@ -395,6 +395,12 @@ Final layout                               64,885 cells, 964,675 um\ :sup:`2`, 5
 
 The die lies within the 4.07 mm\ :sup:`2` goal of the sign-off limits.
 
+Since release 1.0 the flow takes this die and core as fixed figures (``DIE_AREA`` and
+``CORE_AREA`` in the flow settings), because the chip's floorplan holds the block's
+abstract. A change of cell area then moves no macro, pin, spine or feed point, and the
+utilization at the floorplan is reported against the planned 52% instead of setting the
+core.
+
 8.2 Regions
 -----------
 

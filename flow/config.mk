@@ -47,9 +47,12 @@ export NUM_CORES ?= 8
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# Release 1.0's die and core (um, lower-left and upper-right corners) are
+# fixed, because the chip's floorplan holds the block's abstract. The planned
+# utilization is only reported against the netlist before scan.
+export DIE_AREA           ?= 0.0 0.0 1650.4 2455.605
+export CORE_AREA          ?= 20.16 22.68 1630.08 2434.32
 export CORE_UTILIZATION   ?= 52
-export CORE_ASPECT_RATIO  ?= 1.5
-export CORE_MARGIN        ?= 20.0
 export MACRO_COLUMN_X     ?= 150.0
 export MACRO_CHANNEL      ?= 90.0
 export MACRO_HALO         ?= 10.0

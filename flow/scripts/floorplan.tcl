@@ -40,19 +40,24 @@ remove_buffers
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core holds cells and macros at the given utilization, before scan.
+# Release 1.0's outline is held, so that a change of cell area moves nothing
+# that is derived from the die. The utilization follows from it.
 initialize_floorplan \
-    -utilization  $::env(CORE_UTILIZATION) \
-    -aspect_ratio $::env(CORE_ASPECT_RATIO) \
-    -core_space   $::env(CORE_MARGIN) \
-    -site         CoreSite
+    -die_area  $::env(DIE_AREA) \
+    -core_area $::env(CORE_AREA) \
+    -site      CoreSite
 
 set core      [$block getCoreArea]
+set die       [$block getDieArea]
+set outline   [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set expected  [lmap value [concat $::env(DIE_AREA) $::env(CORE_AREA)] { expr {round($value * $dbu)} }]
+if {$outline ne $expected} {
+    utl::error FLW 48 "outline {$outline} is not the given die and core {$expected}"
+}
 set core_lx   [$core xMin]
 set core_ly   [$core yMin]
 set core_ux   [$core xMax]
 set core_uy   [$core yMax]
-set die       [$block getDieArea]
 
 set cell_area  0
 set macro_area 0
@@ -66,9 +71,10 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {double($core_ux - $core_lx) * ($core_uy - $core_ly) / $dbu / $dbu}]
-utl::info FLW 40 [format "cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, utilization %.1f%%" \
+utl::info FLW 40 [format "cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, utilization %.1f%% (planned %s%%)" \
     $cell_area $macro_area [expr {($core_ux - $core_lx) / double($dbu)}] \
-    [expr {($core_uy - $core_ly) / double($dbu)}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+    [expr {($core_uy - $core_ly) / double($dbu)}] [expr {100 * ($cell_area + $macro_area) / $core_area}] \
+    $::env(CORE_UTILIZATION)]
 
 # ----------------------------------------------------------------------------
 # Tracks and routing layers
