@@ -87,9 +87,10 @@ through the qualified marker crossing of section 4.3.
 
 The block has two modes, ``func`` and ``shift``. In ``func``, ``scan_en`` and
 ``test_mode`` are 0. In ``shift``, both are held at 1 by case analysis and every clock
-runs at 25 MHz. ``test_mode`` bypasses the reset synchronizers and forces every clock
-gate open. It also masks the lane enable bits out of the lane resets, because a 0
-shifted through an enable flop would otherwise reset the lane in the middle of a shift.
+runs at 25 MHz. ``test_mode`` bypasses the reset synchronizers. It also masks the lane
+enable bits out of the lane resets, because a 0 shifted through an enable flop would
+otherwise reset the lane in the middle of a shift. ``scan_en`` forces every clock gate
+open, so that every chain shifts on an ungated clock (section 9.4).
 
 2.3 Resets
 ----------
@@ -519,6 +520,60 @@ Lane clock skew over the capture flops       0.2 ns        0.5 ns    0.3 ns     
 Every tree obeys the library's fanout limit of 8. The project's own scripts measure
 insertion, skew and port-to-flop spread per clock at both corners, from the port to the
 clock pins at each corner's delays, without the OCV derate that the timing checks add.
+
+9.4 Clock gates
+---------------
+
+Most registers of the core domain load far less often than every edge, so each group
+with a common load enable runs on a clock of its own behind an ``sae_clock_gate``. The
+gated registers have no load multiplexer, and the gate's enable is exactly the group's
+load condition, or a wider one where the group keeps a load enable of its own. The
+table below lists the groups. Widths are per lane, except for the register file's
+global groups and the output register.
+
+==============================  ==========================================  ====  ====================================
+Group                           Enable                                      Bits  Edges
+==============================  ==========================================  ====  ====================================
+Lane configuration              lane register write                         78    bus writes
+Pair record                     ``pair_loaded``                             74    one edge a pair
+Sync record                     ``sync_loaded``                             32    one edge a sync event
+Steering record                 ``steer_loaded``                            16    one edge a pair
+Dropped marker count            ``marker_dropped_event``                    16    dropped markers
+Global configuration            global register write                       32    bus writes
+Sync event count                ``sync_event``                              69    one edge a sync event
+Read response                   request toggle changed                      33    one edge a bus access
+Marker hold and event phase     request toggle changed, or ``sync_event``   43    marker and sync events
+Marker phase                    ``capture_delayed``                         50    one edge a marker
+Sync phase                      ``sync_delayed``                            40    one edge a sync event
+Steering edge 0                 ``pair_stamped``                            130   one edge a pair
+Steering edge 1                 ``pair_registered``                         40    one edge a pair
+Correction and integrator       ``pair_loaded``                             69    one edge a pair
+Read data                       read issued at the edge before              64    one edge a read
+Tap window and set phase        a word or the phase loads                   110   set and reload edges
+Resampler level n               set strobe delayed by n - 1 or n            16 to  16 of 23 edges (the last: 8)
+                                                                            103
+Output register                 ``sample_valid``                            128   8 of 23 edges
+==============================  ==========================================  ====  ====================================
+
+The resampler has no load enable. Each of its levels takes beam 0 and beam 1 of a set
+on two edges in a row, one edge after the level before it, so each level has a gate of
+its own whose enable follows the set strobe through the pipeline. The steering pipeline
+of section 4.2 keeps its edges, because every gate on the pair path opens at exactly the
+edge at which its group loaded before. The phase accumulator is written every edge and
+has no gate.
+
+Each gate's test enable is ``scan_en``. During a shift every gate is open, and in the
+capture cycle of a scan test, with ``scan_en`` at 0, each gate follows its functional
+enable. The capture therefore also tests the enable logic, which alone holds a gated
+register. ``test_mode`` would keep every gate open in the capture too, and leave that
+logic untested. The gates of groups with a reset also open while the core reset is
+asserted, so that those registers take their reset values at a clock edge as the
+ungated ones do.
+
+The tree builder does not buffer the tap nets, and the library's fanout limit of 8
+holds on clock nets, so the gates of a stripe hang on feed buffers of eight gates each,
+driven by the stripe's tap. Each gate sits at the centre of its registers, and a gate
+whose registers span two stripes is copied into each of them (section 9.1).
 
 10 Power grid
 =============

@@ -133,6 +133,7 @@ module platte_sae #(
         .core_rst_n           (core_rst_sync_n),
         .core_rst_raw_n       (core_rst_n),
         .test_mode            (test_mode),
+        .scan_en              (scan_en),
         .lane_clk             (lane_clk0),
         .lane_data            (lane_data0),
         .lane_marker          (lane_marker0),
@@ -184,6 +185,7 @@ module platte_sae #(
         .core_rst_n           (core_rst_sync_n),
         .core_rst_raw_n       (core_rst_n),
         .test_mode            (test_mode),
+        .scan_en              (scan_en),
         .lane_clk             (lane_clk1),
         .lane_data            (lane_data1),
         .lane_marker          (lane_marker1),
@@ -235,6 +237,7 @@ module platte_sae #(
         .core_rst_n           (core_rst_sync_n),
         .core_rst_raw_n       (core_rst_n),
         .test_mode            (test_mode),
+        .scan_en              (scan_en),
         .lane_clk             (lane_clk2),
         .lane_data            (lane_data2),
         .lane_marker          (lane_marker2),
@@ -286,6 +289,7 @@ module platte_sae #(
         .core_rst_n           (core_rst_sync_n),
         .core_rst_raw_n       (core_rst_n),
         .test_mode            (test_mode),
+        .scan_en              (scan_en),
         .lane_clk             (lane_clk3),
         .lane_data            (lane_data3),
         .lane_marker          (lane_marker3),
@@ -338,7 +342,7 @@ module platte_sae #(
     sae_out u_out (
         .clk        (core_clk),
         .rst_n      (core_rst_sync_n),
-        .test_mode  (test_mode),
+        .scan_en    (scan_en),
         .load       (sample_valid[0]),
         .data       ({sample1[3], sample0[3], sample1[2], sample0[2],
                       sample1[1], sample0[1], sample1[0], sample0[0]}),
@@ -396,6 +400,7 @@ module platte_sae #(
     ) u_regs (
         .clk                  (core_clk),
         .rst_n                (core_rst_sync_n),
+        .scan_en              (scan_en),
         .request              (request),
         .request_write        (request_write),
         .request_address      (request_address),
@@ -446,7 +451,7 @@ module platte_sae #(
     // ------------------------------------------------------------------------
 
     // The chains are stitched after placement, which drives scan_out and
-    // connects scan_en and scan_in.
+    // connects scan_in, and scan_en to the scan flops.
     assign scan_out = '0;
 
 endmodule

@@ -5,6 +5,7 @@
 module sae_dpll (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        live,
     input  logic        start,
     input  logic [9:0]  start_pointer,
@@ -216,10 +217,23 @@ module sae_dpll (
     // Correction for the next edge
     // ------------------------------------------------------------------------
 
-    // The correction is loaded at every edge and added only at the edge
-    // after a filter step, so live and start gate the pending flag alone.
-    // The step joins in the accumulator, so p + i is never summed here.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The correction and the integrator run on a clock gated by the pair
+    // strobe. The correction is loaded with every pair and added only at the
+    // edge after a filter step, so live and start gate the pending flag
+    // alone and stay out of the gate's enable. The gate also stays open
+    // while the reset is asserted, so that both take their reset values at a
+    // clock edge. The step joins in the accumulator, so p + i is never
+    // summed here.
+    logic pair_clk;
+
+    sae_clock_gate u_pair_gate (
+        .clk         (clk),
+        .enable      (pair_loaded | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk or negedge rst_n) begin
         if (!rst_n) begin
             correction <= '0;
         end else if (seek_now) begin
@@ -238,12 +252,12 @@ module sae_dpll (
     // counts. KI = 31 holds both.
     assign integral_next = integral_fits ? integral_sum : integral_beyond;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pair_clk or negedge rst_n) begin
         if (!rst_n) begin
             integral_raw    <= '0;
             integrator_high <= 1'b0;
             integrator_low  <= 1'b0;
-        end else if (pair_loaded && ki != 5'd31) begin
+        end else if (ki != 5'd31) begin
             integral_raw    <= integral_next;
             integrator_high <= ~integral_next[26] & (|integral_next[25:24]);
             integrator_low  <= integral_next[26] & ~(&integral_next[25:24]);

@@ -6,8 +6,9 @@ module sae_farrow #(
     parameter int FARROW_ORDER = 3
 ) (
     input  logic                           clk,
-    input  logic                           gated_clk,
     input  logic                           rst_n,
+    input  logic                           scan_en,
+    input  logic                           run,
     input  logic [32*(FARROW_ORDER+1)-1:0] taps,
     input  logic [13:0]                    tap_mu,
     input  logic                           tap_strobe,
@@ -29,6 +30,7 @@ module sae_farrow #(
     localparam int WIDTH      = (ORDER == 2) ? 19 : (ORDER == 3) ? 21 : 24;
     localparam int RECIPROCAL = (ORDER == 2) ? 65536 : (ORDER == 3) ? 21845 : 5461;
     localparam int STAGES     = 2 * ORDER + 3;
+    localparam int LEVELS     = STAGES + 1;
 
     localparam logic signed [9:0] RECIPROCAL_HIGH = 10'(RECIPROCAL >> 8);
     localparam logic signed [8:0] RECIPROCAL_LOW  = 9'(RECIPROCAL % 256);
@@ -105,10 +107,6 @@ module sae_farrow #(
     logic signed [15:0]      tap [0:ORDER];
     logic signed [WIDTH-1:0] coefficient_next [1:ORDER];
 
-    always_ff @(posedge gated_clk) begin
-        beam_select <= tap_strobe;
-    end
-
     always_comb begin
         for (int k = 0; k < TAPS; k++) begin
             tap[k] = beam_select ? taps[32*k+16 +: 16] : taps[32*k +: 16];
@@ -135,30 +133,69 @@ module sae_farrow #(
     // Step N gives v with no coefficient. The output takes two more stages,
     // v * R as two byte products and then the sum with x[0]. The arrays are
     // indexed by step, with 0 for the coefficient stage.
-    logic signed [WIDTH-1:0] coefficient [0:ORDER][1:ORDER];
-    logic signed [WIDTH-1:0] product_coefficient [1:ORDER][1:ORDER];
-    logic signed [WIDTH-1:0] horner [0:ORDER];
-    logic signed [WIDTH+7:0] product_high [1:ORDER];
-    logic signed [WIDTH+7:0] product_low [1:ORDER];
-    logic signed [15:0]      center [0:ORDER];
-    logic signed [15:0]      product_center [1:ORDER];
-    logic        [13:0]      mu [0:ORDER-1];
-    logic        [13:0]      product_mu [1:ORDER-1];
+    // The arrays are packed, because each level is written on a clock of its
+    // own and synthesis would take an unpacked one for a memory. Their
+    // elements are read as signed where the sign matters.
+    logic [0:ORDER][1:ORDER][WIDTH-1:0] coefficient;
+    logic [1:ORDER][1:ORDER][WIDTH-1:0] product_coefficient;
+    logic [0:ORDER][WIDTH-1:0]          horner;
+    logic [1:ORDER][WIDTH+7:0]          product_high;
+    logic [1:ORDER][WIDTH+7:0]          product_low;
+    logic [0:ORDER][15:0]               center;
+    logic [1:ORDER][15:0]               product_center;
+    logic [0:ORDER-1][13:0]             mu;
+    logic [1:ORDER-1][13:0]             product_mu;
     logic signed [WIDTH+9:0] scaled_high;
     logic signed [WIDTH+8:0] scaled_low;
     logic signed [15:0]      scaled_center;
     logic signed [WIDTH+1:0] result;
     logic signed [15:0]      result_previous;
 
-    always_ff @(posedge gated_clk) begin
+    // ------------------------------------------------------------------------
+    // Level clocks
+    // ------------------------------------------------------------------------
+
+    // Level n of the pipeline takes beam 0 at the n-th edge after the strobe
+    // and beam 1 at the edge after that, so its clock runs at those two edges
+    // alone. The last level needs only beam 0. run stops the whole pipeline
+    // while the lane is disabled.
+    logic            strobe_delayed [0:STAGES];
+    logic [LEVELS:1] level_enable;
+    logic [LEVELS:1] level_clk;
+
+    for (genvar n = 1; n <= LEVELS; n++) begin : g_level
+        if (n < LEVELS) begin : g_two_edges
+            assign level_enable[n] = run & (strobe_delayed[n-1] | strobe_delayed[n]);
+        end else begin : g_one_edge
+            assign level_enable[n] = run & strobe_delayed[n-1];
+        end
+
+        sae_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (level_enable[n]),
+            .test_enable (scan_en),
+            .gated_clk   (level_clk[n])
+        );
+    end
+
+    // ------------------------------------------------------------------------
+    // Horner pipeline
+    // ------------------------------------------------------------------------
+
+    // level 1
+    always_ff @(posedge level_clk[1]) begin
+        beam_select <= tap_strobe;
         for (int j = 1; j < ORDER; j++) begin
             coefficient[0][j] <= coefficient_next[j];
         end
         horner[0] <= coefficient_next[ORDER];
         center[0] <= tap[1];
         mu[0]     <= tap_mu;
+    end
 
-        for (int s = 1; s <= ORDER; s++) begin
+    for (genvar s = 1; s <= ORDER; s++) begin : g_step
+        // level 2s, the half products
+        always_ff @(posedge level_clk[2*s]) begin
             product_high[s]   <= half_product(horner[s-1], mu[s-1][13:7]);
             product_low[s]    <= half_product(horner[s-1], mu[s-1][6:0]);
             product_center[s] <= center[s-1];
@@ -167,16 +204,25 @@ module sae_farrow #(
                     product_coefficient[s][j] <= coefficient[s-1][j];
                 end
             end
-            if (s < ORDER) begin
+        end
+
+        // level 2s + 1, the sum, with mu carried on the inner steps
+        if (s < ORDER) begin : g_inner
+            always_ff @(posedge level_clk[2*s]) begin
                 product_mu[s] <= mu[s-1];
             end
 
-            if (s < ORDER) begin
+            always_ff @(posedge level_clk[2*s+1]) begin
                 horner[s] <= horner_sum(product_high[s], product_low[s], product_coefficient[s][ORDER-s]);
                 mu[s]     <= product_mu[s];
-            end else begin
+            end
+        end else begin : g_last
+            always_ff @(posedge level_clk[2*s+1]) begin
                 horner[s] <= horner_sum(product_high[s], product_low[s], '0);
             end
+        end
+
+        always_ff @(posedge level_clk[2*s+1]) begin
             for (int j = 1; j < ORDER; j++) begin
                 if (j < ORDER - s) begin
                     coefficient[s][j] <= product_coefficient[s][j];
@@ -184,11 +230,20 @@ module sae_farrow #(
             end
             center[s] <= product_center[s];
         end
+    end
 
-        scaled_high     <= horner[ORDER] * RECIPROCAL_HIGH;
-        scaled_low      <= horner[ORDER] * RECIPROCAL_LOW;
-        scaled_center   <= center[ORDER];
-        result          <= output_sum(scaled_high, scaled_low, scaled_center);
+    // output scaling
+    always_ff @(posedge level_clk[LEVELS-2]) begin
+        scaled_high   <= $signed(horner[ORDER]) * RECIPROCAL_HIGH;
+        scaled_low    <= $signed(horner[ORDER]) * RECIPROCAL_LOW;
+        scaled_center <= center[ORDER];
+    end
+
+    always_ff @(posedge level_clk[LEVELS-1]) begin
+        result <= output_sum(scaled_high, scaled_low, scaled_center);
+    end
+
+    always_ff @(posedge level_clk[LEVELS]) begin
         result_previous <= limit(result);
     end
 
@@ -197,7 +252,7 @@ module sae_farrow #(
     // ------------------------------------------------------------------------
 
     // Strobe and zero flags run on the free clock so that the output keeps
-    // its cadence and reads zero while the datapath clock is stopped.
+    // its cadence and reads zero while the pipeline is stopped.
     logic valid_stage [0:STAGES];
     logic zero_stage [0:STAGES];
 
@@ -215,6 +270,12 @@ module sae_farrow #(
                 zero_stage[s]  <= zero_stage[s-1];
             end
         end
+    end
+
+    assign strobe_delayed[0] = tap_strobe;
+
+    for (genvar k = 1; k <= STAGES; k++) begin : g_strobe
+        assign strobe_delayed[k] = valid_stage[k-1];
     end
 
     assign sample_valid = valid_stage[STAGES];

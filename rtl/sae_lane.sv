@@ -9,6 +9,7 @@ module sae_lane #(
     input  logic        core_rst_n,
     input  logic        core_rst_raw_n,
     input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        lane_clk,
     input  logic [15:0] lane_data,
     input  logic        lane_marker,
@@ -200,15 +201,14 @@ module sae_lane #(
     end
 
     // ------------------------------------------------------------------------
-    // Datapath clock gate
+    // Resampler run enable
     // ------------------------------------------------------------------------
 
-    // The gate stays open for 31 cycles after the enable bit falls, longer
-    // than the read and resampler pipeline of any order (17 cycles at order
-    // 4), so sets already issued finish.
+    // The resampler's level clocks stay enabled for 31 cycles after the
+    // enable bit falls, longer than the read and resampler pipeline of any
+    // order (17 cycles at order 4), so sets already issued finish.
     logic [4:0] drain_count;
     logic       datapath_enable;
-    logic       datapath_clk;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -221,13 +221,6 @@ module sae_lane #(
     end
 
     assign datapath_enable = enable | (drain_count != 5'd0);
-
-    sae_clock_gate u_clock_gate (
-        .clk         (core_clk),
-        .enable      (datapath_enable),
-        .test_enable (test_mode),
-        .gated_clk   (datapath_clk)
-    );
 
     // ------------------------------------------------------------------------
     // Issue strobe for the accumulator
@@ -259,8 +252,8 @@ module sae_lane #(
 
     sae_ring_rd #(.FARROW_ORDER(FARROW_ORDER)) u_ring_rd (
         .clk              (core_clk),
-        .gated_clk        (datapath_clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .live             (live),
         .set_issue        (set_issue),
         .start            (start),
@@ -287,6 +280,7 @@ module sae_lane #(
     sae_timestamp u_timestamp (
         .clk                  (core_clk),
         .rst_n                (core_rst_n),
+        .scan_en              (scan_en),
         .live                 (live),
         .set_issue            (set_issue),
         .sub_fraction         (sub_fraction),
@@ -315,6 +309,7 @@ module sae_lane #(
     sae_dpll u_dpll (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .live           (live),
         .start          (start),
         .start_pointer  (write_pointer),
@@ -338,8 +333,9 @@ module sae_lane #(
 
     sae_farrow #(.FARROW_ORDER(FARROW_ORDER)) u_farrow (
         .clk          (core_clk),
-        .gated_clk    (datapath_clk),
         .rst_n        (core_rst_n),
+        .scan_en      (scan_en),
+        .run          (datapath_enable),
         .taps         (taps),
         .tap_mu       (tap_mu),
         .tap_strobe   (tap_strobe),

@@ -5,7 +5,7 @@
 module sae_out (
     input  logic         clk,
     input  logic         rst_n,
-    input  logic         test_mode,
+    input  logic         scan_en,
     input  logic         load,
     input  logic [127:0] data,
     output logic [127:0] out_data,
@@ -17,7 +17,7 @@ module sae_out (
     sae_clock_gate u_gate (
         .clk         (clk),
         .enable      (load),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (output_clk)
     );
 

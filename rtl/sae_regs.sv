@@ -7,6 +7,7 @@ module sae_regs #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     // bus request
     input  logic             request,
@@ -100,13 +101,46 @@ module sae_regs #(
     // Global registers
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Each group below loads only on its own strobe, so its clock runs only
+    // then. The gates of groups with a reset also stay open while it is
+    // asserted, so that those registers take their reset values at a clock
+    // edge as the free running ones do. scan_en opens every gate during a
+    // shift.
+    logic in_reset;
+    logic config_clk;
+    logic sync_clk;
+    logic response_clk;
+
+    assign in_reset = ~rst_n;
+
+    sae_clock_gate u_config_gate (
+        .clk         (clk),
+        .enable      (global_write | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (config_clk)
+    );
+
+    sae_clock_gate u_sync_gate (
+        .clk         (clk),
+        .enable      (sync_event | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (sync_clk)
+    );
+
+    sae_clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (carry_out),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             enable      <= '0;
             pair_before <= 10'd64;
             pair_after  <= 10'd960;
             guard       <= 8'd8;
-        end else if (global_write) begin
+        end else begin
             if (register_index == CONTROL) begin
                 enable <= (enable & ~strobe_mask[3:0]) | (request_data[3:0] & strobe_mask[3:0]);
             end
@@ -125,12 +159,12 @@ module sae_regs #(
     logic [31:0] sync_set;
     logic [4:0]  sync_position;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sync_clk or negedge rst_n) begin
         if (!rst_n) begin
             sync_count    <= '0;
             sync_set      <= '0;
             sync_position <= '0;
-        end else if (sync_event) begin
+        end else begin
             sync_count    <= sync_count + 32'd1;
             sync_set      <= set_count;
             sync_position <= position;
@@ -168,6 +202,7 @@ module sae_regs #(
         ) u_lane (
             .clk                  (clk),
             .rst_n                (rst_n),
+            .scan_en              (scan_en),
             .request              (request),
             .request_write        (request_write),
             .request_address      (request_address),
@@ -220,10 +255,11 @@ module sae_regs #(
     // error flag: a request taken in reset is answered SLVERR.
     always_ff @(posedge clk) begin
         acknowledge <= request;
-        if (carry_out) begin
-            response_data  <= read_value;
-            response_error <= ~rst_n;
-        end
+    end
+
+    always_ff @(posedge response_clk) begin
+        response_data  <= read_value;
+        response_error <= ~rst_n;
     end
 
 endmodule

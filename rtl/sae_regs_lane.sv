@@ -7,6 +7,7 @@ module sae_regs_lane #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     // bus request
     input  logic        request,
     input  logic        request_write,
@@ -109,8 +110,61 @@ module sae_regs_lane #(
     // filter's path.
     assign ki_next = loop_write ? (ki & ~strobe_mask[12:8]) | (request_data[12:8] & strobe_mask[12:8]) : ki;
 
+    // ------------------------------------------------------------------------
+    // Clock gates
+    // ------------------------------------------------------------------------
+
+    // Each group below loads only on its own strobe, so its clock runs only
+    // then. Every gate also stays open while the reset is asserted, so that
+    // its registers take their reset values at a clock edge as the free
+    // running ones do, also when the reset is low from time zero. scan_en
+    // opens every gate during a shift.
+    logic in_reset;
+    logic config_clk;
+    logic pair_clk;
+    logic sync_clk;
+    logic steer_clk;
+    logic drop_clk;
+
+    assign in_reset = ~rst_n;
+
+    sae_clock_gate u_config_gate (
+        .clk         (clk),
+        .enable      (lane_write | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (config_clk)
+    );
+
+    sae_clock_gate u_pair_gate (
+        .clk         (clk),
+        .enable      (pair_loaded | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (pair_clk)
+    );
+
+    sae_clock_gate u_sync_gate (
+        .clk         (clk),
+        .enable      (sync_loaded | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (sync_clk)
+    );
+
+    sae_clock_gate u_steer_gate (
+        .clk         (clk),
+        .enable      (steer_loaded | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (steer_clk)
+    );
+
+    sae_clock_gate u_drop_gate (
+        .clk         (clk),
+        .enable      (marker_dropped_event | in_reset),
+        .test_enable (scan_en),
+        .gated_clk   (drop_clk)
+    );
+
     // configuration
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             kp             <= 5'd4;
             ki             <= 5'd12;
@@ -118,7 +172,7 @@ module sae_regs_lane #(
             lock_threshold <= 8'd128;
             offset         <= 26'h200_0000;
             delay          <= '0;
-        end else if (lane_write) begin
+        end else begin
             if (register_index == LOOP) begin
                 kp             <= (kp & ~strobe_mask[4:0]) | (request_data[4:0] & strobe_mask[4:0]);
                 ki             <= ki_next;
@@ -157,32 +211,32 @@ module sae_regs_lane #(
     end
 
     // pair and sync records
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pair_clk or negedge rst_n) begin
         if (!rst_n) begin
             marker_value      <= '0;
             phase_error_value <= '0;
             arrival_value     <= '0;
-        end else if (pair_loaded) begin
+        end else begin
             marker_value      <= marker;
             phase_error_value <= phase_error[39:8];
             arrival_value     <= arrival[39:8];
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sync_clk or negedge rst_n) begin
         if (!rst_n) begin
             sync_phase_value <= '0;
-        end else if (sync_loaded) begin
+        end else begin
             sync_phase_value <= sync_phase[39:8];
         end
     end
 
     // steering latency
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge steer_clk or negedge rst_n) begin
         if (!rst_n) begin
             steer_last    <= '0;
             steer_largest <= '0;
-        end else if (steer_loaded) begin
+        end else begin
             steer_last <= steer_cycles;
             if (steer_cycles > steer_largest) begin
                 steer_largest <= steer_cycles;
@@ -193,10 +247,10 @@ module sae_regs_lane #(
     // dropped markers, saturating
     assign drop_sum = {1'b0, drop_count} + {14'd0, dropped_count};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge drop_clk or negedge rst_n) begin
         if (!rst_n) begin
             drop_count <= '0;
-        end else if (marker_dropped_event) begin
+        end else begin
             drop_count <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
         end
     end

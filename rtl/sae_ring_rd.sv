@@ -6,8 +6,8 @@ module sae_ring_rd #(
     parameter int FARROW_ORDER = 3
 ) (
     input  logic                          clk,
-    input  logic                          gated_clk,
     input  logic                          rst_n,
+    input  logic                          scan_en,
     input  logic                          live,
     input  logic                          set_issue,
     input  logic                          start,
@@ -326,15 +326,47 @@ module sae_ring_rd #(
     // Read data capture and tap window
     // ------------------------------------------------------------------------
 
-    // The read data registers take B_DOUT with no logic in front of them.
+    // The read data registers take B_DOUT with no logic in front of them,
+    // on a clock that runs only at the edge after a read.
+    logic        read_taken;
+    logic        read_clk;
     logic [31:0] even_word;
     logic [31:0] odd_word;
     logic [31:0] window [0:TAPS-1];
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_taken <= 1'b0;
+        end else begin
+            read_taken <= even_read_enable;
+        end
+    end
+
+    sae_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_taken),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         even_word <= even_read_data;
         odd_word  <= odd_read_data;
     end
+
+    // The window's clock runs at the edges where some word or the phase is
+    // loaded. Each word keeps its own load enable.
+    logic window_enable;
+    logic window_clk;
+
+    assign window_enable = (|take_any) | issued_delayed[3];
+
+    sae_clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (window_enable),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
 
     // The load enable of each word is a flop of its own, so that the enable
     // of the word's 32 flops is never formed from the source selects.
@@ -351,7 +383,7 @@ module sae_ring_rd #(
         end
     end
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge window_clk) begin
         for (int j = 0; j < TAPS; j++) begin
             if (take_any[j]) begin
                 window[j] <= word_source[j];
@@ -359,7 +391,7 @@ module sae_ring_rd #(
         end
     end
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge window_clk) begin
         if (issued_delayed[3]) begin
             tap_mu <= mu_stage[4];
         end

@@ -5,6 +5,7 @@
 module sae_timestamp (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        live,
     input  logic        set_issue,
     input  logic [29:0] sub_fraction,
@@ -52,7 +53,22 @@ module sae_timestamp (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The event gate opens on a request toggle or a sync event. It leaves
+    // out live, which arrives late from across the block, so the held
+    // address keeps its own capture enable.
+    logic event_enable;
+    logic event_clk;
+
+    assign event_enable = (marker_request ^ marker_acknowledge) | sync_event;
+
+    sae_clock_gate u_event_gate (
+        .clk         (clk),
+        .enable      (event_enable),
+        .test_enable (scan_en),
+        .gated_clk   (event_clk)
+    );
+
+    always_ff @(posedge event_clk) begin
         if (capture) begin
             marker_held   <= marker_address;
             dropped_count <= marker_dropped;
@@ -152,10 +168,10 @@ module sae_timestamp (
     logic [39:0] marker_phase;
     logic [9:0]  marker_stamped;
 
-    // F(c) is taken at every edge, so that the late live gate of the
-    // capture stays out of its enable. Only the copy taken at an event edge
-    // is ever read.
-    always_ff @(posedge clk) begin
+    // F(c) is taken at every edge of the event gate, whose enable leaves out
+    // the late live gate of the capture. Only the copy taken at an event
+    // edge is ever read.
+    always_ff @(posedge event_clk) begin
         fraction_held <= sub_fraction;
     end
 
@@ -167,14 +183,30 @@ module sae_timestamp (
         .carry_out ()
     );
 
-    always_ff @(posedge clk) begin
-        if (capture_delayed) begin
-            marker_phase   <= phase_now;
-            marker_stamped <= marker_held;
-        end
-        if (sync_delayed) begin
-            sync_phase <= phase_now;
-        end
+    logic marker_phase_clk;
+    logic sync_phase_clk;
+
+    sae_clock_gate u_marker_phase_gate (
+        .clk         (clk),
+        .enable      (capture_delayed),
+        .test_enable (scan_en),
+        .gated_clk   (marker_phase_clk)
+    );
+
+    sae_clock_gate u_sync_phase_gate (
+        .clk         (clk),
+        .enable      (sync_delayed),
+        .test_enable (scan_en),
+        .gated_clk   (sync_phase_clk)
+    );
+
+    always_ff @(posedge marker_phase_clk) begin
+        marker_phase   <= phase_now;
+        marker_stamped <= marker_held;
+    end
+
+    always_ff @(posedge sync_phase_clk) begin
+        sync_phase <= phase_now;
     end
 
     // ------------------------------------------------------------------------
@@ -274,13 +306,20 @@ module sae_timestamp (
         .carry_out ()
     );
 
-    always_ff @(posedge clk) begin
-        if (pair_stamped) begin
-            arrival     <= arrival_next;
-            clamp_input <= clamp_input_next;
-            error_base  <= error_base_next;
-            marker      <= marker_stamped;
-        end
+    logic edge0_clk;
+
+    sae_clock_gate u_edge0_gate (
+        .clk         (clk),
+        .enable      (pair_stamped),
+        .test_enable (scan_en),
+        .gated_clk   (edge0_clk)
+    );
+
+    always_ff @(posedge edge0_clk) begin
+        arrival     <= arrival_next;
+        clamp_input <= clamp_input_next;
+        error_base  <= error_base_next;
+        marker      <= marker_stamped;
     end
 
     // ------------------------------------------------------------------------
@@ -316,15 +355,22 @@ module sae_timestamp (
     assign clamp_negative  = clamp_input[39];
     assign clamp_high      = |clamp_input[38:30];
 
-    always_ff @(posedge clk) begin
-        if (pair_registered) begin
-            if (clamp_negative) begin
-                phase_error <= error_base;
-            end else if (clamp_high) begin
-                phase_error <= error_limited;
-            end else begin
-                phase_error <= error_fitted;
-            end
+    logic edge1_clk;
+
+    sae_clock_gate u_edge1_gate (
+        .clk         (clk),
+        .enable      (pair_registered),
+        .test_enable (scan_en),
+        .gated_clk   (edge1_clk)
+    );
+
+    always_ff @(posedge edge1_clk) begin
+        if (clamp_negative) begin
+            phase_error <= error_base;
+        end else if (clamp_high) begin
+            phase_error <= error_limited;
+        end else begin
+            phase_error <= error_fitted;
         end
     end
 
