@@ -109,7 +109,7 @@ CTS_SCRIPTS = flow/scripts/cts.tcl flow/scripts/cts_shift.tcl flow/scripts/cts_f
 $(FLOW_BUILD)/cts.stamp: INPUTS = $(FLOW_BUILD)/place.odb $(CTS_SCRIPTS) $(SETUP)
 $(FLOW_BUILD)/cts.stamp: SETTINGS = $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(MACRO_HALO) \
                                  $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
-                                 $(CTS_BUF_DISTANCE) $(TRUNK_BUF) $(TAP_BUF) $(READ_BUF) $(LANE_BUF) \
+                                 $(CTS_BUF_DISTANCE) $(TRUNK_BUF) $(TAP_BUF) $(READ_BUF) $(GATE_FEED_BUF) $(LANE_BUF) \
                                  $(LANE_INVERTER) $(SPINE_PITCH) $(PAD_BUF) $(PAD_DELAY) $(BALANCE_ROUNDS) \
                                  $(SLEW_BUF) $(CLOCK_SLEW_LIMIT) \
                                  $(TRUNK_H_RESISTANCE) $(TRUNK_H_CAPACITANCE) $(TRUNK_V_RESISTANCE) $(TRUNK_V_CAPACITANCE)

@@ -124,7 +124,7 @@ STREAM_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-export CTS_BUF_LIST         ?= sg13g2_buf_4 sg13g2_buf_8
+export CTS_BUF_LIST         ?= sg13g2_buf_2 sg13g2_buf_4
 export CTS_ROOT_BUF         ?= sg13g2_buf_16
 export CTS_CLUSTER_SIZE     ?= 8
 export CTS_CLUSTER_DIAMETER ?= 60
@@ -136,6 +136,7 @@ export CTS_HOLD_MARGIN      ?= 0.05
 export TRUNK_BUF            ?= sg13g2_buf_16
 export TAP_BUF              ?= sg13g2_buf_16
 export READ_BUF             ?= sg13g2_buf_8
+export GATE_FEED_BUF        ?= sg13g2_buf_8
 export LANE_BUF             ?= sg13g2_buf_8
 export LANE_INVERTER        ?= sg13g2_inv_4
 export SPINE_PITCH          ?= 8.0

@@ -230,7 +230,7 @@ proc balance_groups {domain roots} {
             set count [expr {round(($target - $mean) / $::env(PAD_DELAY))}]
             lassign [pin_location $root] x y
             for {set pad 0} {$pad < $count} {incr pad} {
-                set name [string map {/ _} [[$root getInst] getName]]_pad
+                set name [string map {/ _ \\ {} [ _ ] _ . _} [[$root getInst] getName]]_pad
                 insert_buffer -buffer_cell $::env(PAD_BUF) -load_pins [get_pins "[[$root getInst] getName]/[[$root getMTerm] getName]"] \
                     -location [list $x $y] -buffer_name $name -net_name $name
                 incr padded
@@ -248,7 +248,9 @@ proc balance_groups {domain roots} {
 proc skew_endpoints {} {
     set padded 0
     foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.0 -group_path_count 100] {
-        set inst [[sta::sta_to_db_pin [get_property $path endpoint]] getInst]
+        set endpoint [sta::sta_to_db_pin [get_property $path endpoint]]
+        if {$endpoint eq "NULL"} continue
+        set inst [$endpoint getInst]
         if {[[$inst getMaster] isBlock]} continue
         set clock_pin ""
         foreach iterm [$inst getITerms] {

@@ -138,7 +138,22 @@ for {set lane 0} {$lane < 4} {incr lane} {
     lappend group_roots [$root findITerm A]
 
     # Gated trees
-    move_loads [lindex $gates $lane] $tap_net
+    # The tree builder leaves the tap net as it is, and the library's fanout
+    # limit of 8 holds on clock nets, so the stripe's gates hang on feed
+    # buffers of eight gates each, taken in order of x.
+    set stripe_gates [lsort -real -index 1 [lmap pin [lindex $gates $lane] {
+        list $pin [lindex [pin_location $pin] 0]
+    }]]
+    set feeds [expr {([llength $stripe_gates] + 7) / 8}]
+    if {$feeds > 6} {
+        utl::error FLW 174 "stripe $lane has [llength $stripe_gates] clock gates, more than six feed buffers can drive beside the register root and the read feed"
+    }
+    for {set feed 0} {$feed < $feeds} {incr feed} {
+        set chunk [lmap item [lrange $stripe_gates [expr {8 * $feed}] [expr {8 * $feed + 7}]] {lindex $item 0}]
+        set buffer [place_clock_buffer core_clk_gates${lane}_$feed $::env(GATE_FEED_BUF) {*}[centroid $chunk]]
+        [$buffer findITerm A] connect $tap_net
+        move_loads $chunk [drive_clock_net $buffer core_clk_gates${lane}_$feed]
+    }
     foreach pin [lindex $gates $lane] {
         lappend tree_nets [[output_net $pin] getName]
         lappend group_roots $pin
@@ -234,8 +249,10 @@ foreach inst [$block getInsts] {
 # clustered by 8 at most and buffers stand at a fixed distance. Dummy loads
 # stop the tree builder (CTS-0118, no physical cell for sg13g2_inv_4), and
 # its rule on the root nets stops later repair (ODB-0445), so neither is used.
+# The net names go in as one string, since some carry escaped brackets that
+# a Tcl list would quote again.
 clock_tree_synthesis \
-    -clk_nets                     $tree_nets \
+    -clk_nets                     [join $tree_nets " "] \
     -buf_list                     $::env(CTS_BUF_LIST) \
     -root_buf                     $::env(CTS_ROOT_BUF) \
     -sink_clustering_enable \
