@@ -352,6 +352,41 @@ signoff-checks:
 	$(MAKE) --no-print-directory -k checks CHECK_SPEF='$(SPEF_LINKS)/{corner}.spef'
 
 # ----------------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------------
+# The sign-off power of the workload by cell group, clock branch and unit,
+# from the instance table of a sign-off run and the netlist of its database.
+# Another run is given on the command line, for example
+# make power-breakdown POWER_SIGNOFF=other/signoff/platte_sae POWER_NETLIST=other/flow/final/6_final.v POWER_RUN=r16
+.PHONY: power-breakdown power_breakdown-fails
+
+POWER_SIGNOFF   ?= $(SIGNOFF_OUT)
+POWER_INSTANCES ?= $(POWER_SIGNOFF)/power/instances.tsv
+POWER_NETLIST   ?= $(FLOW_BUILD)/final/6_final.v
+POWER_RUN       ?= of the build folder
+POWER_BREAKDOWN ?= build/reports/power_breakdown.txt
+BREAKDOWN = $(PYTHON_EXE) flow/scripts/power_breakdown.py --netlist $(POWER_NETLIST) \
+            --report $(POWER_SIGNOFF)/report.json --design design.json
+
+power-breakdown:
+	mkdir -p $(dir $(POWER_BREAKDOWN))
+	$(BREAKDOWN) --run "$(POWER_RUN)" $(POWER_INSTANCES) > $(POWER_BREAKDOWN).new
+	mv $(POWER_BREAKDOWN).new $(POWER_BREAKDOWN)
+	cat $(POWER_BREAKDOWN)
+
+# The breakdown must reject a table with an unknown master, a cut line and a
+# missing macro, each with its own message.
+power_breakdown-fails:
+	mkdir -p $(CHECK_CASES)
+	sed -f tests/cases/power_instances_bad.sed $(POWER_INSTANCES) > $(CHECK_CASES)/power_instances_bad.tsv
+	if $(BREAKDOWN) --run bad $(CHECK_CASES)/power_instances_bad.tsv > $(CHECK_CASES)/power_breakdown.log 2>&1; then \
+	    echo "power_breakdown.py accepted a bad instance table"; exit 1; fi
+	cat $(CHECK_CASES)/power_breakdown.log
+	grep -q "cannot classify .* sg13g2_sdfrtpq_1" $(CHECK_CASES)/power_breakdown.log
+	grep -q ":3: 5 fields" $(CHECK_CASES)/power_breakdown.log
+	grep -q "the table sums to .* the sign-off total is" $(CHECK_CASES)/power_breakdown.log
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # From the routed database and the sign-off run's parasitics, into
