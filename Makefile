@@ -387,6 +387,68 @@ power_breakdown-fails:
 	grep -q "the table sums to .* the sign-off total is" $(CHECK_CASES)/power_breakdown.log
 
 # ----------------------------------------------------------------------------
+# Register groups
+# ----------------------------------------------------------------------------
+# The workload run of the locked testbench on the RTL, with a counter bound
+# to every register group, gives each group's load share. The flop counts
+# come from a synthesized netlist before scan, for example
+# make register-groups GROUPS_NETLIST=other/flow/results/1_2_yosys.v GROUPS_RUN=r16
+.PHONY: register-groups register_groups-fails
+
+GROUPS_WORK      = build/power
+GROUPS_BENCH     = $(GROUPS_WORK)/obj/bench
+GROUPS_NETLIST  ?= $(FLOW_BUILD)/results/1_2_yosys.v
+GROUPS_RUN      ?= of the build folder
+REGISTER_GROUPS ?= build/reports/register_groups.txt
+DESIGN_JSON      = python3 -c 'import json; design = json.load(open("design.json")); print($(1))'
+GROUPS_SOURCES   = $(shell $(call DESIGN_JSON," ".join(design["files"] + design["bench"]["files"])))
+GROUPS_TOP       = $(shell $(call DESIGN_JSON,design["bench"]["top"]))
+# the bench's workload entry, at the core_clk period that sign-off runs it
+GROUPS_WORKLOAD  = $(shell $(call DESIGN_JSON,[entry for entry in design["bench"]["plusargs"] \
+                   if "+test=workload" in entry.split()][0] + " +period_ns=%g" \
+                   % [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "core_clk"][0]))
+SRAM_MODELS      = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+                   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_512x32_c2_bm_bist.v)
+GROUPS_MODELS    = $(SRAM_MODELS) tests/signoff/sg13g2_slgcp_1.v tests/power/sae_power_group.sv \
+                   tests/power/sae_power_binds.sv
+
+# The bench is built as the sign-off command builds it, two-state with
+# random initial values, and split into four groups of C++ for the compile.
+$(GROUPS_BENCH): $(GROUPS_SOURCES) $(GROUPS_MODELS) design.json
+	test -n "$(PDK_ROOT)"
+	rm -rf $(GROUPS_WORK)/obj
+	mkdir -p $(GROUPS_WORK)
+	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL --top-module $(GROUPS_TOP) \
+	    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	    --x-initial unique --x-assign unique --output-split-cfuncs 1000 --output-groups 4 \
+	    --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	    --Mdir $(GROUPS_WORK)/obj -o bench $(GROUPS_MODELS) $(GROUPS_SOURCES) 2>&1 | tee $(GROUPS_WORK)/build.log
+	test -x $@
+
+$(GROUPS_WORK)/workload.log: $(GROUPS_BENCH)
+	$(GROUPS_BENCH) +verilator+seed+1 $(GROUPS_WORKLOAD) > $@.new 2>&1
+	grep -q "^BENCH PASS" $@.new
+	mv $@.new $@
+
+register-groups: $(GROUPS_WORK)/workload.log
+	mkdir -p $(dir $(REGISTER_GROUPS))
+	python3 tests/power/register_groups.py $(GROUPS_WORK)/workload.log $(GROUPS_NETLIST) \
+	    --run "$(GROUPS_RUN)" --workload "$(GROUPS_WORKLOAD)" > $(REGISTER_GROUPS).new
+	mv $(REGISTER_GROUPS).new $(REGISTER_GROUPS)
+	cat $(REGISTER_GROUPS)
+
+# The table must fail, and list the flops, when a group of one lane is missing.
+register_groups-fails: $(GROUPS_WORK)/workload.log
+	mkdir -p $(CHECK_CASES)
+	sed -f tests/cases/register_groups_bad.sed $(GROUPS_WORK)/workload.log > $(CHECK_CASES)/workload_bad.log
+	if python3 tests/power/register_groups.py $(CHECK_CASES)/workload_bad.log $(GROUPS_NETLIST) --run bad \
+	    --workload "$(GROUPS_WORKLOAD)" > $(CHECK_CASES)/register_groups.txt 2> $(CHECK_CASES)/register_groups.log; then \
+	    echo "register_groups.py accepted a run with a group missing"; exit 1; fi
+	cat $(CHECK_CASES)/register_groups.log
+	grep -q "^FAIL: 32 flops in no group" $(CHECK_CASES)/register_groups.log
+	grep -q "^u_lane2.u_ring_rd  sae_ring_rd  window\[0\]\[63\]" $(CHECK_CASES)/register_groups.txt
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # From the routed database and the sign-off run's parasitics, into

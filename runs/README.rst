@@ -277,3 +277,9 @@ The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.
 The sign-off verdicts, the worst path of each mode and corner, and the clock and
 per-lane capture reports of r07 are kept in ``excerpts/r07_*.txt``, and those of r08,
 with its tree, global-route and detailed-route reports, in ``excerpts/r08_*.txt``.
+
+The power of r15's workload by cell group, clock branch and unit is kept in
+``excerpts/r15_power_breakdown.txt`` (``make power-breakdown``), and the register
+groups of the release RTL, with the share of edges at which each loads and its flops
+in r15's synthesized netlist, in ``excerpts/r15_register_groups.txt``
+(``make register-groups``). Both are the starting point for clock gating.
