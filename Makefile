@@ -363,14 +363,14 @@ signoff-checks:
 POWER_SIGNOFF   ?= $(SIGNOFF_OUT)
 POWER_INSTANCES ?= $(POWER_SIGNOFF)/power/instances.tsv
 POWER_NETLIST   ?= $(FLOW_BUILD)/final/6_final.v
-POWER_RUN       ?= of the build folder
+POWER_RUN       ?=
 POWER_BREAKDOWN ?= build/reports/power_breakdown.txt
 BREAKDOWN = $(PYTHON_EXE) flow/scripts/power_breakdown.py --netlist $(POWER_NETLIST) \
             --report $(POWER_SIGNOFF)/report.json --design design.json
 
 power-breakdown:
 	mkdir -p $(dir $(POWER_BREAKDOWN))
-	$(BREAKDOWN) --run "$(POWER_RUN)" $(POWER_INSTANCES) > $(POWER_BREAKDOWN).new
+	$(BREAKDOWN) $(if $(POWER_RUN),--run $(POWER_RUN)) $(POWER_INSTANCES) > $(POWER_BREAKDOWN).new
 	mv $(POWER_BREAKDOWN).new $(POWER_BREAKDOWN)
 	cat $(POWER_BREAKDOWN)
 
@@ -379,7 +379,7 @@ power-breakdown:
 power_breakdown-fails:
 	mkdir -p $(CHECK_CASES)
 	sed -f tests/cases/power_instances_bad.sed $(POWER_INSTANCES) > $(CHECK_CASES)/power_instances_bad.tsv
-	if $(BREAKDOWN) --run bad $(CHECK_CASES)/power_instances_bad.tsv > $(CHECK_CASES)/power_breakdown.log 2>&1; then \
+	if $(BREAKDOWN) $(CHECK_CASES)/power_instances_bad.tsv > $(CHECK_CASES)/power_breakdown.log 2>&1; then \
 	    echo "power_breakdown.py accepted a bad instance table"; exit 1; fi
 	cat $(CHECK_CASES)/power_breakdown.log
 	grep -q "cannot classify .* sg13g2_sdfrtpq_1" $(CHECK_CASES)/power_breakdown.log
@@ -398,12 +398,12 @@ power_breakdown-fails:
 GROUPS_WORK      = build/power
 GROUPS_BENCH     = $(GROUPS_WORK)/obj/bench
 GROUPS_NETLIST  ?= $(FLOW_BUILD)/results/1_2_yosys.v
-GROUPS_RUN      ?= of the build folder
+GROUPS_RUN      ?=
 REGISTER_GROUPS ?= build/reports/register_groups.txt
 DESIGN_JSON      = python3 -c 'import json; design = json.load(open("design.json")); print($(1))'
 GROUPS_SOURCES   = $(shell $(call DESIGN_JSON," ".join(design["files"] + design["bench"]["files"])))
 GROUPS_TOP       = $(shell $(call DESIGN_JSON,design["bench"]["top"]))
-# the bench's workload entry, at the core_clk period that sign-off runs it
+# the bench's workload entry, at the core_clk period of design.json
 GROUPS_WORKLOAD  = $(shell $(call DESIGN_JSON,[entry for entry in design["bench"]["plusargs"] \
                    if "+test=workload" in entry.split()][0] + " +period_ns=%g" \
                    % [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "core_clk"][0]))
@@ -412,8 +412,8 @@ SRAM_MODELS      = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/veril
 GROUPS_MODELS    = $(SRAM_MODELS) tests/signoff/sg13g2_slgcp_1.v tests/power/sae_power_group.sv \
                    tests/power/sae_power_binds.sv
 
-# The bench is built as the sign-off command builds it, two-state with
-# random initial values, and split into four groups of C++ for the compile.
+# The bench is two-state with random initial values, and its C++ is split
+# into four groups so that four jobs compile it.
 $(GROUPS_BENCH): $(GROUPS_SOURCES) $(GROUPS_MODELS) design.json
 	test -n "$(PDK_ROOT)"
 	rm -rf $(GROUPS_WORK)/obj
@@ -433,7 +433,7 @@ $(GROUPS_WORK)/workload.log: $(GROUPS_BENCH)
 register-groups: $(GROUPS_WORK)/workload.log
 	mkdir -p $(dir $(REGISTER_GROUPS))
 	python3 tests/power/register_groups.py $(GROUPS_WORK)/workload.log $(GROUPS_NETLIST) \
-	    --run "$(GROUPS_RUN)" --workload "$(GROUPS_WORKLOAD)" > $(REGISTER_GROUPS).new
+	    $(if $(GROUPS_RUN),--run $(GROUPS_RUN)) --workload "$(GROUPS_WORKLOAD)" > $(REGISTER_GROUPS).new
 	mv $(REGISTER_GROUPS).new $(REGISTER_GROUPS)
 	cat $(REGISTER_GROUPS)
 
@@ -441,7 +441,7 @@ register-groups: $(GROUPS_WORK)/workload.log
 register_groups-fails: $(GROUPS_WORK)/workload.log
 	mkdir -p $(CHECK_CASES)
 	sed -f tests/cases/register_groups_bad.sed $(GROUPS_WORK)/workload.log > $(CHECK_CASES)/workload_bad.log
-	if python3 tests/power/register_groups.py $(CHECK_CASES)/workload_bad.log $(GROUPS_NETLIST) --run bad \
+	if python3 tests/power/register_groups.py $(CHECK_CASES)/workload_bad.log $(GROUPS_NETLIST) \
 	    --workload "$(GROUPS_WORKLOAD)" > $(CHECK_CASES)/register_groups.txt 2> $(CHECK_CASES)/register_groups.log; then \
 	    echo "register_groups.py accepted a run with a group missing"; exit 1; fi
 	cat $(CHECK_CASES)/register_groups.log

@@ -169,7 +169,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run_log", help="log of the workload run with the groups bound")
     parser.add_argument("netlist", help="synthesized netlist, before scan")
-    parser.add_argument("--run", required=True, help="flow run of the netlist, for the header")
+    parser.add_argument("--run", help="flow run of the netlist, for the header")
     parser.add_argument("--workload", required=True, help="plusargs of the workload run, for the header")
     arguments = parser.parse_args()
 
@@ -244,7 +244,8 @@ def main():
     print("# into the design by tests/power/sae_power_binds.sv.")
     print(f"# Activity: the run {arguments.workload} of the locked testbench on the RTL of")
     print(f"# commit {rtl_commit()}, simulated in Verilator, {core_edges} core_clk rising edges.")
-    print(f"# Flops: the synthesized netlist before scan of run {arguments.run}, {len(flops)} flops,")
+    source = f"run {arguments.run}" if arguments.run else arguments.netlist
+    print(f"# Flops: the synthesized netlist before scan of {source}, {len(flops)} flops,")
     print(f"# {counted} of them in the groups and {len(left)} left over.")
     for figure in figures:
         print(f"# Bench {figure}")
