@@ -325,9 +325,11 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The whole sign-off run on the routed block, then the project's own checks on
-# the same database with the parasitics that sign-off extracted. Both always
-# run, and either failing fails the target.
+# The hand-off views first, so that the sign-off run's rebuilt check holds the
+# committed views to views of this database. Then the whole sign-off run on
+# the routed block, and the project's own checks on the same database with the
+# parasitics that sign-off extracted. All three always run, and any failing
+# fails the target.
 .PHONY: signoff signoff-checks
 
 SIGNOFF_OUT = build/signoff/platte_sae
@@ -338,9 +340,9 @@ SPEF_LINKS  = $(FLOW_BUILD)/checks/spef
 signoff: gds
 	mkdir -p $(FLOW_BUILD)/logs
 	status=0; \
+	$(MAKE) --no-print-directory views views-fails || status=1; \
 	signoff run signoff/platte_sae.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_BUILD)/logs/signoff.log || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
-	$(MAKE) --no-print-directory views views-fails || status=1; \
 	exit $$status
 
 signoff-checks:
@@ -451,22 +453,32 @@ register_groups-fails: $(GROUPS_WORK)/workload.log
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# From the routed database and the sign-off run's parasitics, into
-# build/views: GDS, LEF abstract, Liberty at the slow and fast corners (each
-# in a session of its own), netlist, SPEF at both corners and the
-# constraints of both modes. Each is then read back in the tool that uses it.
-.PHONY: views views-fails views-min-arcs views-ports views-ports-fails
+# From the routed database, into build/views: GDS, LEF abstract, Liberty at
+# the slow and fast corners (each in a session of its own), netlist, SPEF at
+# both corners and the constraints of both modes. Each is then read back in
+# the tool that uses it. The abstract, the models and the constraints are
+# also committed under views/, and the sign-off run's rebuilt check holds
+# them equal to the ones built here.
+.PHONY: views views-fails views-min-arcs views-ports views-ports-fails views-update
 
 VIEWS_DIR     = build/views
-VIEWS_SPEF    = $(SIGNOFF_OUT)/parasitics
 PORTS_NETLIST = $(FLOW_BUILD)/final/6_final.v
 export VIEWS_DIR
 
+# The views are built ahead of the sign-off run, so their parasitics come from
+# a run of sign-off's extraction alone, on the same database with the same
+# rules, via resistances and corner scaling as the whole run. The flow's own
+# extraction has neither the via resistances nor the corners.
+VIEWS_RC   = build/signoff/views_rc
+VIEWS_SPEF = $(VIEWS_RC)/parasitics
+
 views: gds
+	mkdir -p $(FLOW_BUILD)/logs
+	signoff run signoff/platte_sae.toml --only parasitics --out $(VIEWS_RC) 2>&1 | tee $(FLOW_BUILD)/logs/views_parasitics.log
 	test -s $(VIEWS_SPEF)/slow_1p08V_125C.spef
 	test -s $(VIEWS_SPEF)/fast_1p32V_m40C.spef
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)/constraints $(FLOW_BUILD)/logs
+	mkdir -p $(VIEWS_DIR)
 	for corner in slow fast; do \
 	    VIEW_CORNER=$$corner SIGNOFF_SPEF_DIR=$(VIEWS_SPEF) $(OPENROAD) flow/scripts/views_slews.tcl \
 	        2>&1 | tee $(FLOW_BUILD)/logs/views_slews_$$corner.log; \
@@ -482,11 +494,21 @@ views: gds
 	cp $(FLOW_BUILD)/final/6_final.v $(VIEWS_DIR)/platte_sae.v
 	cp $(VIEWS_SPEF)/slow_1p08V_125C.spef $(VIEWS_DIR)/platte_sae_slow.spef
 	cp $(VIEWS_SPEF)/fast_1p32V_m40C.spef $(VIEWS_DIR)/platte_sae_fast.spef
-	cp flow/constraints/* $(VIEWS_DIR)/constraints/
+	tclsh flow/scripts/views_constraints.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_constraints.log
+	test -s $(VIEWS_DIR)/platte_sae_func.sdc
+	test -s $(VIEWS_DIR)/platte_sae_shift.sdc
 	sta -no_init -exit flow/scripts/views_read.tcl 2>&1 | tee $(FLOW_BUILD)/logs/views_read.log
 	grep -q '^PASS: views read back' $(FLOW_BUILD)/logs/views_read.log
 	$(PYTHON_EXE) flow/scripts/views_check.py $(VIEWS_DIR)/platte_sae.lef $(VIEWS_DIR)/platte_sae.gds
 	$(MAKE) --no-print-directory views-ports
+
+# After a change of the design, the views just built replace the committed
+# ones.
+COMMITTED_VIEWS = platte_sae.lef platte_sae_slow.lib platte_sae_fast.lib platte_sae_func.sdc platte_sae_shift.sdc
+
+views-update:
+	for view in $(COMMITTED_VIEWS); do test -s $(VIEWS_DIR)/$$view; done
+	for view in $(COMMITTED_VIEWS); do cp $(VIEWS_DIR)/$$view views/$$view; done
 
 # The pin check must reject an abstract whose first signal pin has moved
 # 20 um away from its label.

@@ -20,12 +20,18 @@ connect, supply, test and start the block.
 2 Hand-off views
 ================
 
-``make views`` builds the views below from the routed database and the parasitics of the
-sign-off run, and ``make signoff`` runs it after the sign-off. They go to
-``build/views/`` and are not committed: ``platte_sae.gds``, ``platte_sae.lef``,
-``platte_sae_slow.lib`` and ``platte_sae_fast.lib``, ``platte_sae.v``,
-``platte_sae_slow.spef`` and ``platte_sae_fast.spef``, and the constraints in
-``constraints/`` (``func.sdc`` and ``shift.sdc`` with the files that they source). Each
+``make views`` builds the views below into ``build/views/`` from the routed database, with
+the parasitics of sign-off's own extraction of that database, and ``make signoff`` runs it
+ahead of the sign-off run. The small views are committed in ``views/`` of the repository:
+the LEF abstract ``platte_sae.lef``, the Liberty models ``platte_sae_slow.lib`` and
+``platte_sae_fast.lib``, and the constraints of each mode in one file,
+``platte_sae_func.sdc`` and ``platte_sae_shift.sdc``. The sign-off run holds each
+committed view equal to the one just built, with Liberty figures within 1% or 0.5 ps.
+The committed views are those of release 1.0, and ``make views-update`` replaces them with
+the views just built when the design changes.
+The GDS (``platte_sae.gds``), the netlist (``platte_sae.v``) and the SPEF files
+(``platte_sae_slow.spef`` and ``platte_sae_fast.spef``) are not committed. They come from
+``make views``, and the release notes give the SHA-256 of each. Each
 Liberty model is written in an OpenROAD session with only its own corner loaded, from the
 functional constraints with their driving cells and output load left out, so that no arc
 carries a port driver and no output table counts a load that the chip adds again. Each
@@ -84,8 +90,8 @@ Capture report          per lane and corner, the slack of each clock edge at the
 
 The outline is a 1.5:1 rectangle with its long edges west and east, frozen with the RTL.
 The die of run r08 is 1,650.40 um wide and 2,455.61 um tall, and its core of 1,609.9 by
-2,411.6 um starts 20.16 um from the west edge and 22.68 um from the south edge. The LEF
-abstract of the hand-off views gives the outline exactly. The block routes signals on
+2,411.6 um starts 20.16 um from the west edge and 22.68 um from the south edge. The
+committed LEF abstract gives the outline exactly. The block routes signals on
 Metal1 to TopMetal1 and leaves TopMetal2 free for the chip.
 
 The pins are placed by side as listed below. The order within each side is given in the

@@ -110,6 +110,30 @@ driver  = "sg13g2_buf_4"
 load_ff = 10
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# make signoff runs make views ahead of this run, on the same database
+[[rebuilt]]
+committed = "views/platte_sae.lef"
+built     = "build/views/platte_sae.lef"
+
+[[rebuilt]]
+committed = "views/platte_sae_slow.lib"
+built     = "build/views/platte_sae_slow.lib"
+
+[[rebuilt]]
+committed = "views/platte_sae_fast.lib"
+built     = "build/views/platte_sae_fast.lib"
+
+[[rebuilt]]
+committed = "views/platte_sae_func.sdc"
+built     = "build/views/platte_sae_func.sdc"
+
+[[rebuilt]]
+committed = "views/platte_sae_shift.sdc"
+built     = "build/views/platte_sae_shift.sdc"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
 # ============================================================================
-# views_min_arcs.py  Adds minimum clock-to-output arcs to a timing model
+# views_min_arcs.py  Minimum clock-to-output arcs and arc order of a model
 # ============================================================================
 """The timing model carries one clock-to-output arc per output and clock, on
 the late path. Where the block's own minimum clock-to-output, measured by
 views_ports.tcl, lies below that arc, a copy of the arc is added with its
 delays lowered by the difference. The chip's timer takes the larger arc for
-setup and the smaller for hold."""
+setup and the smaller for hold.
+
+The writer lists a pin's arcs in a different order from one run to the next,
+so they are sorted here, and a model rebuilt from the same database equals
+the committed one."""
 
 import re
 import sys
@@ -73,6 +77,36 @@ def lowered(group, offset):
     return body
 
 
+def arc_key(group):
+    fields = [re.search(pattern, group) for pattern in
+              (r'related_pin : "([^"]*)";', r"timing_type : (\w+);", r'when : "([^"]*)";')]
+    return tuple(field.group(1) if field else "" for field in fields) + (group,)
+
+
+def sorted_arcs(text):
+    pins = list(re.finditer(r'\n\s*pin\("[^"]+"\) \{', text))
+    for pin in reversed(pins):
+        pin_end = group_end(text, pin.start())
+        spans = []
+        position = pin.start()
+        while True:
+            found = text.find("timing() {", position, pin_end)
+            if found < 0:
+                break
+            end = group_end(text, found)
+            spans.append((found, end))
+            position = end
+        if len(spans) < 2:
+            continue
+        for (_, end), (start, _) in zip(spans, spans[1:]):
+            if text[end:start].strip():
+                fail("a pin with other groups between its timing groups")
+        separator = text[spans[0][1]:spans[1][0]]
+        groups = sorted((text[start:end] for start, end in spans), key=arc_key)
+        text = text[:spans[0][0]] + separator.join(groups) + text[spans[-1][1]:]
+    return text
+
+
 def main():
     if len(sys.argv) != 4:
         fail("usage: views_min_arcs.py MODEL.lib PORT_ARCS.txt OUT.lib")
@@ -109,7 +143,7 @@ def main():
         added += 1
         print(f"{port}: minimum arc from {clock} {edge}, {offset:.4f} ns below the late arc")
     with open(out_path, "w") as handle:
-        handle.write(text)
+        handle.write(sorted_arcs(text))
     print(f"{added} minimum arcs added to {out_path}")
 
 

@@ -132,16 +132,19 @@ unconnected supply stops it), the floorplan and scan check (`tests/check_floorpl
 also shown failing on a flipped macro), the check that the committed supply feed points
 are those of the grid, and `signoff run --early` on the placed database.
 
-Outside CI, `make signoff` rebuilds everything from a clean checkout to GDS, runs
-`signoff run signoff/platte_sae.toml` and then the project's own checks of
+Outside CI, `make signoff` rebuilds everything from a clean checkout to GDS, builds the
+hand-off views (`make views`), runs `signoff run signoff/platte_sae.toml`, whose `rebuilt`
+check holds the views committed in `views/` to the ones just built, and then the
+project's own checks of
 `tests/signoff/` (scan shift through every chain, a four-state simulation, the clock and
 per-lane capture reports at both corners, utilization), each of which is also shown
 rejecting a bad input, as is the ECO stage's connectivity check. A whole `make signoff`
 takes about two and a half hours (the flow on 8 threads, sign-off on 12), and release
 1.0 came from
-`signoff run signoff/platte_sae.toml --release`. It ends with `make views`, which builds the hand-off views into `build/views/` (GDS, LEF
-abstract, Liberty at the slow and fast corners, netlist, SPEF at both corners and the
-constraints of both modes) and reads each back in OpenSTA or KLayout, and times both
+`signoff run signoff/platte_sae.toml --release`. `make views` builds the hand-off views
+into `build/views/` (GDS, LEF abstract, Liberty at the slow and fast corners, netlist, SPEF
+at both corners and the constraints of both modes) from sign-off's own extraction of the
+routed database, reads each back in OpenSTA or KLayout, and times both
 Liberty models port by port against the routed netlist (`build/views/port_timing.txt`,
 at most 20 ps apart); the integration notes describe them. Stages can be run alone: `make place`, `make cts`,
 `make global_route`, `make detail_route`, `make route_eco` (the ECO on the routed
@@ -162,4 +165,5 @@ change in the last two reruns only routing or only the ECO.
 | `tests/` | CI script, floorplan check, the project's sign-off checks, bad inputs in `tests/cases/` |
 | `flow/` | ORFS configuration, SDC for `func` and `shift`, the flow's own Tcl stages |
 | `signoff/` | sign-off configuration, the specification's limits, supply feed points |
+| `views/` | committed hand-off views written by `make views`: LEF abstract, Liberty models, SDC of both modes |
 | `runs/` | table and records of the flow runs |
