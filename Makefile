@@ -284,10 +284,13 @@ $(FLOW_BUILD)/final/layout.png: $(FLOW_BUILD)/final/6_final.gds flow/scripts/pic
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-.PHONY: ci-flow check-floorplan check-floorplan-fails check-capture-fails early
+.PHONY: ci-flow check-floorplan check-floorplan-fails check-capture-fails check-abstract-fails early
 
-ci-flow: global_place check-floorplan check-floorplan-fails check-capture-fails check-power-sources \
-         check-power-sources-fails early
+ci-flow: global_place check-floorplan check-floorplan-fails check-capture-fails check-abstract-fails \
+         check-power-sources check-power-sources-fails early
+
+# The die and the pins are held to release 1.0's committed abstract.
+export CHECK_ABSTRACT = views/platte_sae.lef
 
 check-floorplan: $(FLOW_BUILD)/global_place.odb
 	CHECK_FLOORPLAN=$(FLOW_BUILD)/floorplan.odb CHECK_PLACED=$(FLOW_BUILD)/global_place.odb \
@@ -310,6 +313,19 @@ check-capture-fails: $(FLOW_BUILD)/global_place.odb
 	    $(OPENROAD) tests/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_capture_moved.log 2>&1; then \
 	    echo "check_floorplan passed a capture flop outside the lane strip"; exit 1; fi
 	grep "FLW-0092" $(FLOW_BUILD)/logs/check_capture_moved.log
+
+# The check must reject a lane clock pin moved half a pitch along its edge,
+# which the comparison with the abstract alone finds. The pin is moved in the
+# placed database, not in the abstract, since the check guards against the
+# flow moving a pin under the chip's floorplan.
+check-abstract-fails: $(FLOW_BUILD)/global_place.odb
+	mkdir -p $(FLOW_BUILD)/cases
+	$(OPENROAD) tests/cases/move_pin.tcl 2>&1 | tee $(FLOW_BUILD)/logs/move_pin.log
+	if CHECK_FLOORPLAN=$(FLOW_BUILD)/floorplan.odb CHECK_PLACED=$(FLOW_BUILD)/cases/pin_moved.odb \
+	    $(OPENROAD) tests/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_pin_moved.log 2>&1; then \
+	    echo "check_floorplan passed a pin away from the abstract"; exit 1; fi
+	grep "FLW-0098.*pin lane_clk1 " $(FLOW_BUILD)/logs/check_pin_moved.log
+	grep "FLW-0090.* 1 floorplan checks failed" $(FLOW_BUILD)/logs/check_pin_moved.log
 
 early: $(FLOW_BUILD)/global_place.odb
 	signoff run signoff/platte_sae.toml --early $(FLOW_BUILD)/global_place.odb

@@ -88,10 +88,12 @@ Capture report          per lane and corner, the slack of each clock edge at the
 3 Outline and pins
 ==================
 
-The outline is a 1.5:1 rectangle with its long edges west and east, frozen with the RTL.
-The die of run r08 is 1,650.40 um wide and 2,455.61 um tall, and its core of 1,609.9 by
+The outline is a 1.5:1 rectangle with its long edges west and east. It is fixed at
+release 1.0's figures, so a later change of the block's cell area moves no pin. The die
+of run r08 is 1,650.40 um wide and 2,455.61 um tall, and its core of 1,609.9 by
 2,411.6 um starts 20.16 um from the west edge and 22.68 um from the south edge. The
-committed LEF abstract gives the outline exactly. The block routes signals on
+committed LEF abstract gives the outline and every pin exactly, and the CI floorplan check
+holds the placed block to it. The block routes signals on
 Metal1 to TopMetal1 and leaves TopMetal2 free for the chip.
 
 The pins are placed by side as listed below. The order within each side is given in the

@@ -444,8 +444,9 @@ between the outer banks and the north and south core edges, carry hard placement
 blockages and are used for routing only.
 
 Macro positions, orientations, pins and blockages are computed from the die by query in
-the floorplan script. A CI check holds them, the utilization, the pin sides and the
-routing layers to this plan.
+the floorplan script. A CI check holds them, the placed utilization, the pin sides and
+the routing layers to this plan, and the die and every pin to release 1.0's committed
+LEF abstract.
 
 9 Clock trees
 =============

@@ -24,6 +24,7 @@ proc area_of {master} {
 # ----------------------------------------------------------------------------
 # Utilization before scan, at the floorplan
 # ----------------------------------------------------------------------------
+# The outline is fixed, so this figure is only reported against the plan.
 # Scan flops are counted at the area of the flops they replaced.
 set floorplan_db [odb::dbDatabase_create]
 odb::read_db $floorplan_db $::env(CHECK_FLOORPLAN)
@@ -42,10 +43,8 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {100 * $area / ([um [$core dx]] * [um [$core dy]])}]
-utl::info FLW 61 [format "utilization at the floorplan, before scan: %.1f%%" $utilization]
-if {abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
-    fail 62 [format "floorplan utilization %.1f%% is not the planned %s%%" $utilization $::env(CORE_UTILIZATION)]
-}
+utl::info FLW 61 [format "utilization at the floorplan, before scan: %.1f%% (planned %s%%)" \
+    $utilization $::env(CORE_UTILIZATION)]
 
 # ----------------------------------------------------------------------------
 # Placed utilization
@@ -224,6 +223,87 @@ set south [lsort -integer -index 1 $south]
 if {[lsort [list [lindex $south 0 0] [lindex $south 1 0]]] ne {axi_clk core_clk}} {
     fail 78 "the first two south pins are [lindex $south 0 0] and [lindex $south 1 0]"
 }
+
+# ----------------------------------------------------------------------------
+# Outline and pins of the committed abstract
+# ----------------------------------------------------------------------------
+# The chip's floorplan holds release 1.0's abstract, so the die and every
+# pin, supply straps included, must lie exactly where the abstract has them.
+proc from_um {value} {
+    global dbu
+    return [expr {round($value * $dbu)}]
+}
+
+set channel [open $::env(CHECK_ABSTRACT)]
+set abstract [read $channel]
+close $channel
+
+set size {}
+set abstract_pins [dict create]
+set pin ""
+set layer ""
+foreach line [split $abstract \n] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+        SIZE  { set size [list [from_um [lindex $words 1]] [from_um [lindex $words 3]]] }
+        PIN   { set pin [lindex $words 1]; dict set abstract_pins $pin {} }
+        LAYER { set layer [lindex $words 1] }
+        RECT  {
+            if {$pin ne ""} {
+                dict lappend abstract_pins $pin [list $layer {*}[lmap value [lrange $words 1 4] { from_um $value }]]
+            }
+        }
+        END   { if {$pin ne "" && [lindex $words 1] eq $pin} { set pin "" } }
+    }
+}
+if {$size eq "" || ![dict size $abstract_pins]} {
+    fail 94 "$::env(CHECK_ABSTRACT) has no SIZE or no pins"
+}
+
+set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+if {$outline ne [list 0 0 {*}$size]} {
+    fail 95 [format "die is %s um, the abstract's is 0 0 %s um" \
+        [lmap value $outline { um $value }] [lmap value $size { um $value }]]
+}
+
+set block_pins [dict create]
+foreach bterm [$block getBTerms] {
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    dict set block_pins [$bterm getName] $boxes
+}
+foreach name [lsort -unique [concat [dict keys $abstract_pins] [dict keys $block_pins]]] {
+    if {![dict exists $block_pins $name]} {
+        fail 96 "pin $name of the abstract is not a port of the block"
+        continue
+    }
+    if {![dict exists $abstract_pins $name]} {
+        fail 97 "port $name is not in the abstract"
+        continue
+    }
+    set expected [lsort [dict get $abstract_pins $name]]
+    set found    [lsort [dict get $block_pins $name]]
+    if {$found ne $expected} {
+        set extra {}
+        foreach box $found {
+            if {$box ni $expected} { lappend extra $box }
+        }
+        set missing {}
+        foreach box $expected {
+            if {$box ni $found} { lappend missing $box }
+        }
+        set place [lindex $extra 0]
+        set given [lindex $missing 0]
+        fail 98 [format "pin %s has %d boxes off the abstract, first %s {%s} um, and lacks %d, first %s {%s} um" \
+            $name [llength $extra] [lindex $place 0] [lmap value [lrange $place 1 4] { um $value }] \
+            [llength $missing] [lindex $given 0] [lmap value [lrange $given 1 4] { um $value }]]
+    }
+}
+utl::info FLW 99 "die and [dict size $abstract_pins] pins compared with $::env(CHECK_ABSTRACT)"
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -54,11 +54,11 @@ proc utilization {path before_scan} {
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-# The floorplan is held to the planned figure on the netlist before scan, and
-# later stages to the ceiling (Platte-SAE Design Review, finding R12).
-set planned   $::env(CORE_UTILIZATION)
-set tolerance 0.3
-set ceiling   $::env(MAX_UTILIZATION_PCT)
+# The outline is fixed at release 1.0's, so the floorplan's figure on the
+# netlist before scan is only reported against the planned one. Later stages
+# are held to the ceiling (Platte-SAE Design Review, finding R12).
+set planned $::env(CORE_UTILIZATION)
+set ceiling $::env(MAX_UTILIZATION_PCT)
 
 set stages [list \
     floorplan $::env(UTILIZATION_FLOORPLAN) 1 \
@@ -72,15 +72,15 @@ set failures 0
 foreach {stage path before_scan} $stages {
     lassign [utilization $path $before_scan] cells cell_area macro_area fill_area core_area percent
     if {$stage eq "floorplan"} {
-        set limit [format "%s +/- %.1f%%" $planned $tolerance]
-        set pass [expr {abs($percent - $planned) <= $tolerance}]
+        set limit [format "planned %s%%" $planned]
+        set result REPORT
     } else {
         set limit [format "at most %s%%" $ceiling]
-        set pass [expr {$percent <= $ceiling}]
+        set result [expr {$percent <= $ceiling ? "PASS" : "FAIL"}]
     }
-    if {!$pass} { incr failures }
+    if {$result eq "FAIL"} { incr failures }
     lappend lines [format "%-10s %7d %12.0f %12.0f %10.0f %12.0f %7.2f%%  %-16s %s" \
-        $stage $cells $cell_area $macro_area $fill_area $core_area $percent $limit [expr {$pass ? "PASS" : "FAIL"}]]
+        $stage $cells $cell_area $macro_area $fill_area $core_area $percent $limit $result]
 }
 lappend lines "" "databases: [join [lmap {stage path before_scan} $stages { string cat $stage " " $path }] {, }]"
 lappend lines "utilization [expr {$failures ? "FAIL" : "PASS"}]"

@@ -43,8 +43,10 @@ and `runs/r14_notch_patch.rst`. Those runs, in short:
 - one Metal2 notch that the router does not see was patched (r14, r15).
 
 The die of the frozen RTL is 1,650.40 um wide and 2,455.61 um tall, 4,052,729 um2, at
-52.1% floorplan utilization, within the specification's goal of 4,070,000 um2. Later RTL
-changes need a reason from a report, a review or a failing test, named in their commit.
+52.1% floorplan utilization, within the specification's goal of 4,070,000 um2. The flow
+holds this die and core as fixed figures, so a later change of cell area moves no macro or
+pin. Later RTL changes need a reason from a report, a review or a failing test, named in
+their commit.
 
 The table gives each target of the specification against the measured result.
 Insertion and skew are measured from the port at each corner's delays, without the
@@ -129,8 +131,10 @@ It runs the reference model's self-check, `signoff run signoff/platte_sae.toml -
 lock,design,bench,mutants,coverage`, the flow through global placement with its checks
 (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply stops it), the floorplan and scan check (`tests/check_floorplan.tcl`,
-also shown failing on a flipped macro), the check that the committed supply feed points
-are those of the grid, and `signoff run --early` on the placed database.
+which also holds the die and every pin to the committed abstract `views/platte_sae.lef`,
+and is shown failing on a flipped macro, a capture flop outside its strip and a moved
+pin), the check that the committed supply feed points are those of the grid, and
+`signoff run --early` on the placed database.
 
 Outside CI, `make signoff` rebuilds everything from a clean checkout to GDS, builds the
 hand-off views (`make views`), runs `signoff run signoff/platte_sae.toml`, whose `rebuilt`
