@@ -261,3 +261,110 @@ The findings, their fixes and the runs that cover them are listed below.
        output net instead.
      - sign-off ``electrical`` check, capacitance at the slow corner in both modes
      - closed, run r09 (largest ``B_DOUT`` load 15.74 fF)
+
+3 Findings on release 1.0
+=========================
+
+Release 1.0 was read again before the power recovery of release 1.1. The findings
+below name the failing case and what answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - F1
+     - The README named a tag ``release-1.0`` that the repository does not hold, so an
+       integrator could not find the release by that name.
+     - low
+     - Releases are named by commit (release 1.0 is commit c82d2f5).
+     - README, release statement
+     - closed
+   * - F2
+     - No hand-off view was committed. An integrator needed a rebuild of about 2.5 hours
+       to get a LEF abstract or a timing model.
+     - medium
+     - The LEF abstract, the Liberty models at the slow and fast corners and the
+       constraints of both modes are committed under ``views/``, each with a header
+       that names its generator. The sign-off ``rebuilt`` check compares them with the
+       views built from the same database, whose parasitics are extracted ahead of the
+       sign-off run. GDS, netlist and SPEF stay outputs of ``make views``, and the
+       release notes give their SHA-256.
+     - sign-off ``rebuilt`` check
+     - open
+   * - F3
+     - Density is not checked, because the flow adds no metal fill.
+     - low
+     - None yet. Fill would need its own deck and a rerun of every layout check.
+     - none
+     - open
+
+4 Review of the power-recovery plan
+===================================
+
+The plan for lowering the workload power of release 1.0 (73.05 mW, run r15) below
+55 mW was read against the block's RTL, flow and sign-off rules before the work began.
+Its five findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - P1
+     - Every resampler level takes beam 0 and then beam 1 on two edges in a row, and the
+       tap window takes the reload words one edge after a set's words. A gate opened by
+       the set strobe alone loses beam 1 and the reload.
+     - high
+     - Each resampler level has a gate whose enable follows the set strobe through the
+       pipeline, two edges a set. The window's gate opens at every edge at which some
+       word loads, and each word keeps its own load enable.
+     - ``+test=exact`` and ``+test=ring`` on the RTL (``bench``) and on the netlists
+       (``gatesim``)
+     - open
+   * - P2
+     - A gate that moves a load on the pair path by an edge makes the steering latency 6,
+       which the testbench rejects, since the interface specification fixes the edges.
+     - high
+     - Every gate on the pair path opens at exactly the edge at which its group loaded
+       before.
+     - ``FIGURE steer_cycles 5`` in ``+test=workload``
+     - open
+   * - P3
+     - The library's fanout limit of 8 holds on clock nets, and the tree builder does not
+       buffer the tap nets, so a tap cannot drive the new gates directly. Gates also add
+       pads at the taps and hold cells at the fast corner.
+     - high
+     - The gates of a stripe hang on feed buffers of eight gates each, driven by the tap.
+       The tree takes smaller buffers, and the pads and hold cells are counted in the
+       estimate.
+     - sign-off ``electrical`` check, the clock report
+     - open
+   * - P4
+     - Activity from the RTL alone leaves the gated clock nets of a clock-tree netlist
+       unannotated, so the timer clocks every register behind a gate at the full rate,
+       and the estimate shows the gates' cost without their saving.
+     - medium
+     - The estimate at the clock-tree stage takes its activity from a simulation of the
+       workload on that stage's netlist, with at least 95% of the pins annotated.
+     - the estimate and the sign-off figure side by side in the runs table
+     - open
+   * - P5
+     - The floorplan sized the core at 52% utilization of the synthesized netlist, so a
+       resynthesis with gates would have moved the die, the macros, the pins, the spines
+       and the supply feed points under a chip floorplan that holds the abstract.
+     - medium
+     - Release 1.0's die and core are fixed figures, and the floorplan check holds the
+       die and every pin against the committed abstract.
+     - ``check-abstract-fails`` (a moved ``lane_clk1`` pin) and the floorplan check in CI
+     - open

@@ -19,11 +19,8 @@ export ECO_BUF   ?= sg13g2_buf_8
 # connectivity check stopped the stage), so the notch is patched instead.
 export ECO_REROUTE_NETS ?=
 
-# Metal patches: net, layer, x1 y1 x2 y2 (um), six words each. Run r13's
-# sign-off deck found M2.b (Metal2 space or notch, 0.21 um) at (1360.80,
-# 2282.40), between two corners of u_lane1/u_farrow/_2928_'s own Metal2,
-# 0.2099 um apart, where its wiring jogs by 5 and 15 nm; the router counted no
-# violation. The patch squares that stretch of the net's Metal2 off, from its
-# wire at y = 2281.96 up to its Via2, and no other net's Metal2 lies within
-# 0.5 um of it (read from r13's GDS).
-export ECO_PATCHES ?= u_lane1/u_farrow/_2928_ Metal2 1360.690 2281.960 1360.915 2282.715
+# Metal patches: net, layer, x1 y1 x2 y2 (um), six words each. Release 1.0's
+# layout (run r15) carried one, for an M2.b notch that its sign-off deck found
+# and the router did not. The gated netlist is placed and routed afresh, so
+# that patch no longer applies, and none is needed until a deck finds one.
+export ECO_PATCHES ?=

@@ -16,7 +16,7 @@ them), drawn by `flow/scripts/picture_routed.py`.
 
 ## Status
 
-**Release 1.0 is commit c82d2f5** (tag `release-1.0`). Run r15 took the frozen RTL (commit 189a49d)
+**Release 1.0 is commit c82d2f5**. Run r15 took the frozen RTL (commit 189a49d)
 through the whole flow to GDS, and `make signoff` then ended **SIGNOFF PASS**
 (29 checks passed; `frozen`, `rebuilt`, `levels`, `faults` and `record` not applicable).
 The project's own checks and the hand-off views passed too. `signoff run --release` on
