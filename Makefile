@@ -111,7 +111,7 @@ $(FLOW_BUILD)/cts.stamp: SETTINGS = $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(MAC
                                  $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
                                  $(CTS_BUF_DISTANCE) $(TRUNK_BUF) $(TAP_BUF) $(READ_BUF) $(GATE_FEED_BUF) $(LANE_BUF) \
                                  $(LANE_INVERTER) $(SPINE_PITCH) $(PAD_BUF) $(PAD_DELAY) $(BALANCE_ROUNDS) \
-                                 $(SLEW_BUF) $(CLOCK_SLEW_LIMIT) \
+                                 $(SLEW_BUF) $(CLOCK_SLEW_LIMIT) $(RESET_TREE_BUF) \
                                  $(TRUNK_H_RESISTANCE) $(TRUNK_H_CAPACITANCE) $(TRUNK_V_RESISTANCE) $(TRUNK_V_CAPACITANCE)
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.odb FORCE
 	$(stamp)
@@ -162,21 +162,22 @@ $(FLOW_BUILD)/detail_route.odb: $(FLOW_BUILD)/detail_route.stamp
 	$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/detail_route.log
 	test -f $@
 
-# The last electrical misses are repaired on the routed database.
+# The last electrical and hold misses are repaired on the routed database.
 $(FLOW_BUILD)/route_eco.stamp: INPUTS = $(FLOW_BUILD)/detail_route.odb flow/scripts/route_eco_misses.tcl flow/scripts/route_eco_extract.tcl \
                                         flow/scripts/route_eco.tcl flow/scripts/route_eco_route.tcl \
                                         flow/scripts/route_eco_check.tcl flow/scripts/route_check.tcl \
                                         flow/scripts/clock_guides.tcl flow/eco.mk $(ROUTE_SETUP)
-$(FLOW_BUILD)/route_eco.stamp: SETTINGS = $(ECO_CAP_SCALE) $(ECO_REACH) $(ECO_BUF) $(ECO_REROUTE_NETS) $(ECO_PATCHES) $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS) \
+$(FLOW_BUILD)/route_eco.stamp: SETTINGS = $(ECO_CAP_SCALE) $(ECO_HOLD_MARGIN) $(ECO_HOLD_SCALE) $(ECO_HOLD_CELL) $(ECO_HOLD_SETUP_ROOM) $(ECO_REACH) $(ECO_BUF) $(ECO_REROUTE_NETS) $(ECO_PATCHES) $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS) \
                                        $(ANTENNA_DIODE) $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN) $(ANTENNA_ROUTE_ROUNDS)
 $(FLOW_BUILD)/route_eco.stamp: $(FLOW_BUILD)/detail_route.odb FORCE
 	$(stamp)
 
 $(FLOW_BUILD)/route_eco.odb: $(FLOW_BUILD)/route_eco.stamp
-	rm -f $@ $(FLOW_BUILD)/route_eco_misses.txt $(FLOW_BUILD)/route_eco_edited.odb $(FLOW_BUILD)/route_eco_unchecked.odb \
-	    $(FLOW_BUILD)/route_eco_check.pass
+	rm -f $@ $(FLOW_BUILD)/route_eco_misses.txt $(FLOW_BUILD)/route_eco_hold.txt $(FLOW_BUILD)/route_eco_edited.odb \
+	    $(FLOW_BUILD)/route_eco_unchecked.odb $(FLOW_BUILD)/route_eco_check.pass
 	$(OPENROAD) flow/scripts/route_eco_misses.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_eco_misses.log
 	test -f $(FLOW_BUILD)/route_eco_misses.txt
+	test -f $(FLOW_BUILD)/route_eco_hold.txt
 	$(OPENROAD) flow/scripts/route_eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route_eco.log
 	# With no miss route_eco.tcl passes the routed database on itself
 	if [ ! -f $(FLOW_BUILD)/route_eco_unchecked.odb ]; then \

@@ -131,6 +131,7 @@ export CTS_CLUSTER_DIAMETER ?= 60
 export CTS_BUF_DISTANCE     ?= 100
 export CTS_SETUP_MARGIN     ?= 0.02
 export CTS_HOLD_MARGIN      ?= 0.05
+export RESET_TREE_BUF       ?= sg13g2_buf_4
 
 # Trunk, spine and tap buffers
 export TRUNK_BUF            ?= sg13g2_buf_16

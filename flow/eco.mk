@@ -8,6 +8,14 @@
 # sign-off's 1.12 at the slow corner, and 10% more
 export ECO_CAP_SCALE ?= 1.23
 
+# Hold endpoints below ECO_HOLD_MARGIN (ns) at the fast corner, with the
+# capacitance at sign-off's minimum-RC scale, get a delay cell, if their setup
+# slack at the slow corner is at least ECO_HOLD_SETUP_ROOM (ns)
+export ECO_HOLD_MARGIN     ?= 0.02
+export ECO_HOLD_SCALE      ?= 0.88
+export ECO_HOLD_CELL       ?= sg13g2_dlygate4sd1_1
+export ECO_HOLD_SETUP_ROOM ?= 1.0
+
 # Loads of a net with a miss that lie farther (um) from its driver move to
 # a buffer placed at the driver
 export ECO_REACH ?= 100.0

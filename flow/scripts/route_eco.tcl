@@ -30,6 +30,21 @@ foreach line [split [read $list] \n] {
 }
 close $list
 
+# Hold misses, each with its hold slack at the fast corner and its setup slack
+# at the slow corner
+set list [open $build/route_eco_hold.txt]
+set holds {}
+foreach line [split [read $list] \n] {
+    if {[string match "#*" $line]} {
+        puts $report "before: [string range $line 2 end]"
+    } elseif {[regexp {^(\S+)\s+(\S+)\s+(\S+)$} [string trim $line] -> pin hold setup]} {
+        lappend holds $pin $hold $setup
+    } elseif {[string trim $line] ne ""} {
+        utl::error FLW 176 "unread line in route_eco_hold.txt: $line"
+    }
+}
+close $list
+
 # Nets named in ECO_REROUTE_NETS (eco.mk) are routed again from nothing, for
 # a rule that sign-off's deck finds and the router does not.
 set named {}
@@ -74,7 +89,7 @@ proc apply_patch {block report name layer_name x1 y1 x2 y2} {
 # With no miss and no named net the routed database passes on with only its
 # patches: any detailed route on it reroutes neighbours, the clock nets among
 # them (runs r10 and r14).
-if {![llength $misses] && ![llength $named]} {
+if {![llength $misses] && ![llength $named] && ![llength $holds]} {
     foreach {name layer x1 y1 x2 y2} $patches {
         apply_patch $block $report $name $layer $x1 $y1 $x2 $y2
     }
@@ -152,6 +167,22 @@ foreach name [lsort -unique $nets] {
     puts $report [format "  %s: %d loads beyond %.0f um moved to eco_split_%d" $name [llength $far] $::env(ECO_REACH) $split]
 }
 puts $report "$split nets split"
+
+# Each hold miss gets a delay cell ahead of its endpoint, at the endpoint. The
+# cell's own delay at the slow corner must fit in the endpoint's setup slack.
+set delayed 0
+foreach {name hold setup} $holds {
+    if {$setup < $::env(ECO_HOLD_SETUP_ROOM)} {
+        utl::error FLW 175 "hold miss at $name has $setup ns of setup slack, less than ECO_HOLD_SETUP_ROOM"
+    }
+    set pin [get_pins $name]
+    incr delayed
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
+        -location [lmap v [pin_center [sta::sta_to_db_pin $pin]] {expr {double($v) / $dbu}}] \
+        -buffer_name eco_hold_$delayed -net_name eco_hold_net_$delayed
+    puts $report [format "  %s: %.4f ns of hold, delay cell eco_hold_%d" $name $hold $delayed]
+}
+puts $report "$delayed hold misses delayed"
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -27,6 +27,30 @@ puts $list [format "# %d pins over a slew or load limit at %.2f times the extrac
 foreach pin $misses { puts $list $pin }
 close $list
 
+# ----------------------------------------------------------------------------
+# Hold misses at the fast corner
+# ----------------------------------------------------------------------------
+# Sign-off takes the fast corner's minimum RC at 0.88 times the extracted
+# capacitance. Endpoints below ECO_HOLD_MARGIN there get a delay cell in
+# route_eco.tcl, each with its setup slack at the slow corner on nominal
+# parasitics, which the cell must leave positive.
+set hold_list [open $build/route_eco_hold.txt w]
+extract_scaled 1.0 $build/route_eco_nominal.spef
+extract_scaled $::env(ECO_HOLD_SCALE) $build/route_eco_hold.spef
+set holds {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $::env(ECO_HOLD_MARGIN) \
+        -group_path_count 1000 -endpoint_path_count 1] {
+    lappend holds [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+extract_scaled 1.0 $build/route_eco_nominal.spef
+puts $hold_list [format "# %d endpoints below %.3f ns of hold at the fast corner, %.2f times the extracted capacitance" \
+    [expr {[llength $holds] / 2}] $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_SCALE)]
+foreach {pin slack} $holds {
+    set setup [find_timing_paths -path_delay max -corner slow -to [get_pins $pin]]
+    puts $hold_list [format "%s %.4f %.4f" $pin $slack [get_property [lindex $setup 0] slack]]
+}
+close $hold_list
+
 # Drivers whose parasitics miss a load on the routed database, the baseline
 # against which route_eco_check.tcl judges the ECO's result
 source flow/scripts/route_check.tcl
