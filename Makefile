@@ -283,6 +283,71 @@ $(FLOW_BUILD)/final/layout.png: $(FLOW_BUILD)/final/6_final.gds flow/scripts/pic
 	    2>&1 | tee $(FLOW_BUILD)/logs/picture_routed.log
 
 # ----------------------------------------------------------------------------
+# Power estimate
+# ----------------------------------------------------------------------------
+# Workload power of a placed database before routing. Its netlist runs the
+# locked testbench's workload, and the timer takes every pin's activity from
+# that run, at the typical corner with placement parasitics. For example
+# make power-estimate ESTIMATE_DB=build/flow/cts.odb NUM_CORES=4.
+.PHONY: power-estimate power-estimate-fails
+
+ESTIMATE_DB      ?= $(FLOW_BUILD)/cts.odb
+ESTIMATE_WORK    ?= $(FLOW_BUILD)/power_estimate
+ESTIMATE_REPORT  ?= $(FLOW_BUILD)/reports/power_estimate.txt
+ESTIMATE_TIMEOUT ?= 3600
+ESTIMATE_RUN      = +test=workload +seed=1 +period_ns=8.695
+BENCH_FILES      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
+SRAM_MODELS       = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/$(SRAM_NAME).v
+ESTIMATE          = ESTIMATE_DB=$(ESTIMATE_DB) ESTIMATE_SCOPE=power_bench/bench/dut
+
+# The standard cells' models come from their Liberty functions, the clock
+# gate's from its own file and the SRAM's from the kit. The trace code of
+# some 200,000 pins compiles in seconds at -O0 and takes minutes a file at
+# -O1, and it runs only once, at the start. Verilator leaves out of the
+# trace every name whose last part after a dot begins with an underscore,
+# which most of the synthesized cells' names do, hence --trace-underscore.
+power-estimate: $(ESTIMATE_DB)
+	rm -rf $(ESTIMATE_WORK) $(ESTIMATE_REPORT)
+	mkdir -p $(ESTIMATE_WORK) $(dir $(ESTIMATE_REPORT))
+	date +%s > $(ESTIMATE_WORK)/start
+	ESTIMATE_DB=$(ESTIMATE_DB) ESTIMATE_NETLIST=$(ESTIMATE_WORK)/netlist.v \
+	    $(OPENROAD) flow/scripts/power_netlist.tcl 2>&1 | tee $(ESTIMATE_WORK)/netlist.log
+	test -s $(ESTIMATE_WORK)/netlist.v
+	yosys -q -l $(ESTIMATE_WORK)/yosys.log -p "read_liberty -ignore_miss_func $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	    write_verilog -noattr $(ESTIMATE_WORK)/cells.v"
+	verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style --top-module power_bench \
+	    -Mdir $(ESTIMATE_WORK)/obj -j $(NUM_CORES) --build-jobs $(NUM_CORES) --output-split-cfuncs 1000 \
+	    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -DFUNCTIONAL --timescale 1ns/1ps \
+	    flow/scripts/power_bench.vlt $(ESTIMATE_WORK)/cells.v tests/signoff/sg13g2_slgcp_1.v $(SRAM_MODELS) \
+	    $(ESTIMATE_WORK)/netlist.v $(BENCH_FILES) flow/scripts/power_bench.sv > $(ESTIMATE_WORK)/verilator.log 2>&1 \
+	    || { tail -n 20 $(ESTIMATE_WORK)/verilator.log; exit 1; }
+	echo "simulation built in $$(( $$(date +%s) - $$(cat $(ESTIMATE_WORK)/start) )) s"
+	timeout $(ESTIMATE_TIMEOUT) $(ESTIMATE_WORK)/obj/Vpower_bench $(ESTIMATE_RUN) +activity=$(ESTIMATE_WORK)/activity.saif \
+	    > $(ESTIMATE_WORK)/bench.log 2>&1 || { tail -n 20 $(ESTIMATE_WORK)/bench.log; exit 1; }
+	grep -qx "BENCH PASS" $(ESTIMATE_WORK)/bench.log \
+	    || { echo "the workload did not pass on the netlist, see $(ESTIMATE_WORK)/bench.log"; exit 1; }
+	$(ESTIMATE) ESTIMATE_SAIF=$(ESTIMATE_WORK)/activity.saif ESTIMATE_REPORT=$(ESTIMATE_REPORT) \
+	    ESTIMATE_UNANNOTATED=$(ESTIMATE_WORK)/unannotated.txt \
+	    $(OPENROAD) flow/scripts/power_estimate.tcl 2>&1 | tee $(ESTIMATE_WORK)/power.log
+	for section in Annotation "Power (mW)" "Parts (mW)" "power_estimate PASS"; do \
+	    grep -q "^$$section" $(ESTIMATE_REPORT) || { echo "$(ESTIMATE_REPORT) has no line $$section"; exit 1; }; \
+	done
+	sed -n 's/^FIGURE /Workload        /p' $(ESTIMATE_WORK)/bench.log >> $(ESTIMATE_REPORT)
+	echo "Run time        $$(( $$(date +%s) - $$(cat $(ESTIMATE_WORK)/start) )) s" >> $(ESTIMATE_REPORT)
+
+# The estimate must stop on activity that was recorded under another
+# instance name of the block than the one it reads.
+power-estimate-fails:
+	test -s $(ESTIMATE_WORK)/activity.saif || { echo "no activity in $(ESTIMATE_WORK): run make power-estimate first"; exit 1; }
+	mkdir -p $(ESTIMATE_WORK)/cases
+	sed -f tests/cases/power_scope.sed $(ESTIMATE_WORK)/activity.saif > $(ESTIMATE_WORK)/cases/activity.saif
+	if $(ESTIMATE) ESTIMATE_SAIF=$(ESTIMATE_WORK)/cases/activity.saif ESTIMATE_REPORT=$(ESTIMATE_WORK)/cases/power_estimate.txt \
+	    ESTIMATE_UNANNOTATED=$(ESTIMATE_WORK)/cases/unannotated.txt \
+	    $(OPENROAD) flow/scripts/power_estimate.tcl > $(ESTIMATE_WORK)/cases/power.log 2>&1; then \
+	    echo "power_estimate.tcl passed activity of another instance"; exit 1; fi
+	grep "FLW-0215" $(ESTIMATE_WORK)/cases/power.log
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 .PHONY: ci-flow check-floorplan check-floorplan-fails check-capture-fails check-abstract-fails early
