@@ -288,17 +288,20 @@ $(FLOW_BUILD)/final/layout.png: $(FLOW_BUILD)/final/6_final.gds flow/scripts/pic
 # Workload power of a placed database before routing. Its netlist runs the
 # locked testbench's workload, and the timer takes every pin's activity from
 # that run, at the typical corner with placement parasitics. For example
-# make power-estimate ESTIMATE_DB=build/flow/cts.odb NUM_CORES=4.
+# make power-estimate ESTIMATE_DB=build/flow/cts.odb NUM_CORES=4. A routed
+# database can be given ESTIMATE_SPEF, a typical-corner SPEF such as
+# sign-off's, to be read in place of the estimate.
 .PHONY: power-estimate power-estimate-fails
 
 ESTIMATE_DB      ?= $(FLOW_BUILD)/cts.odb
 ESTIMATE_WORK    ?= $(FLOW_BUILD)/power_estimate
 ESTIMATE_REPORT  ?= $(FLOW_BUILD)/reports/power_estimate.txt
+ESTIMATE_SPEF    ?=
 ESTIMATE_TIMEOUT ?= 3600
 ESTIMATE_RUN      = +test=workload +seed=1 +period_ns=8.695
 BENCH_FILES      := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
 SRAM_MODELS       = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/$(SRAM_NAME).v
-ESTIMATE          = ESTIMATE_DB=$(ESTIMATE_DB) ESTIMATE_SCOPE=power_bench/bench/dut
+ESTIMATE          = ESTIMATE_DB=$(ESTIMATE_DB) ESTIMATE_SPEF=$(ESTIMATE_SPEF) ESTIMATE_SCOPE=power_bench/bench/dut
 
 # The standard cells' models come from their Liberty functions, the clock
 # gate's from its own file and the SRAM's from the kit. The trace code of

@@ -12,8 +12,6 @@ foreach file [list $database $activity] {
 }
 set_thread_count $::env(NUM_CORES)
 read_db $database
-source flow/scripts/power_names.tcl
-rename_for_activity
 
 # Libraries at the typical corner
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -22,16 +20,41 @@ set corner       typ_1p20V_25C
 read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
 read_liberty $sram_dir/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$corner.lib
 
+# Extracted parasitics, if given, are read under the database's own names,
+# before the renaming
+set spef [expr {[info exists ::env(ESTIMATE_SPEF)] ? $::env(ESTIMATE_SPEF) : ""}]
+if {$spef ne ""} {
+    if {![file exists $spef]} {
+        utl::error FLW 217 "parasitics file $spef is missing"
+    }
+    read_spef $spef
+}
+source flow/scripts/power_names.tcl
+rename_for_activity
+
 # Functional constraints with the tree built
+# OpenSTA only warns about a name that matches nothing, so the warnings are
+# captured and stop the estimate.
 set ::clock_tree_built 1
-if {[catch {source flow/constraints/func.sdc} message]} {
+utl::teeStringBegin
+set failed [catch {source flow/constraints/func.sdc} message]
+set output [utl::teeStringEnd]
+if {$failed} {
     utl::error FLW 211 "reading func.sdc failed: $message"
+}
+if {[regexp -line {^.*STA-03\d\d\].* not found.*$} $output unmatched]} {
+    utl::error FLW 218 "func.sdc names an object that does not exist: $unmatched"
 }
 set_propagated_clock [all_clocks]
 
 # Parasitics from placement
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$spef eq ""} {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+} else {
+    set parasitics "read from [file normalize $spef]"
+}
 
 # ----------------------------------------------------------------------------
 # Activity
@@ -158,7 +181,7 @@ set lines {}
 lappend lines "Power estimate of [file normalize $database]"
 lappend lines ""
 lappend lines "Corner          $corner, func.sdc, propagated clocks"
-lappend lines "Parasitics      estimated from placement"
+lappend lines "Parasitics      $parasitics"
 lappend lines "Activity        [file normalize $activity], scope $scope"
 lappend lines ""
 lappend lines "Annotation"
