@@ -272,6 +272,8 @@ Each run that decided something has a record beside this table.
 * ``r14_notch_patch.rst`` covers r14 (the notch's net rerouted, stopped by the ECO's
   connectivity check) and r15 (the notch patched): SIGNOFF PASS, the project's checks
   and views, and release 1.0.
+* ``r15_power_estimate.rst`` covers the power estimate on r15's clock-tree and final
+  databases, beside the sign-off figure: 73.17 and 73.61 mW against 73.05 mW.
 
 The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.
 The sign-off verdicts, the worst path of each mode and corner, and the clock and

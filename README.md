@@ -154,6 +154,10 @@ at most 20 ps apart); the integration notes describe them. Stages can be run alo
 `make global_route`, `make detail_route`, `make route_eco` (the ECO on the routed
 database: electrical repair, named reroutes and metal patches, then a connectivity
 check), `make finish`, `make gds`, `make checks`, `make picture-routed`.
+`make power-estimate` estimates the workload power of the clock-tree database
+(`ESTIMATE_DB` names another) from a gate-level run of the workload, at the typical
+corner with placement parasitics, into `build/flow/reports/power_estimate.txt`; it takes
+about 15 minutes on 4 threads.
 Results go to `build/flow/`. The settings are in `flow/config.mk` (every stage),
 `flow/route.mk` (repair on the global route) and `flow/eco.mk` (the ECO), so that a
 change in the last two reruns only routing or only the ECO.
