@@ -1,0 +1,130 @@
+.. ============================================================================
+.. r16_clock_gating.rst  Clock gating by function, runs r16 and r17
+.. ============================================================================
+
+==================================================
+Runs r16 and r17: Clock Gating by Function
+==================================================
+
+1 Cause
+=======
+
+Release 1.0 (run r15) drew 73.05 mW on the sustained workload at the typical corner.
+The sign-off instance table (``excerpts/r15_power_breakdown.txt``) put 33.2 mW in the
+6,571 scan flops, 31.5 mW of it internal and mostly at their clock pins, and 21.0 mW in
+the clock-tree buffers. The register groups of the release RTL
+(``excerpts/r15_register_groups.txt``) showed that 18 groups with 2,345 flops load on
+fewer than 10% of the edges, among them the register file, the time stampers' held
+values and the loop filter's integrator, and that every resampler level takes new data
+on 16 of 23 edges. So about three quarters of the power was clock power spent on
+registers that did not load.
+
+2 Change
+========
+
+Each register group with a common load enable now runs on a clock of its own behind
+an ``sae_clock_gate`` (commit dec26b2, the plan's section 9.4). That gives 88 gates,
+copied per stripe to 109 cells. Where the gate's enable is the group's exact load
+condition, the load multiplexers are gone. Each resampler level's gate follows the set
+strobe through the pipeline, two edges a set. The lane datapath gate folds into those
+enables. The gates' test enable is ``scan_en``.
+
+The flow hangs each stripe's gates on feed buffers of eight gates each, since a tap
+may not drive them directly under the fanout limit of 8. The tree builder takes
+``sg13g2_buf_2`` and ``sg13g2_buf_4`` in place of ``sg13g2_buf_4`` and ``sg13g2_buf_8``
+(commit 0d18e58). The outline is release 1.0's, held by ``DIE_AREA`` and ``CORE_AREA``
+(commit 8bf0d99).
+
+3 Run r16
+=========
+
+Run r16 took the gated RTL from synthesis to GDS (``make gds``, 8 threads). Synthesis
+gave 55,241 cells against release 1.0's 58,520, since the load multiplexers went. At the
+tree stage every group of ``core_clk`` lay between 2.03 and 2.18 ns of mean arrival at
+the slow corner on the flow's estimate. The tree has 2,081 buffers (1,438 in r15) and
+187 hold buffers in ``func`` mode (215). Global routing ended with no overflow and
++0.033 ns of setup on its estimate (+0.182 in r15). The detailed route had 0 violations.
+
+The whole sign-off command ran on the result (``signoff run``, own ``--out``,
+``-j 8``). Its verdicts are in ``excerpts/r16_signoff.txt``:
+
+.. code-block:: text
+
+   PASS  power        8 of 8 items passed, 761 s
+   FAIL  slack        37 of 39 items passed, 326 s
+           fail hold/func/fast_1p32V_m40C: -0.001473 ns (at least 0), u_lane2/u_rx/beam0_hold[13]$_DFF_N_/Q to u_lane2/u_ring_wr/write_data[13]$_DFF_N_/D; 1 of 13568 endpoints miss, by 0.001473 ns in all
+   SIGNOFF FAIL platte_sae (not signed off): 28 passed; failed: slack, rebuilt, record; not applicable: frozen, levels, faults
+
+The power is 51.12 mW, 30% below release 1.0's. ``rebuilt`` failed because the
+committed views were still release 1.0's, and ``record`` because the figures moved.
+Two timing figures missed their targets:
+
+- hold at the fast corner, -0.0015 ns on one lane 2 path of the lane domain, which the
+  gating did not touch;
+- setup in ``shift`` mode, +0.139 ns against the 0.2 ns target, on ``core_rst_n``
+  through the reset synchronizer's test bypass to a register file flop. The reset
+  tree that ``repair_design`` built took 4.4 ns through five levels of
+  ``sg13g2_buf_1`` (+0.410 ns in r15).
+
+Setup in ``func`` mode was +0.298 ns at the slow corner. The clock report on the
+sign-off parasitics passed at both corners. ``core_clk`` insertion is 2.304 ns and the
+skew of both clocks 0.461 ns at the slow corner (1.993 and 0.380 in r15), and
+``axi_clk`` is +0.053 ns from ``core_clk``'s mean (+0.048 fast).
+
+The clock-tree estimate (``make power-estimate`` on r16's ``cts.odb``, 4 threads,
+1,094 s) came before the routing decision's record and stands beside the sign-off
+figure here. Its workload run on the netlist passed, with 2.875 cycles per set and a
+steering latency of 5, and it annotated all 204,205 pins, the 11,821 clock pins among
+them, so the gated clock nets carry their simulated activity (design review, finding
+P4). The figures are in mW.
+
+================  ==========================  ============
+Group             r16 tree stage, estimate    r16 sign-off
+================  ==========================  ============
+Sequential        18.73                       18.45
+Combinational     8.95                        9.26
+Clock             15.64                       15.56
+Macro             7.84                        7.85
+Total             51.16                       51.12
+================  ==========================  ============
+
+The estimate lies 0.04 mW above sign-off. Routing repair and the ECO add logic cells,
+which raises the combinational figure, and the extracted parasitics of the clock nets
+lie a little below the placement estimate, which lowers the clock and sequential ones.
+On release 1.0 the same tool gave 73.17 mW at the tree stage against sign-off's 73.05
+(``r15_power_estimate.rst``).
+
+4 Power before and after
+========================
+
+The following table compares the sign-off instance tables of r15 and r16 by cell group
+and by unit, from ``make power-breakdown`` (``excerpts/r15_power_breakdown.txt`` and
+``excerpts/r16_power_breakdown.txt``), in mW.
+
+=====================================  =======  =======
+Group or unit                          r15      r16
+=====================================  =======  =======
+Scan flip-flops                        33.21    18.45
+Clock-tree buffers and inverters       21.00    15.11
+Clock gates                            0.05     0.45
+SRAM macros                            7.85     7.85
+Logic                                  10.95    9.26
+Total                                  73.05    51.12
+Farrow resamplers                      18.08    14.60
+Ring read side                         7.61     5.82
+Time stampers                          6.45     1.29
+Register file                          4.66     0.26
+DPLLs                                  3.04     1.95
+=====================================  =======  =======
+
+The resamplers stay the largest unit, since each level still loads on 16 of 23 edges.
+
+The SRAM enables were read against the register groups of the workload
+(``excerpts/r15_register_groups.txt``). The read address rows and both banks' read
+enables load on 34.7% of the core edges, a set's issue edge or a reload's, and the tap
+window's words load on the same share, so the data of every read is taken. The write
+enable of a bank is the written word's own (``word_valid`` with the bank's parity). No
+enable was wider than its data's use, so none was narrowed. When the phase advances by
+one sample, one of a set's two words is a copy of one that the window already holds;
+reading only the new bank then would need a change of the window's sources, which this
+work did not make.
