@@ -167,7 +167,7 @@ $(FLOW_BUILD)/route_eco.stamp: INPUTS = $(FLOW_BUILD)/detail_route.odb flow/scri
                                         flow/scripts/route_eco.tcl flow/scripts/route_eco_route.tcl \
                                         flow/scripts/route_eco_check.tcl flow/scripts/route_check.tcl \
                                         flow/scripts/clock_guides.tcl flow/eco.mk $(ROUTE_SETUP)
-$(FLOW_BUILD)/route_eco.stamp: SETTINGS = $(ECO_CAP_SCALE) $(ECO_HOLD_MARGIN) $(ECO_HOLD_SCALE) $(ECO_HOLD_CELL) $(ECO_HOLD_SETUP_ROOM) $(ECO_REACH) $(ECO_BUF) $(ECO_REROUTE_NETS) $(ECO_PATCHES) $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS) \
+$(FLOW_BUILD)/route_eco.stamp: SETTINGS = $(ECO_CAP_SCALE) $(ECO_SETUP_MARGIN) $(ECO_SETUP_SCALE) $(ECO_HOLD_MARGIN) $(ECO_HOLD_SCALE) $(ECO_HOLD_CELL) $(ECO_HOLD_SETUP_ROOM) $(ECO_REACH) $(ECO_BUF) $(ECO_REROUTE_NETS) $(ECO_PATCHES) $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS) \
                                        $(ANTENNA_DIODE) $(ANTENNA_ITERATIONS) $(ANTENNA_RATIO_MARGIN) $(ANTENNA_ROUTE_ROUNDS)
 $(FLOW_BUILD)/route_eco.stamp: $(FLOW_BUILD)/detail_route.odb FORCE
 	$(stamp)

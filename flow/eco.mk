@@ -16,6 +16,13 @@ export ECO_HOLD_SCALE      ?= 0.88
 export ECO_HOLD_CELL       ?= sg13g2_dlygate4sd1_1
 export ECO_HOLD_SETUP_ROOM ?= 1.0
 
+# Setup endpoints below ECO_SETUP_MARGIN (ns) at the slow corner, with the
+# capacitance at sign-off's maximum-RC scale, have the slowest stage of their
+# worst path split as for an electrical miss. The margin is the 0.2 ns target
+# on setup, with 0.05 ns for the gap between this extraction and sign-off's.
+export ECO_SETUP_MARGIN ?= 0.25
+export ECO_SETUP_SCALE  ?= 1.12
+
 # Loads of a net with a miss that lie farther (um) from its driver move to
 # a buffer placed at the driver
 export ECO_REACH ?= 100.0

@@ -51,6 +51,64 @@ foreach {pin slack} $holds {
 }
 close $hold_list
 
+# ----------------------------------------------------------------------------
+# Setup misses at the slow corner
+# ----------------------------------------------------------------------------
+# At sign-off's maximum-RC scale, each endpoint below ECO_SETUP_MARGIN names
+# the slowest stage of its worst path whose driver reaches a load beyond
+# ECO_REACH. Those drivers join the misses, so that route_eco.tcl gives the
+# far loads a buffer at the driver, as for an electrical miss.
+extract_scaled $::env(ECO_SETUP_SCALE) $build/route_eco_setup.spef
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set reach [expr {$::env(ECO_REACH) * $dbu}]
+set setup_drivers {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $::env(ECO_SETUP_MARGIN) \
+        -group_path_count 100 -endpoint_path_count 1] {
+    set slowest ""
+    set slowest_delay 0.0
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output" && [get_cells -quiet -of_objects $pin] ne ""} {
+            set delay [expr {$arrival - $previous}]
+            set driver [sta::sta_to_db_pin $pin]
+            if {$driver eq "NULL" || [$driver getNet] eq "NULL"} {
+                set previous $arrival
+                continue
+            }
+            set box [$driver getBBox]
+            set far 0
+            foreach load [[$driver getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set other [$load getBBox]
+                if {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin]) > $reach} { set far 1 }
+            }
+            if {$far && $delay > $slowest_delay} {
+                set slowest [get_full_name $pin]
+                set slowest_delay $delay
+            }
+        }
+        set previous $arrival
+    }
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {$slowest eq ""} {
+        puts [format "setup miss at %s, %.4f ns: no stage reaches a load beyond %.0f um" \
+            $endpoint [get_property $path slack] $::env(ECO_REACH)]
+        continue
+    }
+    puts [format "setup miss at %s, %.4f ns: %s, %.3f ns, is split" $endpoint [get_property $path slack] $slowest $slowest_delay]
+    lappend setup_drivers $slowest
+}
+set setup_drivers [lsort -unique $setup_drivers]
+set list [open $build/route_eco_misses.txt a]
+puts $list [format "# %d drivers on setup paths below %.3f ns at %.2f times the extracted capacitance" \
+    [llength $setup_drivers] $::env(ECO_SETUP_MARGIN) $::env(ECO_SETUP_SCALE)]
+foreach pin $setup_drivers { puts $list $pin }
+close $list
+extract_scaled 1.0 $build/route_eco_nominal.spef
+
 # Drivers whose parasitics miss a load on the routed database, the baseline
 # against which route_eco_check.tcl judges the ECO's result
 source flow/scripts/route_check.tcl
