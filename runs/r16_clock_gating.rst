@@ -128,3 +128,54 @@ enable was wider than its data's use, so none was narrowed. When the phase advan
 one sample, one of a set's two words is a copy of one that the window already holds;
 reading only the new bank then would need a change of the window's sources, which this
 work did not make.
+
+5 Run r17
+=========
+
+Run r17 reran the flow from the clock-tree stage with two fixes of r16's misses.
+
+- ``cts_shift.tcl`` sizes the core reset tree's buffers up to ``sg13g2_buf_4`` before
+  its repair (417 of them, commit bba989c).
+- The ECO stage delays every hold endpoint under 0.02 ns at the fast corner, on the
+  extraction at sign-off's minimum-RC scale, with an ``sg13g2_dlygate4sd1_1`` ahead of
+  it where its setup slack leaves room. It found 39, the worst r16's lane 2 path at
+  +0.0059 ns on this extraction.
+
+Sign-off timing on the result (``signoff run --only slack,electrical,clocks``) passed,
+with hold +0.037 ns at the fast corner and ``shift`` setup +1.050 ns. The placement had
+moved with the reset tree, though, and ``func`` setup fell to +0.019 ns on ``axi_rst_n``
+to ``s_axi_arready``. That path has 2.87 ns between its 7.0 ns input and output budgets,
+and the ``sg13g2_nor4_2`` of the AXI ready gate took 0.733 ns to drive a 60 fF wire:
+
+.. code-block:: text
+
+   1   60.4860    0.8534    0.7344   10.8191 ^ u_axi_slave/_270_/Y (sg13g2_nor4_2)
+   1   81.6920    0.1794    0.5339   11.3530 ^ wire12008/X (sg13g2_buf_4)
+                                        0.0190   slack (MET)
+
+The ECO stage now also takes every endpoint under 0.25 ns of setup at the slow corner,
+on sign-off's maximum-RC scale, and splits the slowest stage of its worst path whose
+driver reaches a load beyond 100 um, as it does for an electrical miss (commit dc3f782):
+
+.. code-block:: text
+
+   setup miss at s_axi_arready, 0.0191 ns: u_axi_slave/_270_/Y, 0.733 ns, is split
+   setup miss at s_axi_awready, 0.2111 ns: u_axi_slave/_267_/Y, 0.609 ns, is split
+   setup miss at s_axi_wready, 0.2133 ns: u_axi_slave/_267_/Y, 0.609 ns, is split
+   setup miss at u_lane0/u_dpll/integrator_high$_DFFE_PN0P_/D, 0.2008 ns: u_lane0/u_dpll/fanout10079/X, 0.293 ns, is split
+   setup miss at u_lane0/u_dpll/integral_raw[24]$_DFFE_PN0P_/D, 0.2152 ns: u_lane0/u_dpll/fanout10079/X, 0.293 ns, is split
+   3 nets split
+   39 hold misses delayed
+   0 drivers miss a load that they reached before the ECO
+
+The ECO's routing ended with 0 violations. Sign-off timing on the result gave the
+following worst slacks (ns).
+
+=======  ============  ============  ============  ============
+Mode     Setup, slow   Setup, fast   Hold, slow    Hold, fast
+=======  ============  ============  ============  ============
+func     +0.314        +1.927        +0.132        +0.037
+shift    +1.050        +2.119        +0.132        +0.037
+=======  ============  ============  ============  ============
+
+The whole sign-off of this database is the release run of section 6.
