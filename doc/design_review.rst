@@ -331,7 +331,7 @@ Its five findings follow.
        word loads, and each word keeps its own load enable.
      - ``+test=exact`` and ``+test=ring`` on the RTL (``bench``) and on the netlists
        (``gatesim``)
-     - open
+     - closed, run r16 (``bench`` 19 of 19, ``gatesim`` 22 of 22)
    * - P2
      - A gate that moves a load on the pair path by an edge makes the steering latency 6,
        which the testbench rejects, since the interface specification fixes the edges.
@@ -339,7 +339,7 @@ Its five findings follow.
      - Every gate on the pair path opens at exactly the edge at which its group loaded
        before.
      - ``FIGURE steer_cycles 5`` in ``+test=workload``
-     - open
+     - closed, run r16 (steering latency 5)
    * - P3
      - The library's fanout limit of 8 holds on clock nets, and the tree builder does not
        buffer the tap nets, so a tap cannot drive the new gates directly. Gates also add
@@ -349,7 +349,8 @@ Its five findings follow.
        The tree takes smaller buffers, and the pads and hold cells are counted in the
        estimate.
      - sign-off ``electrical`` check, the clock report
-     - open
+     - closed, runs r16 and r17 (``electrical`` 19 of 19; r16's clock report: skew
+       0.461 ns, ``axi_clk`` +0.053 ns from ``core_clk``'s mean)
    * - P4
      - Activity from the RTL alone leaves the gated clock nets of a clock-tree netlist
        unannotated, so the timer clocks every register behind a gate at the full rate,
@@ -358,7 +359,7 @@ Its five findings follow.
      - The estimate at the clock-tree stage takes its activity from a simulation of the
        workload on that stage's netlist, with at least 95% of the pins annotated.
      - the estimate and the sign-off figure side by side in the runs table
-     - open
+     - closed, run r16 (51.16 mW estimated at the tree, 51.12 mW at sign-off)
    * - P5
      - The floorplan sized the core at 52% utilization of the synthesized netlist, so a
        resynthesis with gates would have moved the die, the macros, the pins, the spines
@@ -367,4 +368,4 @@ Its five findings follow.
      - Release 1.0's die and core are fixed figures, and the floorplan check holds the
        die and every pin against the committed abstract.
      - ``check-abstract-fails`` (a moved ``lane_clk1`` pin) and the floorplan check in CI
-     - open
+     - closed, run r17 (its LEF abstract equals release 1.0's)

@@ -237,6 +237,28 @@ digits of its SHA-256 up to r04, and the commit of the RTL from r05 on.
      - 0.047
      - 0
      - 189a49d
+   * - r16
+     - sign-off
+     - 2
+     - 63,437
+     - 985,470
+     - 56.5%
+     - 0.298 func, 0.139 shift (sign-off)
+     - 0.000
+     - -0.0015
+     - 0
+     - dec26b2
+   * - r17
+     - ECO, sign-off timing and power
+     - 2
+     - 63,508
+     - 988,917
+     - 56.5%
+     - 0.314 func, 1.050 shift (sign-off)
+     - 0.000
+     - 0.037
+     - 0
+     - dec26b2
 
 2 Records
 =========
@@ -274,6 +296,9 @@ Each run that decided something has a record beside this table.
   and views, and release 1.0.
 * ``r15_power_estimate.rst`` covers the power estimate on r15's clock-tree and final
   databases, beside the sign-off figure: 73.17 and 73.61 mW against 73.05 mW.
+* ``r16_clock_gating.rst`` covers r16 and r17, the RTL with clock gates by function:
+  51.12 mW at sign-off against release 1.0's 73.05 mW, the estimate at the tree stage
+  beside it, and the reset tree and ECO fixes of r16's two timing misses.
 
 The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.
 The sign-off verdicts, the worst path of each mode and corner, and the clock and

@@ -16,95 +16,74 @@ them), drawn by `flow/scripts/picture_routed.py`.
 
 ## Status
 
-**Release 1.0 is commit c82d2f5**. Run r15 took the frozen RTL (commit 189a49d)
-through the whole flow to GDS, and `make signoff` then ended **SIGNOFF PASS**
-(29 checks passed; `frozen`, `rebuilt`, `levels`, `faults` and `record` not applicable).
-The project's own checks and the hand-off views passed too. `signoff run --release` on
-the same database also gave **SIGNOFF PASS**, with 30 checks passed and the record
-check among them. The block is signed off; the open items below remain.
+**Release 1.0 is commit c82d2f5** (run r15, 73.05 mW on the workload). Release 1.1
+lowers that power by clock gating by function, with the same outline, pins and
+targets. Its RTL is commit dec26b2, and run r17 took it through the whole flow to
+GDS at commit dc3f782. On r17's database the sign-off checks that were run passed
+(timing, electrical, clocks and power), as did every project check and the hand-off
+views, whose committed copies (`views/`) now come from r17. Release 1.1 is not yet
+released: its whole `make signoff` from a clean checkout with an empty build folder,
+and `signoff run --release` on that database, were still running when these figures
+were committed.
 
-The database of r15 was built in one build folder that started empty on this build
-machine, by successive `make` calls from committed files, each stage rerun where the
-content of its inputs changed (runs r11 to r15). A clean checkout of the release commit
-c82d2f5, with an empty build folder, then ran `make gds` (37.8 minutes on 8 threads) and
-`make signoff` (12 threads). It gave **SIGNOFF PASS** (28 passed; `lock` not applicable
-there, since that copy lies outside the project's folder), and wrote figures equal to
-those of `runs/signoff.csv`. Its project checks and views were still running when these
-figures were committed, so r15's stand for them.
+Run r16 took the gated RTL through the flow first and gave 51.12 mW at sign-off, but
+missed hold at the fast corner by 1.5 ps and the setup target in shift mode
+(`runs/r16_clock_gating.rst`). Run r17 fixed both at their causes: the core reset
+tree is sized up before the shift-mode repair, and the ECO stage now delays the last
+hold misses and splits the slowest stage of any setup path under 0.25 ns.
 
-The flow and sign-off of r15 ran at commit e2889b3, and the figures below come from
-run r15 unless another run is named. The way there is recorded in
-`runs/r11_eco_connectivity.rst`, `runs/r12_held_spines.rst`, `runs/r13_wire_length.rst`
-and `runs/r14_notch_patch.rst`. Those runs, in short:
+The die is 1,650.40 um wide and 2,455.61 um tall, 4,052,729 um2, release 1.0's. The
+flow holds this die and core as fixed figures, and the floorplan check holds the die
+and every pin to the committed abstract, so the change of cell area moved no macro or
+pin. The floorplan utilization of the gated netlist is 51.4%, reported against the
+planned 52%.
 
-- the ECO stage got a connectivity check and stopped writing open clock nets (r11);
-- the clock trunks and spines keep their wiring in the ECO (r12);
-- the global-route repair cuts wires over 500 um, so the ECO had no pin to repair (r13);
-- one Metal2 notch that the router does not see was patched (r14, r15).
+The table gives each target of the specification against the measured result of r17,
+with release 1.0's (r15) beside it. Insertion and skew are measured from the port at
+each corner's delays, without the OCV derate, by the project's clock and capture
+reports on sign-off's extraction.
 
-The die of the frozen RTL is 1,650.40 um wide and 2,455.61 um tall, 4,052,729 um2, at
-52.1% floorplan utilization, within the specification's goal of 4,070,000 um2. The flow
-holds this die and core as fixed figures, so a later change of cell area moves no macro or
-pin. Later RTL changes need a reason from a report, a review or a failing test, named in
-their commit.
+| Target | Specification | Release 1.1 (r17) | Release 1.0 (r15) | State |
+|---|---|---|---|---|
+| Power, workload at the typical corner | at most 55.0 mW for release 1.1 | 51.09 mW | 73.05 mW | met |
+| Throughput | 2.875 core cycles per set | 2.875 | 2.875 | met |
+| Steering latency | at most 6 core cycles (the bench requires 5) | 5 | 5 | met |
+| Synthesized cells | about 32,000 (estimate); sign-off holds 64,000 | 55,233, 63,508 in the final layout | 58,512, 65,856 | over the estimate |
+| Outline | die at most 4,070,000 um2, release 1.0's die and pins | 1,650.40 x 2,455.61 um, pins equal | same | met |
+| Utilization | at most 60% final | 56.51% | 56.34% | met |
+| Setup, slow corner, OCV | at least +0.2 ns in each mode | +0.314 ns func, +1.050 ns shift | +0.464, +0.410 | met |
+| Hold, slow and fast, both modes | positive | +0.132 ns slow, +0.037 ns fast | +0.250, +0.047 | met |
+| core_clk and axi_clk insertion | at most 2.7 ns | 2.341 ns slow, 0.979 ns fast | 1.993, 0.875 | met |
+| core_clk and axi_clk skew | at most 0.6 ns | 0.531 ns slow, 0.225 ns fast | 0.380, 0.173 | met |
+| axi_clk against core_clk mean (design review R8) | within 0.1 ns | -0.013 ns slow, -0.008 ns fast | -0.017, -0.019 | met |
+| Lane capture skew | at most 0.5 ns | 0.145 ns (slow, lane 2) | 0.115 | met |
+| Lane data spread | at most 0.5 ns | 0.227 ns (slow, lane 0) | 0.245 | met |
+| Lane insertion | at most 2.7 ns | 1.400 ns (slow, lane 3) | 1.443 | met |
+| Lane edge slack, both edges, both corners | positive | setup +3.082 ns, hold +3.511 ns | +3.042, +3.535 | met |
+| Clock pin slew (sign-off `clocks`) | at most 150 ps typical | every pin within | every pin within | met |
+| Pin loads and slews (sign-off `electrical`) | within each pin's limit | every pin within | every pin within | met |
+| Routing, DRC, LVS, IR drop | clean, at most 3% | passed in r16; r17 in the release run | 0 markers, LVS clean, 0.039% | r16 met |
+| Mutants | 85% and 70% caught | 30 of 30, 19 of 20 (r16) | 30 of 30, 19 of 20 | met |
+| Coverage | 90% lines and branches | 99.33%, 98.90% (r16) | 99.33%, 98.97% | met |
 
-The table gives each target of the specification against the measured result.
-Insertion and skew are measured from the port at each corner's delays, without the
-OCV derate, by the project's clock and capture reports on the sign-off parasitics.
-
-| Target | Specification | Measured | State |
-|---|---|---|---|
-| Throughput | 2.875 core cycles per set | 2.875 (r15) | met |
-| Steering latency | at most 6 core cycles | 5 (r15) | met |
-| Synthesized cells | about 32,000 (estimate); sign-off holds 1.5 x 64,000 | 58,512 synthesized, 65,856 in the final layout (r15) | over the estimate |
-| Outline | die at most 4,070,000 um2 at 52% | 1,650.40 x 2,455.61 um, 4,052,729 um2, 52.1% | met |
-| Utilization | at most 60% final | 56.34% (r15) | met |
-| Setup, slow corner, OCV, both modes | positive | +0.464 ns func, +0.410 ns shift (r15) | met |
-| Hold, slow and fast, both modes | positive | +0.250 ns slow, +0.047 ns fast (r15) | met |
-| core_clk and axi_clk insertion | at most 2.7 ns | 1.993 ns slow, 0.875 ns fast (r15) | met |
-| core_clk and axi_clk skew | at most 0.6 ns | 0.380 ns slow, 0.173 ns fast (r15) | met |
-| axi_clk against core_clk mean (design review R8) | within 0.1 ns | -0.017 ns slow, -0.019 ns fast (r15) | met |
-| Lane capture skew | at most 0.5 ns | 0.115 ns (slow, lane 2) (r15) | met |
-| Lane data spread | at most 0.5 ns | 0.245 ns (slow, lane 0) (r15) | met |
-| Lane insertion | at most 2.7 ns | 1.443 ns (slow, lane 3) (r15) | met |
-| Lane edge slack, both edges, both corners | positive | setup +3.042 ns, hold +3.535 ns (r15) | met |
-| Clock pin slew (sign-off `clocks`) | at most 150 ps typical | every pin within, worst 107.7 ps (r15) | met |
-| Pin loads and slews (sign-off `electrical`) | within each pin's limit | every pin within; worst slew 0.3967 ns of 0.5952 (r15) | met |
-| Routing, LVS, parasitics | no open, no short | 0 router violations, LVS clean, every loaded net extracted (r15) | met |
-| DRC | clean | 0 markers over 862 rules (r15); density not checked | met, density open |
-| Static IR drop | at most 3% per rail | 0.039% on VSS, 0.037% on VDD (r15) | met |
-| Mutants | 85% and 70% caught | 30 of 30, 19 of 20 (r15) | met |
-| Coverage | 90% lines and branches | 99.33%, 98.97% (r15) | met |
-| Power, workload at the typical corner | none given | 73.05 mW (r15) | shown |
-
-Corrected since run r10, at their causes:
-
-- The ECO stage left a clock pad net open (r10) while its router counted no violation.
-  The stage now ends with a connectivity check of its own, in a session of its own. It
-  reads the extraction back as SPEF and stops on any driver that misses a load it
-  reached before the ECO. It also routes the pad nets that carry the trunk's
-  non-default rule from nothing, and keeps the wiring of the trunks and spines, since
-  routed afresh they moved `axi_clk` 0.159 ns behind `core_clk` (r11). With no pin to
-  repair, it passes the routed database on untouched.
-- The ECO found long wires that the global-route estimate read short (r11). Repair on
-  the global route now also cuts wires over 500 um (`flow/route.mk`), and in r13 the ECO
-  found no pin over a limit at 1.23 times the extracted capacitance.
-- The detailed-route stage's slack table now reads its extraction through SPEF, and
-  lists electrical misses and drivers whose parasitics miss a load.
-- One Metal2 notch inside a net (0.2099 um against 0.21, run r13), which the router does
-  not count, is filled by a metal patch of the ECO stage (`ECO_PATCHES` in
-  `flow/eco.mk`). A reroute of that net instead (r14) broke the `axi_clk` spine beside it,
-  and the stage's connectivity check stopped it.
+The power of r17 by cell group is that of r16 within 0.03 mW. In r16 the scan flops
+fell from 33.21 to 18.45 mW, the clock-tree buffers from 21.00 to 15.11 mW, the time
+stampers from 6.45 to 1.29 mW and the register file from 4.66 to 0.26 mW
+(`runs/excerpts/r16_power_breakdown.txt`). The estimate at the clock-tree stage, from
+a gate-level run of the workload on that stage's netlist, was 51.16 mW, against 51.12
+at sign-off.
 
 Open items and known weaknesses:
 
-- One mutant survives, and the mutants check passes its bars with it: the capture enable
-  of the held marker address in `sae_timestamp`, inverted, which no output can see, since
-  the lane holds the address from the request toggle until the acknowledge returns and
-  the core reads it only on the edge after the capture. The proof needs that handshake
-  across two clocks and does not finish.
+- Release 1.1's clean-checkout `make signoff` and release run were not finished when
+  this was committed, so DRC, LVS, IR drop and the record of r17 are not yet shown on
+  r17's own database (they passed on r16's).
+- One mutant survives, and the mutants check passes its bars with it: the integrator's
+  hold at KI = 31 in `sae_dpll`, forced to load, which changes the integrator by at most
+  one step a pair, too little for the bench to see. The bench is locked and was not
+  changed. Release 1.0's survivor (the held marker's capture enable) is no longer drawn.
 - DRC does not check density, because the flow adds no metal fill yet.
-- OpenROAD's own extraction loses the nodes of the 34 clock nets that share their name
+- OpenROAD's own extraction loses the nodes of the 51 clock nets that share their name
   with their buffer (the SPEF reader takes them for pins, STA-1652), so the flow's slack
   tables after routing time those nets without their wires, and the ECO's connectivity
   check judges only drivers that are not in that baseline. The final database
@@ -112,9 +91,12 @@ Open items and known weaknesses:
 - The ECO stage cannot route a net beside the clock spines without disturbing them
   (r14). Holding them would take special nets in a session read from DEF, which the
   stage does not do; its connectivity check stops such a result.
-- The synthesized cell count is 1.8 times the specification's estimate (58,512 against
-  about 32,000) at the smallest accepted Farrow order. The 40-bit phase datapaths of the time stamper and loop filter
-  and the register file's timestamps set most of it.
+- The SRAM read ports read both banks at each set, although one word often repeats a
+  word that the tap window holds; reading only the new bank would change the window's
+  sources, which release 1.1 does not do.
+- The synthesized cell count is 1.7 times the specification's estimate (55,233 against
+  about 32,000) at the smallest accepted Farrow order. The 40-bit phase datapaths of
+  the time stamper and loop filter and the register file's timestamps set most of it.
 
 ## Using it
 
