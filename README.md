@@ -11,7 +11,7 @@ AXI4-Lite register file holds gains, offsets, timestamps and lock status.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed GDS of run r15 (macros in blue, Metal2 to TopMetal1 over
+The picture is the routed GDS of run r17 (macros in blue, Metal2 to TopMetal1 over
 them), drawn by `flow/scripts/picture_routed.py`.
 
 ## Status
@@ -51,7 +51,7 @@ reports on sign-off's extraction.
 | Synthesized cells | about 32,000 (estimate); sign-off holds 64,000 | 55,233, 63,508 in the final layout | 58,512, 65,856 | over the estimate |
 | Outline | die at most 4,070,000 um2, release 1.0's die and pins | 1,650.40 x 2,455.61 um, pins equal | same | met |
 | Utilization | at most 60% final | 56.51% | 56.34% | met |
-| Setup, slow corner, OCV | at least +0.2 ns in each mode | +0.314 ns func, +1.050 ns shift | +0.464, +0.410 | met |
+| Setup, slow corner, OCV | positive; at least +0.2 ns in each mode for release 1.1 | +0.314 ns func, +1.050 ns shift | +0.464, +0.410 | met |
 | Hold, slow and fast, both modes | positive | +0.132 ns slow, +0.037 ns fast | +0.250, +0.047 | met |
 | core_clk and axi_clk insertion | at most 2.7 ns | 2.341 ns slow, 0.979 ns fast | 1.993, 0.875 | met |
 | core_clk and axi_clk skew | at most 0.6 ns | 0.531 ns slow, 0.225 ns fast | 0.380, 0.173 | met |
