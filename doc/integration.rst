@@ -27,7 +27,7 @@ the LEF abstract ``platte_sae.lef``, the Liberty models ``platte_sae_slow.lib`` 
 ``platte_sae_fast.lib``, and the constraints of each mode in one file,
 ``platte_sae_func.sdc`` and ``platte_sae_shift.sdc``. The sign-off run holds each
 committed view equal to the one just built, with Liberty figures within 1% or 0.5 ps.
-The committed views are those of release 1.0, and ``make views-update`` replaces them with
+The committed views are those of run r17 (release 1.1), and ``make views-update`` replaces them with
 the views just built when the design changes.
 The GDS (``platte_sae.gds``), the netlist (``platte_sae.v``) and the SPEF files
 (``platte_sae_slow.spef`` and ``platte_sae_fast.spef``) are not committed. They come from
@@ -46,26 +46,26 @@ signal pin of the abstract without its label in the GDS.
 ``make views`` also times both models against the routed netlist with the sign-off
 parasitics, port by port, and fails where an arc differs by more than 20 ps. The table
 below gives, for each interface, the largest setup, hold and maximum clock-to-output and
-the smallest minimum clock-to-output over its ports, from the views of run r15 (1,546
+the smallest minimum clock-to-output over its ports, from the views of run r17 (1,546
 arcs, all within 20 ps). The model and block columns are each taken on their own.
 Times are in ns from the clock's edge at its pin, without derates, with inputs at their
 drivers' slews and outputs at 10 fF. The full table is written to
-``build/views/port_timing.txt``, and the copy of run r15 is in the project's run records
-(``runs/excerpts/r15_port_timing.txt``).
+``build/views/port_timing.txt``, and the copy of run r17 is in the project's run records
+(``runs/excerpts/r17_port_timing.txt``).
 
 ================  ======================  =================  =================
 Interface         Arc                     Model, slow/fast   Block, slow/fast
 ================  ======================  =================  =================
-Lane inputs       setup, worst lane       0.207 / 0.047      0.212 / 0.045
-Lane inputs       hold, worst lane        0.282 / 0.130      0.283 / 0.137
-AXI write inputs  setup                   1.867 / 0.602      1.866 / 0.602
-AXI write inputs  hold                    0.873 / 0.398      0.874 / 0.399
-AXI read inputs   setup                   1.117 / 0.325      1.116 / 0.325
-AXI read inputs   hold                    0.584 / 0.297      0.585 / 0.297
-AXI outputs       clock to output, max    3.966 / 1.581      3.967 / 1.582
-AXI outputs       clock to output, min    2.885 / 1.214      2.886 / 1.214
-``out_data``      clock to output, max    3.305 / 1.365      3.306 / 1.365
-``out_data``      clock to output, min    2.455 / 1.046      2.456 / 1.046
+Lane inputs       setup, worst lane       0.175 / 0.039      0.174 / 0.036
+Lane inputs       hold, worst lane        0.309 / 0.149      0.312 / 0.152
+AXI write inputs  setup                   1.250 / 0.372      1.249 / 0.371
+AXI write inputs  hold                    0.918 / 0.425      0.918 / 0.425
+AXI read inputs   setup                   0.890 / 0.218      0.889 / 0.218
+AXI read inputs   hold                    0.735 / 0.345      0.736 / 0.345
+AXI outputs       clock to output, max    3.989 / 1.637      3.990 / 1.638
+AXI outputs       clock to output, min    3.131 / 1.309      3.132 / 1.309
+``out_data``      clock to output, max    3.407 / 1.389      3.408 / 1.390
+``out_data``      clock to output, min    2.541 / 1.073      2.542 / 1.074
 ================  ======================  =================  =================
 
 ======================  ==========================================================================
@@ -236,9 +236,9 @@ raises the block's drop. The drops of the chip and the block add, so the chip mu
 its own drop from the pads to the crossings within its own share and leave the block its
 3%.
 
-With these feed points, 648 on each net, run r15 gives a static drop of 0.039% on ``VSS``
-and 0.037% on ``VDD`` at the 73.05 mW of the sustained workload (run r08: 0.039% and
-0.036% at 72.59 mW). Both figures are
+With these feed points, 648 on each net, run r16 gives a static drop of at most 0.040%
+at the 51.12 mW of the sustained workload with clock gating (run r15: 0.039% on ``VSS``
+and 0.037% on ``VDD`` at 73.05 mW). The figures are
 estimates, because the power is taken at the typical corner alone and the SRAMs enter
 only through their Liberty power tables and LEF abstracts.
 
@@ -298,9 +298,10 @@ handshake allows. STEER gives the last and the largest steering latency.
 9 Open items
 ============
 
-The block is signed off: run r15, the last whole sign-off run on the frozen RTL, ended
-SIGNOFF PASS, and ``signoff run --release`` passed on the same database (release 1.0).
-The items below remain open.
+Release 1.0 is signed off: run r15 ended SIGNOFF PASS, and ``signoff run --release``
+passed on the same database. Release 1.1 adds clock gating by function (run r17). Its
+whole sign-off from a clean checkout decides its release, and the README states it. The
+items below remain open.
 
 =================================  =======================================================================
 Item                               State
