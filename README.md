@@ -19,12 +19,12 @@ them), drawn by `flow/scripts/picture_routed.py`.
 **Release 1.0 is commit c82d2f5** (run r15, 73.05 mW on the workload). Release 1.1
 lowers that power by clock gating by function, with the same outline, pins and
 targets. Its RTL is commit dec26b2, and run r17 took it through the whole flow to
-GDS at commit dc3f782. On r17's database the sign-off checks that were run passed
-(timing, electrical, clocks and power), as did every project check and the hand-off
-views, whose committed copies (`views/`) now come from r17. Release 1.1 is not yet
-released: its whole `make signoff` from a clean checkout with an empty build folder,
-and `signoff run --release` on that database, were still running when these figures
-were committed.
+GDS at commit dc3f782. A whole `make signoff` from a clean checkout of commit 01e1582
+with an empty build folder (run r18) then gave **SIGNOFF PASS** (30 passed, `rebuilt`
+and `lock` among them; `record` wrote `runs/signoff.csv`), and every project check and
+the hand-off views passed. Its netlist equals r17's, and its figures equal those below.
+`signoff run --release` on that database was started but had not finished when this was
+committed, so release 1.1 is not yet called released.
 
 Run r16 took the gated RTL through the flow first and gave 51.12 mW at sign-off, but
 missed hold at the fast corner by 1.5 ps and the setup target in shift mode
@@ -62,7 +62,7 @@ reports on sign-off's extraction.
 | Lane edge slack, both edges, both corners | positive | setup +3.082 ns, hold +3.511 ns | +3.042, +3.535 | met |
 | Clock pin slew (sign-off `clocks`) | at most 150 ps typical | every pin within | every pin within | met |
 | Pin loads and slews (sign-off `electrical`) | within each pin's limit | every pin within | every pin within | met |
-| Routing, DRC, LVS, IR drop | clean, at most 3% | passed in r16; r17 in the release run | 0 markers, LVS clean, 0.039% | r16 met |
+| Routing, DRC, LVS, IR drop | clean, at most 3% | 0 markers, LVS clean, 0.0385% (r18) | 0 markers, LVS clean, 0.039% | met |
 | Mutants | 85% and 70% caught | 30 of 30, 19 of 20 (r16) | 30 of 30, 19 of 20 | met |
 | Coverage | 90% lines and branches | 99.33%, 98.90% (r16) | 99.33%, 98.97% | met |
 
@@ -75,9 +75,8 @@ at sign-off.
 
 Open items and known weaknesses:
 
-- Release 1.1's clean-checkout `make signoff` and release run were not finished when
-  this was committed, so DRC, LVS, IR drop and the record of r17 are not yet shown on
-  r17's own database (they passed on r16's).
+- `signoff run --release` on run r18's database has not finished, so release 1.1 is
+  not yet released.
 - One mutant survives, and the mutants check passes its bars with it: the integrator's
   hold at KI = 31 in `sae_dpll`, forced to load, which changes the integrator by at most
   one step a pair, too little for the bench to see. The bench is locked and was not
