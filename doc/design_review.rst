@@ -294,9 +294,10 @@ below name the failing case and what answers it.
        that names its generator. The sign-off ``rebuilt`` check compares them with the
        views built from the same database, whose parasitics are extracted ahead of the
        sign-off run. GDS, netlist and SPEF stay outputs of ``make views``, and the
-       release notes give their SHA-256.
+       Platte-SAE Release Notes give their SHA-256.
      - sign-off ``rebuilt`` check
-     - open
+     - closed by r18 (``rebuilt`` 5 of 5 in the release run, hashes in the
+       Platte-SAE Release Notes, section 2)
    * - F3
      - Density is not checked, because the flow adds no metal fill.
      - low

@@ -23,4 +23,5 @@ Platte-SAE Interface Specification      ports, port budgets, resets, lane protoc
 Platte-SAE Integration Notes            hand-off views, pins, clocks, resets, power, scan and
                                         software start-up for chip integration
 Platte-SAE Design Review                findings of the design review, their fixes and their cover
+Platte-SAE Release Notes                releases by commit, their sign-off runs and file hashes
 ======================================  =========================================================

@@ -31,7 +31,7 @@ The committed views are those of run r17 (release 1.1), and ``make views-update`
 the views just built when the design changes.
 The GDS (``platte_sae.gds``), the netlist (``platte_sae.v``) and the SPEF files
 (``platte_sae_slow.spef`` and ``platte_sae_fast.spef``) are not committed. They come from
-``make views``, and the release notes give the SHA-256 of each. Each
+``make views``, and the Platte-SAE Release Notes give the SHA-256 of each. Each
 Liberty model is written in an OpenROAD session with only its own corner loaded, from the
 functional constraints with their driving cells and output load left out, so that no arc
 carries a port driver and no output table counts a load that the chip adds again. Each

@@ -259,6 +259,17 @@ digits of its SHA-256 up to r04, and the commit of the RTL from r05 on.
      - 0.037
      - 0
      - dec26b2
+   * - r18
+     - clean-checkout sign-off, release
+     - 2
+     - 63,508
+     - 988,917
+     - 56.5%
+     - 0.314 func, 1.050 shift (sign-off)
+     - 0.000
+     - 0.037
+     - 0
+     - dec26b2
 
 2 Records
 =========
@@ -298,7 +309,9 @@ Each run that decided something has a record beside this table.
   databases, beside the sign-off figure: 73.17 and 73.61 mW against 73.05 mW.
 * ``r16_clock_gating.rst`` covers r16 and r17, the RTL with clock gates by function:
   51.12 mW at sign-off against release 1.0's 73.05 mW, the estimate at the tree stage
-  beside it, and the reset tree and ECO fixes of r16's two timing misses.
+  beside it, and the reset tree and ECO fixes of r16's two timing misses. Its section 6
+  covers r18, the whole ``make signoff`` from a clean checkout of commit 01e1582 and the
+  release run on its database, which made release 1.1.
 
 The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.
 The sign-off verdicts, the worst path of each mode and corner, and the clock and

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. r16_clock_gating.rst  Clock gating by function, runs r16 and r17
+.. r16_clock_gating.rst  Clock gating by function, runs r16 to r18
 .. ============================================================================
 
-==================================================
-Runs r16 and r17: Clock Gating by Function
-==================================================
+==========================================
+Runs r16 to r18: Clock Gating by Function
+==========================================
 
 1 Cause
 =======
@@ -179,3 +179,18 @@ shift    +1.050        +2.119        +0.132        +0.037
 =======  ============  ============  ============  ============
 
 The whole sign-off of this database is the release run of section 6.
+
+6 Release run
+=============
+
+Run r18 is a whole ``make signoff`` from a clean checkout of commit 01e1582 with an
+empty build folder, on 8 threads for the flow. Its final netlist equals r17's, and its
+sign-off run gave SIGNOFF PASS with 30 checks passed, the ``rebuilt`` check among them
+(5 of 5 committed views equal to those built), with every project check and view
+check passing (``excerpts/r18_signoff.txt``). The figures above are therefore also
+r18's. ``signoff run signoff/platte_sae.toml --release -j 8`` on r18's database then
+gave SIGNOFF PASS with 31 checks passed, ``record`` among them (17 of 17 figures within
+2% of ``signoff.csv``), in 1,043 s to the last check (``excerpts/r18_release.txt``).
+This made commit 01e1582 release 1.1. The release run, like every run, noted that
+density was not checked and that mutant 102 survives within the bars.
+

@@ -16,15 +16,16 @@ them), drawn by `flow/scripts/picture_routed.py`.
 
 ## Status
 
-**Release 1.0 is commit c82d2f5** (run r15, 73.05 mW on the workload). Release 1.1
-lowers that power by clock gating by function, with the same outline, pins and
-targets. Its RTL is commit dec26b2, and run r17 took it through the whole flow to
-GDS at commit dc3f782. A whole `make signoff` from a clean checkout of commit 01e1582
-with an empty build folder (run r18) then gave **SIGNOFF PASS** (30 passed, `rebuilt`
-and `lock` among them; `record` wrote `runs/signoff.csv`), and every project check and
-the hand-off views passed. Its netlist equals r17's, and its figures equal those below.
-`signoff run --release` on that database was started but had not finished when this was
-committed, so release 1.1 is not yet called released.
+**Release 1.1 is commit 01e1582** (run r18, 51.09 mW on the workload), released
+2026-12-24. It lowers the power of release 1.0 (commit c82d2f5, run r15, 73.05 mW) by
+clock gating by function, with the same function, outline, pins and targets. A whole
+`make signoff` from a clean checkout of commit 01e1582 with an empty build folder
+(run r18) gave **SIGNOFF PASS** (30 passed, `rebuilt` and `lock` among them), and every
+project check and the hand-off views passed. `signoff run --release` on that database
+then gave **SIGNOFF PASS** with 31 checks passed (`runs/excerpts/r18_release.txt`). The
+Platte-SAE Release Notes (section 2) give the SHA-256 of its GDS, netlist and SPEF
+files. Its RTL is commit dec26b2, first taken to GDS in run r17, whose netlist r18
+equals, so the figures of r17 below are those of the release.
 
 Run r16 took the gated RTL through the flow first and gave 51.12 mW at sign-off, but
 missed hold at the fast corner by 1.5 ps and the setup target in shift mode
@@ -75,8 +76,6 @@ at sign-off.
 
 Open items and known weaknesses:
 
-- `signoff run --release` on run r18's database has not finished, so release 1.1 is
-  not yet released.
 - One mutant survives, and the mutants check passes its bars with it: the integrator's
   hold at KI = 31 in `sae_dpll`, forced to load, which changes the integrator by at most
   one step a pair, too little for the bench to see. The bench is locked and was not
@@ -124,9 +123,9 @@ project's own checks of
 `tests/signoff/` (scan shift through every chain, a four-state simulation, the clock and
 per-lane capture reports at both corners, utilization), each of which is also shown
 rejecting a bad input, as is the ECO stage's connectivity check. A whole `make signoff`
-takes about two and a half hours (the flow on 8 threads, sign-off on 12), and release
-1.0 came from
-`signoff run signoff/platte_sae.toml --release`. `make views` builds the hand-off views
+takes about two and a half hours (the flow on 8 threads, sign-off on 12). A release
+then runs `signoff run signoff/platte_sae.toml --release` on the same database, as the
+release notes describe. `make views` builds the hand-off views
 into `build/views/` (GDS, LEF abstract, Liberty at the slow and fast corners, netlist, SPEF
 at both corners and the constraints of both modes) from sign-off's own extraction of the
 routed database, reads each back in OpenSTA or KLayout, and times both
