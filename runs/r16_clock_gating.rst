@@ -119,6 +119,13 @@ DPLLs                                  3.04     1.95
 
 The resamplers stay the largest unit, since each level still loads on 16 of 23 edges.
 
+The logic between the resampler's levels toggles only when a level loads. Every operand
+of its products and sums (the taps, ``mu`` and each Horner value) is held in a register
+of a gated level, so between issues the operands keep their values and the products do
+not change. No separate operand hold was added. The logic of all units fell from
+10.95 to 9.26 mW. The resamplers' cells other than flops fell from 6.75 to 5.88 mW and
+the time stampers' from 0.57 to 0.24 mW.
+
 The SRAM enables were read against the register groups of the workload
 (``excerpts/r15_register_groups.txt``). The read address rows and both banks' read
 enables load on 34.7% of the core edges, a set's issue edge or a reload's, and the tap
