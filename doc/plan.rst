@@ -744,12 +744,17 @@ the chains.
 
 A bit-exact reference model of the lane slice, covering the ring, the loop and the
 Farrow, precedes the RTL. The self-checking top-level testbench is written from the
-Platte-SAE Interface Specification, independently of the RTL. Its
-sustained workload (``+test=workload``) runs four lanes whose clocks wander in phase,
-with sync pulses and markers. It prints ``FIGURE core_cycles_per_set`` over a whole
-number of 23-cycle patterns and ``FIGURE steer_cycles`` as the longest steering latency
-seen, and it gives the activity for power. Further runs cover each reset alone in
-mid-traffic and at its minimum length, the first access after each reset, AXI accesses
-that meet on one register, ring underrun and overrun, lane disable, loss of markers and
-re-seek. A scan shift simulation flushes every chain, and a four-state simulation in
-Icarus shows that no control output is unknown after reset.
+Platte-SAE Interface Specification, independently of the RTL. Its sustained workload
+(``+test=workload``) runs four lanes whose clocks wander in phase, with sync pulses and
+markers. It prints ``FIGURE core_cycles_per_set`` over a whole number of 23-cycle
+patterns and ``FIGURE steer_cycles`` as the longest steering latency seen, and it gives
+the activity for power. Further runs cover each reset alone in mid-traffic and at its
+minimum length, the first access after each reset, AXI accesses that meet on one
+register, ring underrun and overrun, lane disable, loss of markers and re-seek. A second
+bench (``tests/bench/sae_integrator_tb.sv``) takes every lane's integrator to each of
+its limits at KI = 0, holds it there at KI = 31 over two pairs whose errors point away
+from the limit, releases it at KI = 13 and clears it by a seek. After every pair it
+holds FREQUENCY to section 6.4 of the Platte-SAE Interface Specification. Sign-off
+counts it for the mutants and coverage checks, and not at a release. A scan shift
+simulation flushes every chain, and a four-state simulation in Icarus shows that no
+control output is unknown after reset.

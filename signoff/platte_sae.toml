@@ -110,6 +110,17 @@ driver  = "sg13g2_buf_4"
 load_ff = 10
 
 # ----------------------------------------------------------------------------
+# Further benches
+# ----------------------------------------------------------------------------
+# Integrator limits and the hold at KI = 31, with the errors pointing away
+# from the limit, which the locked bench does not reach
+[[extra_bench]]
+top       = "sae_integrator_tb"
+files     = ["tb/sae_tb_pkg.sv", "tb/sae_tb_axi.sv", "tests/bench/sae_integrator_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+seed=1", "+seed=2"]
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 # make signoff runs make views ahead of this run, on the same database

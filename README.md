@@ -64,7 +64,7 @@ reports on sign-off's extraction.
 | Clock pin slew (sign-off `clocks`) | at most 150 ps typical | every pin within | every pin within | met |
 | Pin loads and slews (sign-off `electrical`) | within each pin's limit | every pin within | every pin within | met |
 | Routing, DRC, LVS, IR drop | clean, at most 3% | 0 markers, LVS clean, 0.0385% (r18) | 0 markers, LVS clean, 0.039% | met |
-| Mutants | 85% and 70% caught | 30 of 30, 19 of 20 (r16) | 30 of 30, 19 of 20 | met |
+| Mutants | 85% and 70% caught | 30 of 30, 19 of 20 (r18 release run); 20 of 20 with the integrator bench | 30 of 30, 19 of 20 | met |
 | Coverage | 90% lines and branches | 99.33%, 98.90% (r16) | 99.33%, 98.97% | met |
 
 The power of r17 by cell group is that of r16 within 0.03 mW. In r16 the scan flops
@@ -76,10 +76,17 @@ at sign-off.
 
 Open items and known weaknesses:
 
-- One mutant survives, and the mutants check passes its bars with it: the integrator's
-  hold at KI = 31 in `sae_dpll`, forced to load, which changes the integrator by at most
-  one step a pair, too little for the bench to see. The bench is locked and was not
-  changed. Release 1.0's survivor (the held marker's capture enable) is no longer drawn.
+- The locked bench never holds an integrator at its limit, so the mutant that lets the
+  low-limit flag of `sae_dpll` load at KI = 31 survived it. A pair whose error is not
+  negative clears the flag, and a lane held at -2^24 then reads the low 25 bits of the
+  unlimited sum (0 when the step that reached the limit overflowed the shift), so its
+  rate is wrong by up to 1/32 of a sample per set. A second bench
+  (`tests/bench/sae_integrator_tb.sv`) holds each lane at both limits with errors
+  pointing away from them, and catches the mutant. A release counts the locked bench
+  alone, which catches 19 of the 20 control mutants, so release 1.1's release run
+  lists mutant 102 as a survivor. The design was not changed. The integrator bench
+  does not test a lane held just above the low limit with a negative error, where the
+  same mutant would set the flag.
 - DRC does not check density, because the flow adds no metal fill yet.
 - OpenROAD's own extraction loses the nodes of the 51 clock nets that share their name
   with their buffer (the SPEF reader takes them for pins, STA-1652), so the flow's slack
