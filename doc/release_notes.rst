@@ -69,8 +69,9 @@ Changed from release 1.0:
 Open in release 1.1:
 
 * DRC does not check density, because the flow adds no fill.
-* One mutant survives in the loop filter's integrator hold (``sae_dpll``), within the
-  mutants check's bars.
+* One mutant survives the locked bench in the loop filter's integrator hold
+  (``sae_dpll``), within the mutants check's bars. A later bench on main, which sign-off
+  does not count at a release, catches it.
 * The SRAM read ports read both banks at each set.
 
 3 Release 1.0
