@@ -64,7 +64,7 @@ reports on sign-off's extraction.
 | Clock pin slew (sign-off `clocks`) | at most 150 ps typical | every pin within | every pin within | met |
 | Pin loads and slews (sign-off `electrical`) | within each pin's limit | every pin within | every pin within | met |
 | Routing, DRC, LVS, IR drop | clean, at most 3% | 0 markers, LVS clean, 0.0385% (r18) | 0 markers, LVS clean, 0.039% | met |
-| Mutants | 85% and 70% caught | 30 of 30, 19 of 20 (r18 release run); 20 of 20 with the integrator bench | 30 of 30, 19 of 20 | met |
+| Mutants | 85% and 70% caught | 30 of 30, 19 of 20 (r18 release run); 20 of 20 with the integrator bench (CI run of commit f2f267a) | 30 of 30, 19 of 20 | met |
 | Coverage | 90% lines and branches | 99.33%, 98.90% (r16) | 99.33%, 98.97% | met |
 
 The power of r17 by cell group is that of r16 within 0.03 mW. In r16 the scan flops
