@@ -206,15 +206,22 @@ STREAM = STREAM_MAP=$(STREAM_MAP) STREAM_GDS="$(STREAM_GDS)" STREAM_ALLOW_EMPTY=
 STREAM_TECH_FILE = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(STREAM_TECH) \
                    --lef-files $(STREAM_LEFS) --map-files $(STREAM_MAP)
 
-$(FLOW_BUILD)/gds.stamp: INPUTS = $(FLOW_BUILD)/final/6_final.def flow/scripts/stream_gds.sh \
+$(FLOW_BUILD)/gds.stamp: INPUTS = $(FLOW_BUILD)/final/6_final.def flow/scripts/stream_gds.sh flow/scripts/fill.py \
                                   $(STREAM_TECH) $(STREAM_MAP) $(STREAM_LEFS) $(STREAM_GDS)
 $(FLOW_BUILD)/gds.stamp: SETTINGS = $(STREAM_LEFS) $(STREAM_GDS) $(STREAM_ALLOW_EMPTY)
 $(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final/6_final.odb FORCE
 	$(stamp)
 
+# The block is streamed without fill, and the fill written to 6_final.gds
+# only once it is complete, so a failed fill leaves no GDS.
+STREAMED_GDS = $(FLOW_BUILD)/final/6_streamed.gds
+
 $(FLOW_BUILD)/final/6_final.gds: $(FLOW_BUILD)/gds.stamp
+	rm -f $@ $(STREAMED_GDS)
 	$(STREAM_TECH_FILE) --output $(FLOW_BUILD)/final/klayout.lyt --reference-dir $(FLOW_BUILD)/final
-	$(STREAM) $(FLOW_BUILD)/final/6_final.def $(FLOW_BUILD)/final/klayout.lyt $@ $(FLOW_BUILD)/logs/gds.log
+	$(STREAM) $(FLOW_BUILD)/final/6_final.def $(FLOW_BUILD)/final/klayout.lyt $(STREAMED_GDS) $(FLOW_BUILD)/logs/gds.log
+	FILL_THREADS=$(NUM_CORES) $(PYTHON_EXE) flow/scripts/fill.py $(STREAMED_GDS) $@ 2>&1 | tee $(FLOW_BUILD)/logs/fill.log
+	test -f $@
 
 # Streaming must stop when the technology file's LEF paths count from another
 # folder than the DEF's, here the build folder above it.
@@ -663,9 +670,9 @@ views-ports-fails:
 # example make clock_report CHECK_DB=build/cts/cts.odb. Without CHECK_SPEF the
 # timing checks estimate parasitics from placement, and {corner} in its path
 # stands for slow or fast.
-.PHONY: checks scan_shift fourstate clock_report capture_report utilization \
+.PHONY: checks scan_shift fourstate clock_report capture_report utilization fill_check \
         scan_shift-fails fourstate-fails clock_report-fails capture_report-fails utilization-fails \
-        route_eco_check-fails
+        route_eco_check-fails fill_check-fails
 
 CHECK_THREADS      ?= 2
 CHECK_NETLIST      ?= $(FLOW_BUILD)/final/6_final.v
@@ -674,14 +681,16 @@ CHECK_SPEF         ?=
 CHECK_FLOORPLAN_DB ?= $(FLOW_BUILD)/floorplan.odb
 CHECK_PLACED_DB    ?= $(FLOW_BUILD)/place.odb
 CHECK_FINAL_DB     ?= $(FLOW_BUILD)/final/6_final.odb
+CHECK_GDS          ?= $(FLOW_BUILD)/final/6_final.gds
+CHECK_STREAMED_GDS ?= $(STREAMED_GDS)
 CHECK_REPORTS       = $(FLOW_BUILD)/reports
 CHECK_CASES         = $(FLOW_BUILD)/checks/cases
 export CHECK_THREADS
 export CHECK_WORK = $(FLOW_BUILD)/checks
 
-checks: scan_shift fourstate clock_report capture_report utilization \
+checks: scan_shift fourstate clock_report capture_report utilization fill_check \
         scan_shift-fails fourstate-fails clock_report-fails capture_report-fails utilization-fails \
-        route_eco_check-fails
+        route_eco_check-fails fill_check-fails
 
 scan_shift:
 	python3 tests/signoff/scan_shift.py $(CHECK_NETLIST) $(CHECK_REPORTS)/scan_shift.txt \
@@ -746,6 +755,20 @@ utilization-fails:
 	    openroad -exit -no_init -threads $(CHECK_THREADS) tests/signoff/utilization.tcl > $(CHECK_CASES)/utilization.log 2>&1; then \
 	    echo "utilization passed two more SRAMs in the placed database"; exit 1; fi
 	grep -E "^placed .* FAIL" $(CHECK_CASES)/utilization.txt
+
+fill_check:
+	mkdir -p $(CHECK_REPORTS)
+	$(PYTHON_EXE) tests/signoff/fill_check.py $(CHECK_STREAMED_GDS) $(CHECK_GDS) $(CHECK_REPORTS)/fill_check.txt
+
+# The fill check must reject a fill rectangle written on Metal3's drawing
+# datatype.
+fill_check-fails:
+	mkdir -p $(CHECK_CASES)
+	$(PYTHON_EXE) tests/cases/fill_on_drawing.py $(CHECK_GDS) $(CHECK_CASES)/fill_on_drawing.gds
+	if $(PYTHON_EXE) tests/signoff/fill_check.py $(CHECK_STREAMED_GDS) $(CHECK_CASES)/fill_on_drawing.gds \
+	    $(CHECK_CASES)/fill_check.txt > $(CHECK_CASES)/fill_check.log 2>&1; then \
+	    echo "fill_check passed fill on a drawing datatype"; exit 1; fi
+	grep "^FAIL: 30/0 differs from the streamed GDS in the top cell" $(CHECK_CASES)/fill_check.txt
 
 # The ECO stage's connectivity check must stop a routed database in which one
 # net has lost its wiring.
