@@ -49,7 +49,7 @@ global_place: $(FLOW_BUILD)/global_place.odb
 place:        $(FLOW_BUILD)/place.odb
 
 $(FLOW_BUILD)/synth.stamp: INPUTS = $(VERILOG_FILES) flow/config.mk
-$(FLOW_BUILD)/synth.stamp: SETTINGS = $(VERILOG_FILES) $(FARROW_ORDER)
+$(FLOW_BUILD)/synth.stamp: SETTINGS = $(VERILOG_FILES_LISTED) $(FARROW_ORDER)
 $(FLOW_BUILD)/synth.stamp: FORCE
 	$(stamp)
 
@@ -206,21 +206,32 @@ STREAM = STREAM_MAP=$(STREAM_MAP) STREAM_GDS="$(STREAM_GDS)" STREAM_ALLOW_EMPTY=
 STREAM_TECH_FILE = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(STREAM_TECH) \
                    --lef-files $(STREAM_LEFS) --map-files $(STREAM_MAP)
 
-$(FLOW_BUILD)/gds.stamp: INPUTS = $(FLOW_BUILD)/final/6_final.def flow/scripts/stream_gds.sh flow/scripts/fill.py \
+$(FLOW_BUILD)/gds.stamp: INPUTS = $(FLOW_BUILD)/final/6_final.def flow/scripts/stream_gds.sh \
                                   $(STREAM_TECH) $(STREAM_MAP) $(STREAM_LEFS) $(STREAM_GDS)
 $(FLOW_BUILD)/gds.stamp: SETTINGS = $(STREAM_LEFS) $(STREAM_GDS) $(STREAM_ALLOW_EMPTY)
 $(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final/6_final.odb FORCE
 	$(stamp)
 
-# The block is streamed without fill, and the fill written to 6_final.gds
-# only once it is complete, so a failed fill leaves no GDS.
-STREAMED_GDS = $(FLOW_BUILD)/final/6_streamed.gds
-
 $(FLOW_BUILD)/final/6_final.gds: $(FLOW_BUILD)/gds.stamp
-	rm -f $@ $(STREAMED_GDS)
 	$(STREAM_TECH_FILE) --output $(FLOW_BUILD)/final/klayout.lyt --reference-dir $(FLOW_BUILD)/final
-	$(STREAM) $(FLOW_BUILD)/final/6_final.def $(FLOW_BUILD)/final/klayout.lyt $(STREAMED_GDS) $(FLOW_BUILD)/logs/gds.log
-	FILL_THREADS=$(NUM_CORES) $(PYTHON_EXE) flow/scripts/fill.py $(STREAMED_GDS) $@ 2>&1 | tee $(FLOW_BUILD)/logs/fill.log
+	$(STREAM) $(FLOW_BUILD)/final/6_final.def $(FLOW_BUILD)/final/klayout.lyt $@ $(FLOW_BUILD)/logs/gds.log
+
+# Filled copy
+# The signed-off GDS carries no fill. The kit's global TopMetal2 minimum
+# cannot be met without the chip's straps, and the extraction does not see
+# fill. The copy is for the chip's fill step; the record of run r19 gives its
+# density figures.
+.PHONY: fill
+fill: $(FLOW_BUILD)/final/6_filled.gds
+
+$(FLOW_BUILD)/fill.stamp: INPUTS = $(FLOW_BUILD)/final/6_final.gds flow/scripts/fill.py
+$(FLOW_BUILD)/fill.stamp: $(FLOW_BUILD)/final/6_final.gds FORCE
+	$(stamp)
+
+$(FLOW_BUILD)/final/6_filled.gds: $(FLOW_BUILD)/fill.stamp
+	rm -f $@
+	FILL_THREADS=$(NUM_CORES) $(PYTHON_EXE) flow/scripts/fill.py $(FLOW_BUILD)/final/6_final.gds $@ 2>&1 \
+	    | tee $(FLOW_BUILD)/logs/fill.log
 	test -f $@
 
 # Streaming must stop when the technology file's LEF paths count from another
@@ -682,7 +693,7 @@ CHECK_FLOORPLAN_DB ?= $(FLOW_BUILD)/floorplan.odb
 CHECK_PLACED_DB    ?= $(FLOW_BUILD)/place.odb
 CHECK_FINAL_DB     ?= $(FLOW_BUILD)/final/6_final.odb
 CHECK_GDS          ?= $(FLOW_BUILD)/final/6_final.gds
-CHECK_STREAMED_GDS ?= $(STREAMED_GDS)
+CHECK_FILLED_GDS   ?= $(FLOW_BUILD)/final/6_filled.gds
 CHECK_REPORTS       = $(FLOW_BUILD)/reports
 CHECK_CASES         = $(FLOW_BUILD)/checks/cases
 export CHECK_THREADS
@@ -756,16 +767,16 @@ utilization-fails:
 	    echo "utilization passed two more SRAMs in the placed database"; exit 1; fi
 	grep -E "^placed .* FAIL" $(CHECK_CASES)/utilization.txt
 
-fill_check:
+fill_check: $(CHECK_FILLED_GDS)
 	mkdir -p $(CHECK_REPORTS)
-	$(PYTHON_EXE) tests/signoff/fill_check.py $(CHECK_STREAMED_GDS) $(CHECK_GDS) $(CHECK_REPORTS)/fill_check.txt
+	$(PYTHON_EXE) tests/signoff/fill_check.py $(CHECK_GDS) $(CHECK_FILLED_GDS) $(CHECK_REPORTS)/fill_check.txt
 
 # The fill check must reject a fill rectangle written on Metal3's drawing
 # datatype.
-fill_check-fails:
+fill_check-fails: $(CHECK_FILLED_GDS)
 	mkdir -p $(CHECK_CASES)
-	$(PYTHON_EXE) tests/cases/fill_on_drawing.py $(CHECK_GDS) $(CHECK_CASES)/fill_on_drawing.gds
-	if $(PYTHON_EXE) tests/signoff/fill_check.py $(CHECK_STREAMED_GDS) $(CHECK_CASES)/fill_on_drawing.gds \
+	$(PYTHON_EXE) tests/cases/fill_on_drawing.py $(CHECK_FILLED_GDS) $(CHECK_CASES)/fill_on_drawing.gds
+	if $(PYTHON_EXE) tests/signoff/fill_check.py $(CHECK_GDS) $(CHECK_CASES)/fill_on_drawing.gds \
 	    $(CHECK_CASES)/fill_check.txt > $(CHECK_CASES)/fill_check.log 2>&1; then \
 	    echo "fill_check passed fill on a drawing datatype"; exit 1; fi
 	grep "^FAIL: 30/0 differs from the streamed GDS in the top cell" $(CHECK_CASES)/fill_check.txt

@@ -301,8 +301,12 @@ below name the failing case and what answers it.
    * - F3
      - Density is not checked, because the flow adds no metal fill.
      - low
-     - None yet. Fill would need its own deck and a rerun of every layout check.
-     - none
+     - ``make fill`` writes a filled copy of the GDS, held to it by ``fill_check``. On
+       the copy, every density rule of the kit passes but TM2.c, the global TopMetal2
+       minimum, which only the chip's straps can meet (run r19). The signed-off GDS stays
+       unfilled and sign-off's density rules stay off, since with them on no run could
+       pass while TopMetal2 belongs to the chip, and the extraction does not see fill.
+     - run r19 record
      - open
 
 4 Review of the power-recovery plan

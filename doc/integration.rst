@@ -136,6 +136,31 @@ input with an ``sg13g2_buf_8`` driver, and every output with a 10 fF load. The L
 models carry no driver: their tables give the timing at each input slew and output load,
 so the chip times the block with its own drivers and loads.
 
+The signed-off GDS carries no fill. ``make fill`` writes a filled copy beside it
+(``build/flow/final/6_filled.gds``) for the chip's fill step, and ``make checks`` holds
+that copy to the GDS. The copy has fill in the top cell, on the kit's filler datatype
+(22) of Activ, GatPoly and Metal1 to TopMetal1, within the abstract's obstructions. The
+fill keeps off the macro outlines, and the Activ and GatPoly fill keeps 1.1 um from
+every cell. TopMetal2 carries no shape, since the chip's straps run there. The kit's
+density rules give the figures below on the filled copy of run r17's GDS (run r19),
+with the whole die as the chip area. Every global and 800 um window rule passes except
+the global TopMetal2 minimum (TM2.c), which only the chip's straps and the chip's own
+fill over the block can meet.
+
+==========  =========  =========  =============
+Layer       Unfilled   Filled     Global limit
+==========  =========  =========  =============
+Activ       32.11%     36.56%     35% to 55%
+GatPoly     21.46%     21.55%     at least 15%
+Metal1      25.59%     37.49%     35% to 60%
+Metal2      16.93%     37.01%     35% to 60%
+Metal3      19.68%     39.88%     35% to 60%
+Metal4      18.87%     43.29%     35% to 60%
+Metal5       8.29%     41.87%     35% to 60%
+TopMetal1   17.34%     33.56%     25% to 70%
+TopMetal2    0.00%      0.00%     25% to 70%
+==========  =========  =========  =============
+
 4 Clocks at the boundary
 ========================
 
@@ -306,7 +331,12 @@ items below remain open.
 =================================  =======================================================================
 Item                               State
 =================================  =======================================================================
-Density                            The flow adds no metal fill, so the density rules are not checked.
+Density                            The signed-off GDS has no fill, and sign-off does not run the density
+                                   rules. The filled copy of ``make fill`` passes every density rule but
+                                   TM2.c, the global TopMetal2 minimum, which needs the chip's straps.
+Fill and timing                    Extraction reads the database, which has no fill, so no timing figure
+                                   counts the coupling of the filled copy's metal fill, which comes within
+                                   0.42 um of signal wires.
 Chip strap pitch                   The pitch of section 6 is assumed and must be confirmed.
 SRAM fast view                     The SRAM has no -40 C view, so the fast corner of the flow and of the
                                    fast Liberty view takes its -55 C view. Fast-corner timing through the

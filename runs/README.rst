@@ -270,6 +270,17 @@ digits of its SHA-256 up to r04, and the commit of the RTL from r05 on.
      - 0.037
      - 0
      - dec26b2
+   * - r19
+     - fill of r17's GDS, density rules
+     - 2
+     - 63,508
+     - 988,917
+     - 56.5%
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - dec26b2
 
 2 Records
 =========
@@ -312,6 +323,9 @@ Each run that decided something has a record beside this table.
   beside it, and the reset tree and ECO fixes of r16's two timing misses. Its section 6
   covers r18, the whole ``make signoff`` from a clean checkout of commit 01e1582 and the
   release run on its database, which made release 1.1.
+* ``r19_fill.rst`` covers r19, the fill of r17's GDS and the kit's density rules: every
+  rule but the global TopMetal2 minimum passes on the filled copy, which stays out of
+  the signed-off GDS.
 
 The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.
 The sign-off verdicts, the worst path of each mode and corner, and the clock and

@@ -1,4 +1,7 @@
 #!/usr/bin/env python3
+# ============================================================================
+# fill_on_drawing.py  GDS with one fill rectangle on a drawing datatype
+# ============================================================================
 # Bad input for fill_check.py: copies a filled GDS with one Metal3 fill
 # rectangle moved from the fill datatype (30/22) to the drawing one (30/0).
 #   fill_on_drawing.py IN.gds OUT.gds

@@ -1,4 +1,7 @@
 #!/usr/bin/env python3
+# ============================================================================
+# move_lef_pin.py  LEF abstract with one signal pin moved
+# ============================================================================
 # Bad input for views_check.py: copies a LEF abstract with every rectangle of
 # its first signal pin moved 20 um along x, away from the pin's GDS label.
 #   move_lef_pin.py IN.lef OUT.lef

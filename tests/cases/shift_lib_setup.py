@@ -1,4 +1,7 @@
 #!/usr/bin/env python3
+# ============================================================================
+# shift_lib_setup.py  Liberty model with one lane setup raised
+# ============================================================================
 # Bad input for views_ports.py: copies a Liberty model with the setup of its
 # first lane data input at the rising clock edge raised by 0.2 ns.
 #   shift_lib_setup.py IN.lib OUT.lib

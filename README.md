@@ -87,7 +87,12 @@ Open items and known weaknesses:
   lists mutant 102 as a survivor. The design was not changed. The integrator bench
   does not test a lane held just above the low limit with a negative error, where the
   same mutant would set the flag.
-- DRC does not check density, because the flow adds no metal fill yet.
+- DRC does not check density, because the signed-off GDS carries no fill. `make fill`
+  writes a filled copy (`build/flow/final/6_filled.gds`), on which every density rule of
+  the kit passes but TM2.c, the global TopMetal2 minimum, which only the chip's straps
+  can meet (run r19, `runs/r19_fill.rst`). With sign-off's density rules on, the `drc`
+  check would stay open on TM2.c, and the extraction does not count the fill's
+  coupling, so the fill stays out of the signed-off layout.
 - OpenROAD's own extraction loses the nodes of the 51 clock nets that share their name
   with their buffer (the SPEF reader takes them for pins, STA-1652), so the flow's slack
   tables after routing time those nets without their wires, and the ECO's connectivity
@@ -128,7 +133,7 @@ hand-off views (`make views`), runs `signoff run signoff/platte_sae.toml`, whose
 check holds the views committed in `views/` to the ones just built, and then the
 project's own checks of
 `tests/signoff/` (scan shift through every chain, a four-state simulation, the clock and
-per-lane capture reports at both corners, utilization), each of which is also shown
+per-lane capture reports at both corners, utilization, the filled copy of the GDS), each of which is also shown
 rejecting a bad input, as is the ECO stage's connectivity check. A whole `make signoff`
 takes about two and a half hours (the flow on 8 threads, sign-off on 12). A release
 then runs `signoff run signoff/platte_sae.toml --release` on the same database, as the
@@ -140,7 +145,8 @@ Liberty models port by port against the routed netlist (`build/views/port_timing
 at most 20 ps apart); the integration notes describe them. Stages can be run alone: `make place`, `make cts`,
 `make global_route`, `make detail_route`, `make route_eco` (the ECO on the routed
 database: electrical repair, named reroutes and metal patches, then a connectivity
-check), `make finish`, `make gds`, `make checks`, `make picture-routed`.
+check), `make finish`, `make gds`, `make fill` (a filled copy of the GDS for the chip's
+fill step), `make checks`, `make picture-routed`.
 `make power-estimate` estimates the workload power of the clock-tree database
 (`ESTIMATE_DB` names another) from a gate-level run of the workload, at the typical
 corner with placement parasitics, into `build/flow/reports/power_estimate.txt`; it takes
