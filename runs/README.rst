@@ -281,6 +281,17 @@ digits of its SHA-256 up to r04, and the commit of the RTL from r05 on.
      - not timed
      - 0
      - dec26b2
+   * - r20
+     - clean-checkout sign-off of main
+     - 2
+     - 63,508
+     - 988,917
+     - 56.5%
+     - 0.314 func, 1.050 shift (sign-off)
+     - 0.000
+     - 0.037
+     - 0
+     - dec26b2
 
 2 Records
 =========
@@ -326,6 +337,11 @@ Each run that decided something has a record beside this table.
 * ``r19_fill.rst`` covers r19, the fill of r17's GDS and the kit's density rules: every
   rule but the global TopMetal2 minimum passes on the filled copy, which stays out of
   the signed-off GDS.
+* Run r20 is the whole ``make signoff`` from a clean checkout of commit 4859053, after
+  the release, with the integrator bench and ``make fill``: SIGNOFF PASS with 30 checks
+  passed, the figures of ``signoff.csv`` unchanged, mutants 30 of 30 and 20 of 20, and
+  every project check passing (``excerpts/r20_signoff.txt``). It took 117 minutes on 8
+  threads.
 
 The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.
 The sign-off verdicts, the worst path of each mode and corner, and the clock and

@@ -152,3 +152,6 @@ scratch build folder in 118 s on 4 threads, with the same rectangle counts, and 
 checks passed, and ``views_check.py`` passed on the committed
 abstract against the filled GDS. The flow's and sign-off's extraction read the
 database, which has no fill, so no timing figure counts the fill's coupling.
+
+In run r20, the whole ``make signoff`` of a clean checkout of commit 4859053, ``make
+checks`` filled the GDS and ran ``fill_check`` and its bad case, which passed.

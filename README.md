@@ -27,6 +27,14 @@ Platte-SAE Release Notes (section 2) give the SHA-256 of its GDS, netlist and SP
 files. Its RTL is commit dec26b2, first taken to GDS in run r17, whose netlist r18
 equals, so the figures of r17 below are those of the release.
 
+After the release, main gained the integrator bench (`tests/bench/sae_integrator_tb.sv`)
+and the filled copy of the GDS (`make fill`), with the same RTL and flow. A whole
+`make signoff` from a clean checkout of commit 4859053 with an empty build folder (run
+r20) gave **SIGNOFF PASS** (30 passed; `runs/excerpts/r20_signoff.txt`), the same
+figures in `runs/signoff.csv`, views equal to the committed ones, and every project
+check passing, the fill check among them. Its mutants check caught 30 of 30 and 20 of
+20, with no survivor.
+
 Run r16 took the gated RTL through the flow first and gave 51.12 mW at sign-off, but
 missed hold at the fast corner by 1.5 ps and the setup target in shift mode
 (`runs/r16_clock_gating.rst`). Run r17 fixed both at their causes: the core reset
@@ -64,7 +72,7 @@ reports on sign-off's extraction.
 | Clock pin slew (sign-off `clocks`) | at most 150 ps typical | every pin within | every pin within | met |
 | Pin loads and slews (sign-off `electrical`) | within each pin's limit | every pin within | every pin within | met |
 | Routing, DRC, LVS, IR drop | clean, at most 3% | 0 markers, LVS clean, 0.0385% (r18) | 0 markers, LVS clean, 0.039% | met |
-| Mutants | 85% and 70% caught | 30 of 30, 19 of 20 (r18 release run); 20 of 20 with the integrator bench (CI run of commit f2f267a) | 30 of 30, 19 of 20 | met |
+| Mutants | 85% and 70% caught | 30 of 30, 19 of 20 (r18 release run); 20 of 20 with the integrator bench (r20) | 30 of 30, 19 of 20 | met |
 | Coverage | 90% lines and branches | 99.33%, 98.90% (r16) | 99.33%, 98.97% | met |
 
 The power of r17 by cell group is that of r16 within 0.03 mW. In r16 the scan flops
@@ -135,7 +143,7 @@ project's own checks of
 `tests/signoff/` (scan shift through every chain, a four-state simulation, the clock and
 per-lane capture reports at both corners, utilization, the filled copy of the GDS), each of which is also shown
 rejecting a bad input, as is the ECO stage's connectivity check. A whole `make signoff`
-takes about two and a half hours (the flow on 8 threads, sign-off on 12). A release
+takes about two hours (117 minutes in run r20, with `NUM_CORES=8`). A release
 then runs `signoff run signoff/platte_sae.toml --release` on the same database, as the
 release notes describe. `make views` builds the hand-off views
 into `build/views/` (GDS, LEF abstract, Liberty at the slow and fast corners, netlist, SPEF
