@@ -77,9 +77,10 @@ $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.stamp
 	$(OPENROAD) flow/scripts/pdn.tcl 2>&1 | tee $(FLOW_BUILD)/logs/pdn.log
 
 $(FLOW_BUILD)/global_place.stamp: INPUTS = $(FLOW_BUILD)/pdn.odb flow/scripts/global_place.tcl flow/scripts/scan.tcl \
-                                           flow/scripts/share_ties.tcl $(SETUP)
+                                           flow/scripts/share_ties.tcl flow/scripts/spares.tcl $(SETUP)
 $(FLOW_BUILD)/global_place.stamp: SETTINGS = $(PLACE_DENSITY) $(TIE_FANOUT) $(TIE_REACH) $(LANE_CAPTURE_DEPTH) \
-                                          $(LANE_REGION_MARGIN) $(MACRO_HALO) $(READ_FLOP_REACH)
+                                          $(LANE_REGION_MARGIN) $(MACRO_HALO) $(READ_FLOP_REACH) \
+                                          $(SPARE_PITCH) $(SPARE_REACH) $(SPARE_UNITS)
 $(FLOW_BUILD)/global_place.stamp: $(FLOW_BUILD)/pdn.odb FORCE
 	$(stamp)
 
@@ -681,9 +682,9 @@ views-ports-fails:
 # example make clock_report CHECK_DB=build/cts/cts.odb. Without CHECK_SPEF the
 # timing checks estimate parasitics from placement, and {corner} in its path
 # stands for slow or fast.
-.PHONY: checks scan_shift fourstate clock_report capture_report utilization fill_check \
+.PHONY: checks scan_shift fourstate clock_report capture_report utilization fill_check spare_report cell_table \
         scan_shift-fails fourstate-fails clock_report-fails capture_report-fails utilization-fails \
-        route_eco_check-fails fill_check-fails
+        route_eco_check-fails fill_check-fails spare_report-fails
 
 CHECK_THREADS      ?= 2
 CHECK_NETLIST      ?= $(FLOW_BUILD)/final/6_final.v
@@ -699,9 +700,9 @@ CHECK_CASES         = $(FLOW_BUILD)/checks/cases
 export CHECK_THREADS
 export CHECK_WORK = $(FLOW_BUILD)/checks
 
-checks: scan_shift fourstate clock_report capture_report utilization fill_check \
+checks: scan_shift fourstate clock_report capture_report utilization fill_check spare_report \
         scan_shift-fails fourstate-fails clock_report-fails capture_report-fails utilization-fails \
-        route_eco_check-fails fill_check-fails
+        route_eco_check-fails fill_check-fails spare_report-fails
 
 scan_shift:
 	python3 tests/signoff/scan_shift.py $(CHECK_NETLIST) $(CHECK_REPORTS)/scan_shift.txt \
@@ -723,6 +724,24 @@ utilization:
 	    UTILIZATION_REPORT=$(CHECK_REPORTS)/utilization.txt timeout 600 \
 	    openroad -exit -no_init -threads $(CHECK_THREADS) tests/signoff/utilization.tcl 2>&1 | tee $(CHECK_WORK)/utilization.log
 
+SPARE_CHECK = SPARE_REACH_LIMIT=$(SPARE_REACH_LIMIT) timeout 600 openroad -exit -no_init -threads $(CHECK_THREADS) \
+              tests/signoff/spare_report.tcl
+
+# Spare clusters against the 120 um reach, with their mix and ties
+SPARE_REACH_LIMIT ?= 120.0
+export TIE_FANOUT
+
+spare_report:
+	mkdir -p $(CHECK_WORK) $(CHECK_REPORTS)
+	SPARE_DB=$(CHECK_FINAL_DB) SPARE_REPORT=$(CHECK_REPORTS)/spare_report.txt $(SPARE_CHECK) 2>&1 \
+	    | tee $(CHECK_WORK)/spare_report.log
+	grep -qx "spare_report PASS" $(CHECK_REPORTS)/spare_report.txt
+
+# Logic cells by function, from which the spare mix was chosen
+cell_table:
+	mkdir -p $(CHECK_REPORTS)
+	python3 flow/scripts/cell_table.py $(CHECK_NETLIST) $(CHECK_REPORTS)/cell_functions.txt
+
 # The shift must corrupt lane 0's chain once its capture flops are reset by
 # the enable bit (Platte-SAE Design Review, finding R5).
 scan_shift-fails:
@@ -741,11 +760,14 @@ fourstate-fails:
 	    echo "fourstate passed an out_strobe that reset leaves unknown"; exit 1; fi
 	grep "^rtl: UNKNOWN out_strobe" $(CHECK_CASES)/fourstate.txt
 
+# Each bad case writes its corner files under the cases folder, apart from
+# the real check's.
 clock_report-fails:
 	mkdir -p $(CHECK_CASES)
 	CASE_DB=$(CHECK_DB) CASE_OUT=$(CHECK_CASES)/late_leaf.odb \
 	    openroad -exit -no_init -threads $(CHECK_THREADS) tests/cases/clock_report_late_leaf.tcl
-	if bash tests/signoff/by_corner.sh clock_report $(CHECK_CASES)/late_leaf.odb $(CHECK_CASES)/clock_report.txt; then \
+	if CHECK_WORK=$(CHECK_CASES) bash tests/signoff/by_corner.sh clock_report $(CHECK_CASES)/late_leaf.odb \
+	    $(CHECK_CASES)/clock_report.txt; then \
 	    echo "clock_report passed an AXI register clocked late"; exit 1; fi
 	grep -E "^axi_clk +registers .* FAIL" $(CHECK_CASES)/clock_report.txt
 
@@ -753,7 +775,8 @@ capture_report-fails:
 	mkdir -p $(CHECK_CASES)
 	CASE_DB=$(CHECK_DB) CASE_OUT=$(CHECK_CASES)/slow_bit.odb \
 	    openroad -exit -no_init -threads $(CHECK_THREADS) tests/cases/capture_report_slow_bit.tcl
-	if bash tests/signoff/by_corner.sh capture_report $(CHECK_CASES)/slow_bit.odb $(CHECK_CASES)/capture_report.txt; then \
+	if CHECK_WORK=$(CHECK_CASES) bash tests/signoff/by_corner.sh capture_report $(CHECK_CASES)/slow_bit.odb \
+	    $(CHECK_CASES)/capture_report.txt; then \
 	    echo "capture_report passed a lane with one capture input delayed"; exit 1; fi
 	grep -E "^1 .* FAIL.*spread" $(CHECK_CASES)/capture_report.txt
 
@@ -766,6 +789,16 @@ utilization-fails:
 	    openroad -exit -no_init -threads $(CHECK_THREADS) tests/signoff/utilization.tcl > $(CHECK_CASES)/utilization.log 2>&1; then \
 	    echo "utilization passed two more SRAMs in the placed database"; exit 1; fi
 	grep -E "^placed .* FAIL" $(CHECK_CASES)/utilization.txt
+
+# The spare report must reject a layout whose central cluster is missing.
+spare_report-fails:
+	mkdir -p $(CHECK_CASES)
+	CASE_DB=$(CHECK_FINAL_DB) CASE_OUT=$(CHECK_CASES)/spare_removed.odb \
+	    openroad -exit -no_init -threads $(CHECK_THREADS) tests/cases/spare_cluster_removed.tcl
+	if SPARE_DB=$(CHECK_CASES)/spare_removed.odb SPARE_REPORT=$(CHECK_CASES)/spare_report.txt $(SPARE_CHECK) \
+	    > $(CHECK_CASES)/spare_report.log 2>&1; then \
+	    echo "spare_report passed a layout without its central cluster"; exit 1; fi
+	grep -E "^FAIL: reach .* above 120.0 um" $(CHECK_CASES)/spare_report.txt
 
 fill_check: $(CHECK_FILLED_GDS)
 	mkdir -p $(CHECK_REPORTS)

@@ -301,6 +301,11 @@ foreach net [lindex [clock_cone [clock_source_nets]] 1] {
         }
     }
 }
+
+# Spare flops are held once the tree has taken them
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 report_clock_tree stdout
 
 # ----------------------------------------------------------------------------

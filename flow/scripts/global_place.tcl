@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place.tcl  Global placement, lane regions, scan stitching and ties
+# global_place.tcl  Global placement, regions, spares, scan and ties
 # ============================================================================
 
 set build $::env(FLOW_BUILD)
@@ -160,9 +160,15 @@ foreach macro [$block getInsts] {
 utl::info FLW 54 "$read_moved SRAM read flops beyond $::env(READ_FLOP_REACH) um moved to their pins"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+source flow/scripts/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Scan chains and ties
 # ----------------------------------------------------------------------------
-# Chains are stitched on the placed flops, so each hop is short.
+# Chains are stitched on the placed flops, spares among them, so each hop is
+# short.
 stitch_scan_chains
 
 share_ties sg13g2_tiehi L_HI

@@ -20,7 +20,8 @@ proc tie_loads {net} {
 # tie beside its load. Here the loads of one module are clustered greedily from
 # west to east: a seed takes its nearest free loads within the reach, up to the
 # fanout limit, and the cluster keeps one of its ties, moved to its centroid.
-# Nets that reach a port keep their tie untouched.
+# Nets that reach a port keep their tie untouched, and so do the spare
+# clusters' own ties.
 proc share_ties {master port} {
     set block  [ord::get_db_block]
     set dbu    [$block getDefUnits]
@@ -31,7 +32,7 @@ proc share_ties {master port} {
     set modules [dict create]
     set before 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $master} continue
+        if {[[$inst getMaster] getName] ne $master || [string match spare_* [$inst getName]]} continue
         incr before
         set net [[$inst findITerm $port] getNet]
         if {$net eq "NULL" || [llength [$net getBTerms]]} continue
