@@ -112,8 +112,9 @@ load_ff = 10
 # ----------------------------------------------------------------------------
 # Further benches
 # ----------------------------------------------------------------------------
-# Integrator limits and the hold at KI = 31, with the errors pointing away
-# from the limit, which the locked bench does not reach
+# Integrator limits and the hold at KI = 31, with errors pointing away from
+# each limit and, from just above the low limit, toward it, which the locked
+# bench does not reach
 [[extra_bench]]
 top       = "sae_integrator_tb"
 files     = ["tb/sae_tb_pkg.sv", "tb/sae_tb_axi.sv", "tests/bench/sae_integrator_tb.sv"]

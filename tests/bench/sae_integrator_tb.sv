@@ -240,6 +240,7 @@ module sae_integrator_tb;
   bit     loop_had_pair   [4];
   bit     loop_seek_asked [4];
   longint loop_error      [4];
+  int     loop_offset     [4];
   int     ring_base       [4];
 
   task automatic set_ki(int lane, int ki);
@@ -249,6 +250,7 @@ module sae_integrator_tb;
 
   // OFFSET is 512.0 at reset, so a shift of s samples moves e by s samples
   task automatic shift_offset(int lane, int samples);
+    loop_offset[lane] = samples;
     lane_write(lane, LANE_OFFSET, (32'h0200_0000 + 32'(samples * 65536)) & MASK_PHASE_FIELD);
   endtask
 
@@ -444,6 +446,86 @@ module sae_integrator_tb;
   endtask
 
   // ==========================================================================
+  // Just above the low limit
+  // ==========================================================================
+
+  localparam int NEAR_LIMIT_KI    = 30;
+  localparam int NEAR_LIMIT_ERROR = -20;
+  localparam int NEAR_LIMIT_STEPS = 16;
+
+  // e of the next pair in samples, if the last pair filtered. A step of 1 + i in each set moves e by -i, the
+  // last proportional correction moves it by -p, and OFFSET moves it one for one.
+  function automatic real next_error(int lane, int offset);
+    real error;
+    real proportional;
+    real sets;
+    error        = real'(loop_error[lane]) / real'(ONE_SAMPLE);
+    proportional = error / real'(1 << KP);
+    if (proportional > 0.5)
+      proportional = 0.5;
+    if (proportional < -0.5)
+      proportional = -0.5;
+    sets = PAIR_PERIOD_NS * 8.0 / (23.0 * core_period_ns);
+    return error - proportional - sets * real'(loop_integrator[lane]) / real'(ONE_SAMPLE)
+           + real'(offset - loop_offset[lane]);
+  endfunction
+
+  task automatic aim_error(int lane, real target);
+    int offset;
+    offset = loop_offset[lane] + int'($floor(target - next_error(lane, loop_offset[lane]) + 0.5));
+    shift_offset(lane, offset);
+  endtask
+
+  // Each lane is taken to the low limit at KI 0 and raised a few steps above it at KI 30, lane n by about
+  // n + 2. At KI 31 an error of about -20 samples then arrives, whose term of about -10 would take the sum
+  // below the limit, and the integrator must keep its value.
+  task automatic test_near_low_limit();
+    longint held [4];
+    longint term;
+    real    error;
+
+    // To the low limit at KI 0
+    for (int lane = 0; lane < 4; lane++) begin
+      set_ki(lane, 0);
+      shift_offset(lane, -2);
+    end
+    pair_step("near the low limit, KI 0");
+    for (int lane = 0; lane < 4; lane++)
+      check(loop_integrator[lane] == INTEGRATOR_LOW,
+            $sformatf("near the low limit, KI 0: lane %0d FREQUENCY %0d, not at its low limit", lane,
+                      loop_integrator[lane]));
+
+    // A few steps above it at KI 30
+    for (int lane = 0; lane < 4; lane++) begin
+      set_ki(lane, NEAR_LIMIT_KI);
+      aim_error(lane, real'(lane) + 2.5);
+    end
+    pair_step($sformatf("near the low limit, KI %0d", NEAR_LIMIT_KI));
+    for (int lane = 0; lane < 4; lane++)
+      check(loop_integrator[lane] > INTEGRATOR_LOW && loop_integrator[lane] <= INTEGRATOR_LOW + NEAR_LIMIT_STEPS,
+            $sformatf("testbench: near the low limit, KI %0d: lane %0d FREQUENCY %0d is not 1 to %0d above it",
+                      NEAR_LIMIT_KI, lane, loop_integrator[lane], NEAR_LIMIT_STEPS));
+
+    // Held at KI 31 while the sum would fall below the limit
+    for (int lane = 0; lane < 4; lane++) begin
+      held[lane] = loop_integrator[lane];
+      set_ki(lane, 31);
+      aim_error(lane, real'(NEAR_LIMIT_ERROR));
+    end
+    pair_step("near the low limit, KI 31");
+    for (int lane = 0; lane < 4; lane++) begin
+      error = real'(loop_error[lane]) / real'(ONE_SAMPLE);
+      term  = (loop_error[lane] + 255) >>> 31;
+      check(loop_error[lane] + 255 >= -(longint'(SEEK_THRESHOLD) <<< 30) && held[lane] + term < INTEGRATOR_LOW,
+            $sformatf("testbench: near the low limit, KI 31: lane %0d e %0.4f samples from %0d %s",
+                      lane, error, held[lane], "seeks or keeps the sum above the limit"));
+      check(loop_integrator[lane] == held[lane],
+            $sformatf("near the low limit, KI 31: lane %0d FREQUENCY %0d after e %0.4f samples, %s %0d", lane,
+                      loop_integrator[lane], error, "section 6.4 holds it at", held[lane]));
+    end
+  endtask
+
+  // ==========================================================================
   // Start and finish
   // ==========================================================================
 
@@ -472,6 +554,7 @@ module sae_integrator_tb;
       loop_integrator[lane] = 0;
       loop_had_pair[lane]   = 0;
       loop_seek_asked[lane] = 0;
+      loop_offset[lane]     = 0;
     end
     fork
       lane_run(0);
@@ -488,6 +571,7 @@ module sae_integrator_tb;
     core_rst_n = 1;
 
     test_integrator();
+    test_near_low_limit();
     finish_run();
   end
 
