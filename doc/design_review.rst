@@ -374,3 +374,128 @@ Its five findings follow.
        die and every pin against the committed abstract.
      - ``check-abstract-fails`` (a moved ``lane_clk1`` pin) and the floorplan check in CI
      - closed, run r17 (its LEF abstract equals release 1.0's)
+
+5 Findings on release 1.1
+=========================
+
+Release 1.1 was read again before the spare cells and the metal-only change stage of
+release 1.2. The findings below name the failing case and what answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - F4
+     - The block carries no spare cells, so any change of function or any late timing
+       fix after the base layers needs every mask again.
+     - high
+     - Clusters of spare cells in the base layers (Platte-SAE Design Plan, section 8.4)
+       and a stage that applies a change list in metal and vias alone.
+     - ``make spare_report``, the sign-off ``frozen`` check on a tried change
+     - open
+   * - F5
+     - Clock gating raised the skew of ``core_clk`` and ``axi_clk`` together from
+       0.380 to 0.531 ns at the slow corner (run r17), against the plan's 0.5 ns budget
+       and the specification's 0.6 ns limit.
+     - medium
+     - The groups that set the earliest and latest arrivals are found, and the tree is
+       balanced where that cause allows.
+     - the clock report at both corners
+     - open
+   * - F6
+     - A lane a few steps above -2^24 takes a negative error at KI = 31, so that the sum
+       would cross the limit. A low-limit flag that loads at KI = 31 then snaps
+       FREQUENCY to -2^24, and the integrator bench did not reach this case.
+     - low
+     - The integrator bench holds every lane a few steps above the low limit at KI = 31
+       and gives it an error of about -20 samples, and checks that FREQUENCY keeps its
+       value, as section 6.4 of the Platte-SAE Interface Specification requires.
+     - ``sae_integrator_tb`` seeds 1 and 2, the sign-off ``mutants`` check (mutant 102)
+     - open
+   * - F7
+     - The bad cases of the clock and capture reports wrote their corner files into the
+       real checks' folders, so after a clean run ``build/flow/checks/clock_report/slow.txt``
+       held the late-leaf case's FAIL lines while the real report had passed.
+     - low
+     - Each bad case writes its corner files under ``build/flow/checks/cases``.
+     - ``clock_report-fails`` and ``capture_report-fails`` in ``make checks``
+     - open
+
+6 Review of the spare-cell and metal-only change plan
+=====================================================
+
+The plan for spare cells in the base layers and a stage that changes metal and vias
+alone was read against the block's flow, its project checks and the sign-off rules
+before the work began. Its six findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - E1
+     - A change that puts a spare buffer ahead of a hold endpoint, or any rewire of
+       function, moves a load pin of a design cell onto a new net that a spare drives. A
+       stage that rejects every pin of a non-spare cell stops every useful change.
+     - high
+     - A change line can move a load pin of any cell onto a new net that a spare output
+       drives. Only a driver pin of a non-spare cell is rejected.
+     - the tried change, and the stage's check rejecting a non-spare driver pin
+     - open
+   * - E2
+     - Spare flops placed after stitching are in no chain, so the floorplan and scan
+       check fails. Placed before stitching with the scan enable tied low, they would
+       capture D in shift and break the chain.
+     - high
+     - The spares are placed after global placement and before stitching and tie
+       sharing, and the spare flops are stitched like any flop, with their scan enable on
+       ``scan_en``.
+     - the floorplan and scan check, the scan shift simulation through every chain
+     - open
+   * - E3
+     - The clock-tree stage hangs at most six feed buffers of eight gates on a stripe's
+       tap, and a stripe holds about 27 gates, so spare clock gates on a 120 um grid
+       would not fit.
+     - medium
+     - The spare flops are sinks of their domain's tree, on a spare root of their own on
+       each stripe (Platte-SAE Design Plan, section 9.5), and no spare gate is used.
+     - the clock-tree stage, the sign-off ``electrical`` check
+     - open
+   * - E4
+     - On a 150 um square grid the centre of a square lies 150 um from the nearest
+       cluster, so a reach of 120 um fails, and a cluster with one cell of each needed
+       function has about 19 inputs to tie.
+     - medium
+     - A staggered grid of 100 um reach, clusters added where a register is still out of
+       reach, and the amount derived from the mix and the cluster count.
+     - ``make spare_report`` (reach), the utilization report
+     - open
+   * - E5
+     - The router moves neighbouring wires, and ``FIXED`` or ``dont_touch`` do not stop
+       it, so a change routed on the full database can move clock wires and skew and
+       hold with them.
+     - medium
+     - Every clock net and every net that the change does not touch is held as special
+       wiring in a session read from DEF, only the change's nets are routed, and the
+       stage compares the clock wiring before and after.
+     - the tried change, and the comparison seen failing once on a moved clock wire
+     - open
+   * - E6
+     - A rerouted net can break an antenna rule, and a new diode would change the base
+       layers.
+     - low
+     - Each cluster holds two spare antenna diodes, and the stage repairs an antenna
+       violation only by wiring one of them.
+     - the sign-off ``antenna`` check on the tried change
+     - open

@@ -448,6 +448,64 @@ the floorplan script. A CI check holds them, the placed utilization, the pin sid
 the routing layers to this plan, and the die and every pin to release 1.0's committed
 LEF abstract.
 
+8.4 Spare cells
+---------------
+
+The base layers carry spare cells, so that a late change of function or timing can be
+made in metal and vias alone. They stand in clusters of one mix. The mix follows the
+final netlist's logic cells by function (``make cell_table``, run r20's table in
+``runs/excerpts/r20_cell_functions.txt``), in which NAND, NOR, scan flops, inverters,
+XOR and AND-OR-invert cells lead, and the changes that come late: a register bit, a
+decode, compare or select, an inverted polarity, or a delayed or buffered net. Each
+cluster holds the cells below, in two rows of about 36 um.
+
+=====================  ========================  ========================================
+Role                   Cell                      Use
+=====================  ========================  ========================================
+``flop0``, ``flop1``   ``sg13g2_sdfrbpq_1``      register bit, the design's scan flop
+``nand0``              ``sg13g2_nand2_1``        decode, gating
+``nor0``               ``sg13g2_nor2_1``         decode, gating
+``xor0``               ``sg13g2_xor2_1``         compare, polarity
+``mux0``               ``sg13g2_mux2_1``         select
+``aoi0``               ``sg13g2_a21oi_1``        AND-OR-invert
+``oai0``               ``sg13g2_o21ai_1``        OR-AND-invert
+``inv0``               ``sg13g2_inv_1``          polarity
+``buf0``               ``sg13g2_buf_4``          long or loaded net
+``delay0``             ``sg13g2_dlygate4sd3_1``  hold delay
+``tiehi0``             ``sg13g2_tiehi``          ties the flops' D and reset and the NAND
+``tielo0``, ``tielo1`` ``sg13g2_tielo``          tie the other inputs, eight each
+``diode0``, ``diode1`` ``sg13g2_antennanp``      antenna repair by wiring
+=====================  ========================  ========================================
+
+Every input but the flops' clock and scan pins is tied by the cluster's own tie cells,
+within the library's fanout limit of 8, and every output is open but the flops' ``Q``,
+which the scan chains take. The flops' reset is tied inactive, their scan enable is
+``scan_en``, and they are stitched into the chains like any flop (section 12), so the
+scan shift simulation and the floorplan and scan check see them as ordinary chain
+members. Every instance name starts with ``spare_cNNN_``, NNN being the cluster.
+
+The clusters are placed after global placement, ahead of scan stitching and tie sharing,
+and fixed there. The nodes of a staggered grid lie 100 um apart in y and 200 um apart
+in x, shifted by 100 um from row to row, so every point of the core is at most 100 um
+(Manhattan) from a node. A node on a macro, its halo, a blockage or a lane region moves
+to the nearest free site within 50 um or is dropped, and so is a node with no register
+within 100 um, since each register's nearest node has it within that distance. The
+register file and the AXI slave then get a cluster at the centre of each quarter of
+their cells where none lies within 50 um, each lane's write region gets one on its own
+lane clock, and any ``core_clk`` or ``axi_clk`` register still more than 100 um from
+every cluster gets one beside it. The 20 um left of the 120 um reach target covers
+legalization. A cluster's flops take ``core_clk`` or ``axi_clk``, whichever clocks more
+registers within 100 um of it, and only the lane strips' clusters take a lane clock.
+Spare flops in the channels on a lane clock pulled that lane's write branch buffer
+69 um east, and the ``lane_clk0`` net then broke the antenna rule (first attempt of run
+r21).
+Tie sharing leaves the spare ties alone, and every spare but the flops is
+``dont_touch``, so repair and buffer removal leave them as they are. The flops stay
+free, because a ``dont_touch`` flop stops the tree builder and hold repair on the scan
+path into it, and the spare report (``make spare_report``) fails on any cluster whose
+mix differs, on an input off its cluster's ties, on a reach above 120 um and on a lane
+strip without a cluster on its own clock.
+
 9 Clock trees
 =============
 
@@ -575,6 +633,26 @@ The tree builder does not buffer the tap nets, and the library's fanout limit of
 holds on clock nets, so the gates of a stripe hang on feed buffers of eight gates each,
 driven by the stripe's tap. Each gate sits at the centre of its registers, and a gate
 whose registers span two stripes is copied into each of them (section 9.1).
+
+9.5 Spare flop clocks
+---------------------
+
+A spare flop can serve a change in metal only if its clock is already in the base
+layers, since every leaf of the tree drives the library's limit of 8 sinks. The spare
+flops are therefore sinks of their domain's tree, not flops behind spare clock gates. A
+spare gate would need the same clock wiring to its own pin, a feed buffer level of its
+own on each stripe tap (the tap drives its register root, up to five gate feeds and the
+read feed), and balancing against the other gated groups, and would add its delay to
+the flops behind it.
+
+In the stripe's register tree the spare flops, a pair every 100 to 200 um across the
+stripe, doubled the leaf clusters (36 to 70 in stripe 0) and added two levels, which
+made that tree 0.67 ns later and every other group with it after balancing (first
+attempt of run r21). Each stripe's spare flops therefore hang on a root of their own,
+``core_clk_sparesN``, driven by the tap beside the register root, and form a balance
+group of their own. The ``axi_clk`` and lane spare flops join their domain's register
+trees, which they change little. The cost of this choice in clock power and skew is
+given by run r21 (``runs/r21_spare_cells.rst``).
 
 10 Power grid
 =============
@@ -753,7 +831,9 @@ minimum length, the first access after each reset, AXI accesses that meet on one
 register, ring underrun and overrun, lane disable, loss of markers and re-seek. A second
 bench (``tests/bench/sae_integrator_tb.sv``) takes every lane's integrator to each of
 its limits at KI = 0, holds it there at KI = 31 over two pairs whose errors point away
-from the limit, releases it at KI = 13 and clears it by a seek. After every pair it
+from the limit, releases it at KI = 13 and clears it by a seek. It then holds every lane
+a few steps above the low limit at KI = 31 while an error of about -20 samples would take
+the sum below it, where a low-limit flag that loaded at KI = 31 would set. After every pair it
 holds FREQUENCY to section 6.4 of the Platte-SAE Interface Specification. Sign-off
 counts it for the mutants and coverage checks, and not at a release. A scan shift
 simulation flushes every chain, and a four-state simulation in Icarus shows that no

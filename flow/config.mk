@@ -80,8 +80,8 @@ export TIE_REACH           ?= 30.0
 # Spare clusters stand on a staggered grid of this pitch (um), whose nodes lie
 # at most one pitch (Manhattan) from any point. A core_clk or axi_clk
 # register farther than SPARE_REACH from every cluster after the grid gets a
-# cluster of its own, which leaves 20 um of the specification's 120 um for
-# legalization. The register file and the AXI slave get four more each.
+# cluster of its own, which leaves 20 um of the 120 um reach target for
+# legalization. The register file and the AXI slave get up to four more each.
 export SPARE_PITCH         ?= 100.0
 export SPARE_REACH         ?= 100.0
 export SPARE_UNITS         ?= u_regs u_axi_slave

@@ -266,7 +266,7 @@ proc skew_endpoints {} {
 
         set leaf [get_nets -of_objects $clock_pin]
         unset_dont_touch $leaf
-        set name [string map {/ _ \\ {} [ _ ] _ $ _} [$inst getName]]_skew
+        set name clock_skew_[string map {/ _ \\ {} [ _ ] _ $ _} [$inst getName]]
         insert_buffer -buffer_cell $::env(PAD_BUF) -load_pins $clock_pin \
             -location [pin_location [sta::sta_to_db_pin $clock_pin]] -buffer_name $name -net_name $name
         set_dont_touch $leaf
@@ -304,7 +304,7 @@ proc repair_clock_slew {limit} {
         set iterm [sta::sta_to_db_pin $pin]
         set leaf [get_nets -of_objects $pin]
         unset_dont_touch $leaf
-        set name [string map {/ _ \\ {} [ _ ] _ $ _} [[$iterm getInst] getName]]_slew
+        set name clock_slew_[string map {/ _ \\ {} [ _ ] _ $ _} [[$iterm getInst] getName]]
         insert_buffer -buffer_cell $::env(SLEW_BUF) -load_pins $pin \
             -location [pin_location $iterm] -buffer_name $name -net_name $name
         set_dont_touch $leaf

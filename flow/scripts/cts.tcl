@@ -98,9 +98,14 @@ proc stripe_of {y} {
     return [expr {max(0, min(3, int(($core_uy - $y) / $stripe)))}]
 }
 set registers [lrepeat 4 {}]
+set spares [lrepeat 4 {}]
 foreach pin [dict get $core_loads registers] {
     set index [stripe_of [lindex [pin_location $pin] 1]]
-    lset registers $index [concat [lindex $registers $index] [list $pin]]
+    if {[string match spare_* [[$pin getInst] getName]]} {
+        lset spares $index [concat [lindex $spares $index] [list $pin]]
+    } else {
+        lset registers $index [concat [lindex $registers $index] [list $pin]]
+    }
 }
 set macros [lrepeat 4 {}]
 foreach pin [dict get $core_loads macros] {
@@ -137,6 +142,19 @@ for {set lane 0} {$lane < 4} {incr lane} {
     lappend tree_nets core_clk_registers$lane
     lappend group_roots [$root findITerm A]
 
+    # Spare flop tree
+    # The spare flops lie all over the stripe, a pair every 100 to 200 um. In
+    # the register tree they doubled its leaf clusters and added two levels
+    # (0.67 ns), so they get a tree and a balance group of their own.
+    if {[llength [lindex $spares $lane]]} {
+        set spare_root [place_clock_buffer core_clk_spares$lane $::env(TAP_BUF) \
+            [expr {$spine_x(core_clk) + 15.0}] [expr {$y + 2 * $row_height}]]
+        [$spare_root findITerm A] connect $tap_net
+        move_loads [lindex $spares $lane] [drive_clock_net $spare_root core_clk_spares$lane]
+        lappend tree_nets core_clk_spares$lane
+        lappend group_roots [$spare_root findITerm A]
+    }
+
     # Gated trees
     # The tree builder leaves the tap net as it is, and the library's fanout
     # limit of 8 holds on clock nets, so the stripe's gates hang on feed
@@ -145,8 +163,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
         list $pin [lindex [pin_location $pin] 0]
     }]]
     set feeds [expr {([llength $stripe_gates] + 7) / 8}]
-    if {$feeds > 6} {
-        utl::error FLW 174 "stripe $lane has [llength $stripe_gates] clock gates, more than six feed buffers can drive beside the register root and the read feed"
+    if {$feeds > 5} {
+        utl::error FLW 174 "stripe $lane has [llength $stripe_gates] clock gates, more than five feed buffers can drive beside the register and spare roots and the read feed"
     }
     for {set feed 0} {$feed < $feeds} {incr feed} {
         set chunk [lmap item [lrange $stripe_gates [expr {8 * $feed}] [expr {8 * $feed + 7}]] {lindex $item 0}]
@@ -300,11 +318,6 @@ foreach net [lindex [clock_cone [clock_source_nets]] 1] {
             set_dont_touch [get_cells [$driver getName]]
         }
     }
-}
-
-# Spare flops are held once the tree has taken them
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 report_clock_tree stdout
 

@@ -90,7 +90,7 @@ while {$antennas && $round < $::env(ANTENNA_ROUTE_ROUNDS)} {
 
 set diodes 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(ANTENNA_DIODE)} { incr diodes }
+    if {[[$inst getMaster] getName] eq $::env(ANTENNA_DIODE) && ![string match spare_* [$inst getName]]} { incr diodes }
 }
 puts $report [format "antennas: %d nets over the ratio, %d diodes" $antennas $diodes]
 

@@ -162,7 +162,7 @@ check_placement -verbose
 set antennas [check_antennas -report_file $build/reports/global_route_antennas.txt]
 set diodes 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(ANTENNA_DIODE)} { incr diodes }
+    if {[[$inst getMaster] getName] eq $::env(ANTENNA_DIODE) && ![string match spare_* [$inst getName]]} { incr diodes }
 }
 puts $report [format "antenna repair: %d diodes, %d nets still over the ratio, took %d s" \
     $diodes $antennas [expr {[clock seconds] - $step_start}]]

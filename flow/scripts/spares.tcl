@@ -121,8 +121,11 @@ proc free_site {x y distance within} {
 # ----------------------------------------------------------------------------
 # Registers and their clocks
 # ----------------------------------------------------------------------------
-# A cluster's flops take the clock of most registers within the reach of
-# its centre, found on a grid of bins.
+# A cluster's flops take core_clk or axi_clk, whichever clocks more registers
+# within the reach of its centre, found on a grid of bins. Lane clocks are
+# left to the clusters in the lane strips: spare flops in the channels pulled
+# lane 0's write branch buffer 69 um east, and its lane_clk0 net then broke
+# the antenna rule (first attempt of run r21).
 set registers {}
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
@@ -156,7 +159,7 @@ proc nearby_registers {x y} {
 proc majority_clock {x y} {
     set counts [dict create]
     foreach register [nearby_registers $x $y] {
-        dict incr counts [lindex $register 2]
+        if {[lindex $register 2] in {core_clk axi_clk}} { dict incr counts [lindex $register 2] }
     }
     set best core_clk
     set most 0
@@ -247,7 +250,8 @@ proc add_cluster {lx ly clock group} {
 # Staggered grid
 # Rows one pitch apart, clusters two pitches apart along a row and shifted by
 # one pitch from row to row. The Manhattan distance from any point to the
-# nearest node is then at most one pitch.
+# nearest node is then at most one pitch. A node with no register within a
+# pitch is left out, since every register's nearest node has it within one.
 set grid_ly [expr {$core_ly + $spare_pitch / 2}]
 set grid_rows [expr {($core_uy - $grid_ly) / $spare_pitch + 1}]
 set core_box [list $core_lx $core_ly $core_ux $core_uy]
@@ -255,6 +259,7 @@ for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
     set y [expr {$grid_ly + $grid_row * $spare_pitch}]
     set x [expr {$core_lx + $spare_pitch / 2 + ($grid_row % 2) * $spare_pitch}]
     for {} {$x < $core_ux} {incr x [expr {2 * $spare_pitch}]} {
+        if {![llength [nearby_registers $x $y]]} continue
         set site [free_site $x $y [expr {$spare_pitch / 2}] $core_box]
         if {![llength $site]} continue
         lassign $site lx ly
@@ -349,7 +354,9 @@ foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} { incr spare_cells }
 }
 # Supplies, and no repair, sizing or buffer removal on the spares. The flops
-# stay free until the clock tree has taken them (ODB-0370).
+# stay free, since a dont_touch flop stops the tree builder (ODB-0370) and
+# hold repair on the scan path into it (RSZ-3009). The spare report finds any
+# flop that repair resized.
 global_connect
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue

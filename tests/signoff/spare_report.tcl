@@ -40,7 +40,7 @@ set masters [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name]} continue
-    if {![regexp {^(spare_c[0-9]+)_(.+)$} $name -> cluster role]} {
+    if {![regexp {^(spare_c[0-9]+)_([a-z]+[0-9]+)$} $name -> cluster role]} {
         lappend failures "$name is named outside the spare_cNNN_ROLE pattern"
         continue
     }
@@ -108,6 +108,23 @@ dict for {cluster insts} $clusters {
 # tie of its own cluster, each tie within the fanout limit, and no output but
 # a flop's scan path drives anything. A change list may rewire them, so
 # SPARE_CHANGED lists the pins that a change is allowed to move.
+# Pins that a net reaches through buffers and delay cells, which hold repair
+# puts on the scan path in shift mode
+proc scan_loads {net} {
+    set loads {}
+    foreach other [$net getITerms] {
+        if {![$other isInputSignal]} continue
+        set master [[$other getInst] getMaster]
+        if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+            set output [[$other getInst] findITerm X]
+            if {[$output getNet] ne "NULL"} { lappend loads {*}[scan_loads [$output getNet]] }
+        } else {
+            lappend loads [[$other getMTerm] getName]
+        }
+    }
+    return $loads
+}
+
 set changed [expr {[info exists ::env(SPARE_CHANGED)] ? $::env(SPARE_CHANGED) : ""}]
 set tied 0
 foreach inst [$block getInsts] {
@@ -148,7 +165,7 @@ foreach inst [$block getInsts] {
                     lappend failures "$name drives [llength $loads] loads, above $::env(TIE_FANOUT)"
                 }
             } elseif {[[$inst getMaster] isSequential]} {
-                if {[lsort -unique $loads] ni {SCD {}}} {
+                if {[lsort -unique [scan_loads $net]] ni {SCD {}}} {
                     lappend failures "$name/$pin drives more than a scan input"
                 }
             } elseif {[llength $loads] || [llength [$net getBTerms]]} {
