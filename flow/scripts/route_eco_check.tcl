@@ -25,6 +25,12 @@ set list [open $build/route_eco_opens_before.txt]
 set before [lsearch -all -inline -not [split [read $list] \n] ""]
 close $list
 
+# Instances named as their nets take finish.tcl's names, as for the baseline
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} { $inst rename [$inst getName]_buffer }
+}
+
 set report [open $out/reports/route_eco.txt a]
 source flow/scripts/route_eco_extract.tcl
 extract_scaled $::env(ECO_CAP_SCALE) $out/route_eco_after.spef

@@ -107,10 +107,18 @@ puts $list [format "# %d drivers on setup paths below %.3f ns at %.2f times the 
     [llength $setup_drivers] $::env(ECO_SETUP_MARGIN) $::env(ECO_SETUP_SCALE)]
 foreach pin $setup_drivers { puts $list $pin }
 close $list
-extract_scaled 1.0 $build/route_eco_nominal.spef
 
 # Drivers whose parasitics miss a load on the routed database, the baseline
-# against which route_eco_check.tcl judges the ECO's result
+# against which route_eco_check.tcl judges the ECO's result. The SPEF reader
+# loses the nodes of a net that shares its name with an instance (STA-1652),
+# which the trunk, tap and lane clock buffers do, so in this session, after
+# the lists above, those instances take the names that finish.tcl gives them.
+# Run r21's ECO left both trunks open at the spine drivers, and the check
+# judged neither.
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} { $inst rename [$inst getName]_buffer }
+}
+extract_scaled 1.0 $build/route_eco_nominal.spef
 source flow/scripts/route_check.tcl
 set before [open $build/reports/route_eco_before.txt w]
 set opens [connectivity_opens $before "detailed route"]
