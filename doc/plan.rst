@@ -457,12 +457,12 @@ final netlist's logic cells by function (``make cell_table``, run r20's table in
 ``runs/excerpts/r20_cell_functions.txt``), in which NAND, NOR, scan flops, inverters,
 XOR and AND-OR-invert cells lead, and the changes that come late: a register bit, a
 decode, compare or select, an inverted polarity, or a delayed or buffered net. Each
-cluster holds the cells below, in two rows of about 36 um.
+cluster holds the cells below, in two rows of about 28 um.
 
 =====================  ========================  ========================================
 Role                   Cell                      Use
 =====================  ========================  ========================================
-``flop0``, ``flop1``   ``sg13g2_sdfrbpq_1``      register bit, the design's scan flop
+``flop0``              ``sg13g2_sdfrbpq_1``      register bit, the design's scan flop
 ``nand0``              ``sg13g2_nand2_1``        decode, gating
 ``nor0``               ``sg13g2_nor2_1``         decode, gating
 ``xor0``               ``sg13g2_xor2_1``         compare, polarity
@@ -472,15 +472,15 @@ Role                   Cell                      Use
 ``inv0``               ``sg13g2_inv_1``          polarity
 ``buf0``               ``sg13g2_buf_4``          long or loaded net
 ``delay0``             ``sg13g2_dlygate4sd3_1``  hold delay
-``tiehi0``             ``sg13g2_tiehi``          ties the flops' D and reset and the NAND
+``tiehi0``             ``sg13g2_tiehi``          ties the flop's D and reset and the NAND
 ``tielo0``, ``tielo1`` ``sg13g2_tielo``          tie the other inputs, eight each
 ``diode0``, ``diode1`` ``sg13g2_antennanp``      antenna repair by wiring
 =====================  ========================  ========================================
 
-Every input but the flops' clock and scan pins is tied by the cluster's own tie cells,
-within the library's fanout limit of 8, and every output is open but the flops' ``Q``,
-which the scan chains take. The flops' reset is tied inactive, their scan enable is
-``scan_en``, and they are stitched into the chains like any flop (section 12), so the
+Every input but the flop's clock and scan pins is tied by the cluster's own tie cells,
+within the library's fanout limit of 8, and every output is open but the flop's ``Q``,
+which the scan chains take. The flop's reset is tied inactive, its scan enable is
+``scan_en``, and the spare flops are stitched into the chains like any flop (section 12), so the
 scan shift simulation and the floorplan and scan check see them as ordinary chain
 members. Every instance name starts with ``spare_cNNN_``, NNN being the cluster.
 
@@ -494,7 +494,7 @@ register file and the AXI slave then get a cluster at the centre of each quarter
 their cells where none lies within 50 um, each lane's write region gets one on its own
 lane clock, and any ``core_clk`` or ``axi_clk`` register still more than 100 um from
 every cluster gets one beside it. The 20 um left of the 120 um reach target covers
-legalization. A cluster's flops take ``core_clk`` or ``axi_clk``, whichever clocks more
+legalization. A cluster's flop takes ``core_clk`` or ``axi_clk``, whichever clocks more
 registers within 100 um of it, and only the lane strips' clusters take a lane clock.
 Spare flops in the channels on a lane clock pulled that lane's write branch buffer
 69 um east, and the ``lane_clk0`` net then broke the antenna rule (first attempt of run
@@ -645,14 +645,16 @@ own on each stripe tap (the tap drives its register root, up to five gate feeds 
 read feed), and balancing against the other gated groups, and would add its delay to
 the flops behind it.
 
-In the stripe's register tree the spare flops, a pair every 100 to 200 um across the
-stripe, doubled the leaf clusters (36 to 70 in stripe 0) and added two levels, which
+In the stripe's register tree the spare flops, then a pair every 100 to 200 um across
+the stripe, doubled the leaf clusters (36 to 70 in stripe 0) and added two levels, which
 made that tree 0.67 ns later and every other group with it after balancing (first
 attempt of run r21). Each stripe's spare flops therefore hang on a root of their own,
 ``core_clk_sparesN``, driven by the tap beside the register root, and form a balance
 group of their own. The ``axi_clk`` and lane spare flops join their domain's register
-trees, which they change little. The cost of this choice in clock power and skew is
-given by run r21 (``runs/r21_spare_cells.rst``).
+trees, which they change little. With two flops a cluster, the spare flops and their
+trees took 4.58 mW (55.67 mW against 51.09 mW in run r21, 1.61 mW in the flops and
+2.90 mW in the clock tree), over the 55.0 mW budget, so each cluster holds one flop.
+The cost of this choice in clock power and skew is given in ``runs/r21_spare_cells.rst``.
 
 10 Power grid
 =============

@@ -143,8 +143,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
     lappend group_roots [$root findITerm A]
 
     # Spare flop tree
-    # The spare flops lie all over the stripe, a pair every 100 to 200 um. In
-    # the register tree they doubled its leaf clusters and added two levels
+    # The spare flops lie all over the stripe, one every 100 to 200 um. In the
+    # register tree they doubled its leaf clusters and added two levels
     # (0.67 ns), so they get a tree and a balance group of their own.
     if {[llength [lindex $spares $lane]]} {
         set spare_root [place_clock_buffer core_clk_spares$lane $::env(TAP_BUF) \

@@ -10,7 +10,6 @@
 # Mix: role, cell, tie level of the inputs
 set spare_mix {
     flop0  sg13g2_sdfrbpq_1      hi
-    flop1  sg13g2_sdfrbpq_1      hi
     diode0 sg13g2_antennanp      -
     tiehi0 sg13g2_tiehi          -
     nand0  sg13g2_nand2_1        hi
@@ -26,8 +25,9 @@ set spare_mix {
     delay0 sg13g2_dlygate4sd3_1  lo
     diode1 sg13g2_antennanp      -
 }
-# The flops fill the lower row, the rest the upper one
-set spare_rows {{flop0 flop1} {diode0 tiehi0 nand0 nor0 xor0 tielo0 mux0 aoi0 oai0 tielo1 inv0 buf0 delay0 diode1}}
+# One flop a cluster: with two, the spare flops and their trees took 4.6 mW
+# of the workload's power (first run of r21, 55.67 mW against 55.0).
+set spare_rows {{flop0 diode0 tiehi0 nand0 nor0} {xor0 tielo0 mux0 aoi0 oai0 tielo1 inv0 buf0 delay0 diode1}}
 
 set spare_db    [ord::get_db]
 set spare_pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
@@ -202,8 +202,8 @@ proc add_cluster {lx ly clock group} {
     }
 
     # Ties
-    # One tiehi serves the flops and the NAND, two tielo the rest, each at
-    # most eight loads.
+    # One tiehi serves the flop and the NAND, two tielo the rest, each at most
+    # eight loads.
     set tie_nets [dict create]
     set tie_loads [dict create hi {} lo {}]
     foreach {role cell level} $spare_mix {
@@ -237,7 +237,7 @@ proc add_cluster {lx ly clock group} {
 
     # Flop clocks and scan enable
     set clock_net [$block findNet $clock]
-    foreach role {flop0 flop1} {
+    foreach role {flop0} {
         set flop [dict get $cells $role]
         [$flop findITerm CLK] connect $clock_net
         [$flop findITerm SCE] connect $scan_enable
