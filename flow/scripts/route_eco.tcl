@@ -215,7 +215,7 @@ foreach inst [$block getInsts] {
     }
 }
 # The clock nets with the trunk's non-default rule are routed afresh too,
-# except the trunks and spines. When the router rips up such a net's wiring
+# except the spines. When the router rips up such a net's wiring
 # read from the database, it can write it back open: in run r10 and in the
 # first ECO of run r11 the pad net axi_clk_tap_pad10684, beside a changed
 # net, came back with its Metal3 segment reduced to a point, and the router
@@ -227,11 +227,14 @@ foreach inst [$block getInsts] {
 # Metal5 and Metal4, where the detailed route had laid one run on TopMetal1,
 # and axi_clk reached its registers 0.159 ns after core_clk (0.019 before the
 # ECO). Kept (run r12), they were rerouted too, the trunks on Metal3, but
-# the match stayed within 0.1 ns (-0.034 slow, -0.053 fast).
+# the match stayed within 0.1 ns (-0.034 slow, -0.053 fast). In run r21 the
+# kept trunks came back open at the spine drivers, each with its last Metal5
+# segment written as a point, so the trunks are now routed from nothing as
+# well, along their held guides, and only the spines keep their wiring.
 set fresh 0
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} continue
-    if {[string match *_clk_trunk [$net getName]] || [string match *_clk_spine [$net getName]]} continue
+    if {[string match *_clk_spine [$net getName]]} continue
     dict set reroute [$net getName] $net
     incr fresh
 }
