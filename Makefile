@@ -8,6 +8,7 @@ SHELL       := bash
 include flow/config.mk
 include flow/route.mk
 include flow/eco.mk
+include flow/metal_eco.mk
 
 export FLOW_BUILD := build/flow
 PYTHON_EXE ?= python3
