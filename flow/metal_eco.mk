@@ -27,7 +27,7 @@ ECO_SCRIPTS  = flow/scripts/metal_eco_apply.tcl flow/scripts/metal_eco_route.tcl
 ECO_ENV      = ECO_BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) ECO_BASE_SDC=$(ECO_BASE_SDC) \
                ECO_CHANGES=$(ECO_CHANGES)
 
-.PHONY: metal-eco metal-eco-check
+.PHONY: metal-eco metal-eco-check metal-eco-check-fails metal-eco-compare-fails
 
 metal-eco: $(ECO_BUILD)/final/6_final.gds
 
@@ -66,3 +66,36 @@ $(ECO_BUILD)/final/6_final.gds: $(ECO_BUILD)/metal_eco.stamp
 metal-eco-check:
 	mkdir -p $(ECO_BUILD)/check
 	$(ECO_ENV) ECO_BUILD=$(ECO_BUILD)/check ECO_CHECK_ONLY=1 $(OPENROAD) flow/scripts/metal_eco_apply.tcl
+
+# The check must stop each bad list with its own message. The last list takes
+# again a spare that the trial used, so it is checked against the trial's
+# result.
+ECO_BAD_LISTS = eco_bad_line:FLW-0301 eco_unknown_instance:FLW-0302 eco_unknown_pin:FLW-0303 \
+                eco_unknown_net:FLW-0304 eco_nonspare_driver:FLW-0305 eco_net_prefix:FLW-0306 \
+                eco_existing_net:FLW-0307 eco_open_spare:FLW-0308 eco_pin_twice:FLW-0309 \
+                eco_connect_nonspare:FLW-0310 eco_lost_loads:FLW-0312 eco_clock_net:FLW-0314 \
+                eco_used_spare:FLW-0311
+
+metal-eco-check-fails: $(ECO_BUILD)/final/6_final.gds
+	mkdir -p $(ECO_BUILD)/cases
+	for case in $(ECO_BAD_LISTS); do \
+	    list=$${case%%:*}; id=$${case##*:}; base=$(ECO_BASE); \
+	    if [ $$list = eco_used_spare ]; then base=$(ECO_BUILD)/final/6_final.odb; fi; \
+	    if $(MAKE) --no-print-directory metal-eco-check ECO_CHANGES=tests/cases/$$list.txt ECO_BASE=$$base \
+	        ECO_BUILD=$(ECO_BUILD)/cases/$$list > $(ECO_BUILD)/cases/$$list.log 2>&1; then \
+	        echo "the change list check passed $$list.txt"; exit 1; fi; \
+	    grep -q "$$id" $(ECO_BUILD)/cases/$$list.log || { echo "$$list.txt did not stop with $$id"; exit 1; }; \
+	    echo "$$list.txt: $$(grep -m1 "$$id" $(ECO_BUILD)/cases/$$list.log)"; \
+	done
+
+# The comparison must stop a final DEF in which one wire of a clock net has
+# moved by one track.
+metal-eco-compare-fails: $(ECO_BUILD)/final/6_final.gds
+	mkdir -p $(ECO_BUILD)/cases
+	python3 tests/cases/eco_moved_clock_wire.py $(ECO_BUILD)/final/6_final.def $(ECO_BUILD)/clock_nets.txt \
+	    $(ECO_BUILD)/cases/moved_clock_wire.def > $(ECO_BUILD)/cases/moved_clock_wire.txt
+	if python3 flow/scripts/metal_eco_compare.py $(ECO_BASE_DEF) $(ECO_BUILD)/cases/moved_clock_wire.def \
+	    $(ECO_BUILD)/clock_nets.txt $(ECO_BUILD)/changed.txt $(ECO_BUILD)/cases/compare.txt \
+	    > $(ECO_BUILD)/cases/compare.log 2>&1; then \
+	    echo "the comparison passed a moved clock wire"; exit 1; fi
+	grep -F "FAIL: clock net $$(cat $(ECO_BUILD)/cases/moved_clock_wire.txt): wiring differs" $(ECO_BUILD)/cases/compare.txt
