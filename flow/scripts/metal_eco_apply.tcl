@@ -302,8 +302,10 @@ foreach target $targets {
 foreach name [dict keys $new_nets] {
     odb::dbNet_create $block $name
 }
+set fresh_pins {}
 foreach target $targets {
     lassign $target kind iterm net_name where
+    if {[$iterm getNet] eq "NULL"} { lappend fresh_pins $iterm }
     $iterm disconnect
     $iterm connect [$block findNet $net_name]
 }
@@ -316,6 +318,64 @@ foreach name $changed {
         utl::error FLW 317 "net $name came out with pins $pins"
     }
 }
+
+# ----------------------------------------------------------------------------
+# Nets over the new pins
+# ----------------------------------------------------------------------------
+# The router crossed unconnected spare pins freely, so a pin that the list
+# connects may lie under another net's Metal1 or Metal2. Held there, that
+# wiring leaves no access to the pin, and the route ends in shorts on it.
+# Such nets are routed again with the changed ones. Clock nets stay held.
+set margin [expr {round(0.3 * [$block getDefUnits])}]
+set boxes {}
+foreach iterm $fresh_pins {
+    set box [$iterm getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set paths [odb::dbWirePathItr]
+set path  [odb::dbWirePath]
+set piece [odb::dbWirePathShape]
+set cleared {}
+set covering_clocks {}
+foreach net [expr {[llength $boxes] ? [$block getNets] : {}}] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getName] in $changed} continue
+    set over 0
+    $paths begin $wire
+    while {!$over && [$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set level [[$via getBottomLayer] getRoutingLevel]
+            } else {
+                set level [[$shape getTechLayer] getRoutingLevel]
+            }
+            if {$level < 1 || $level > 2} continue
+            foreach box $boxes {
+                lassign $box x1 y1 x2 y2
+                if {[$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
+                    set over 1
+                    break
+                }
+            }
+            if {$over} break
+        }
+    }
+    if {!$over} continue
+    if {[dict exists $clock_nets [$net getName]]} {
+        lappend covering_clocks [$net getName]
+    } else {
+        lappend cleared [$net getName]
+    }
+}
+puts $report [format "%d nets over newly connected pins routed again: %s" [llength $cleared] [join $cleared " "]]
+if {[llength $covering_clocks]} {
+    puts $report "clock nets over newly connected pins, held: [join $covering_clocks { }]"
+}
+set changed [lsort [concat $changed $cleared]]
 
 # ----------------------------------------------------------------------------
 # Wiring of the changed nets
