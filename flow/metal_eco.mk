@@ -73,8 +73,8 @@ metal-eco-check:
 ECO_BAD_LISTS = eco_bad_line:FLW-0301 eco_unknown_instance:FLW-0302 eco_unknown_pin:FLW-0303 \
                 eco_unknown_net:FLW-0304 eco_nonspare_driver:FLW-0305 eco_net_prefix:FLW-0306 \
                 eco_existing_net:FLW-0307 eco_open_spare:FLW-0308 eco_pin_twice:FLW-0309 \
-                eco_connect_nonspare:FLW-0310 eco_lost_loads:FLW-0312 eco_clock_net:FLW-0314 \
-                eco_used_spare:FLW-0311
+                eco_connect_nonspare:FLW-0310 eco_scan_output:FLW-0311 eco_lost_loads:FLW-0312 \
+                eco_clock_net:FLW-0314 eco_used_spare:FLW-0311
 
 metal-eco-check-fails: $(ECO_BUILD)/final/6_final.gds
 	mkdir -p $(ECO_BUILD)/cases
