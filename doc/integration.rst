@@ -320,8 +320,78 @@ markers that fell outside the pairing window, which PAIR_WINDOW corrects.
 MARKER_DROPPED and DROP_COUNT count markers that came closer together than the marker
 handshake allows. STEER gives the last and the largest steering latency.
 
-9 Open items
-============
+9 Late changes
+==============
+
+The base layers carry spare cells, so that a change after release can be made in metal
+and vias alone. They stand in 165 clusters of 15 cells, named ``spare_cNNN_ROLE``, where
+NNN is the cluster's number: one scan flop, a NAND, a NOR, an XOR, a multiplexer, an
+AND-OR-invert and an OR-AND-invert cell, an inverter, a buffer, a delay cell, three ties
+and two antenna diodes (Platte-SAE Design Plan, section 8.4). The clusters lie on a
+staggered grid of 100 um reach over the standard-cell area and the macro channels, with
+more over the register file and the AXI slave and one in each lane strip on that lane's
+clock. ``make spare_report`` lists every cluster with its place and clock, and gives the
+largest distance from a ``core_clk`` or ``axi_clk`` register to the nearest cluster.
+
+A change is written as a change list and applied to the routed database of the release
+with ``make metal-eco ECO_CHANGES=FILE``. The release's database (``ECO_BASE``) is not
+changed, and the result (database, DEF, GDS, netlists and constraints) is written to
+``build/metal_eco/final``. A released change lives under ``eco/``, and the result is
+signed off by a configuration of its own that includes the block's settings and locked
+limits and adds a ``[frozen]`` table against the release's database, keeping at least
+``base_layers``, ``ports``, ``pins`` and ``outline``, and ``logic`` as well for a change
+that keeps the function. ``signoff/platte_sae_eco_trial.toml`` is that configuration for
+the trial change of ``tests/cases/eco_hold_trial.txt``.
+
+The change list holds one change a line, and ``#`` starts a comment. The kinds of line
+are given in the following table.
+
+=======  ================  ============  ==================================================
+Kind     Pin               Net           Effect
+=======  ================  ============  ==================================================
+drive    SPARE/OUTPUT      NEW_NET       the spare output drives a new net
+connect  SPARE/INPUT       NET           the spare input joins an existing or new net
+tie      SPARE/INPUT       [low|high]    the spare input returns to a tie of its cluster
+diode    SPARE_DIODE       NET           the spare antenna diode joins a net
+move     CELL/INPUT        NET           a load pin of any cell moves to another net
+=======  ================  ============  ==================================================
+
+A new net begins with ``eco_`` and is made by its drive line. No instance is added,
+removed, moved or resized. Without a level, ``tie`` takes the level that the pin had in
+the base database. A spare delay cell is put ahead of a register's data pin by these
+lines, for example:
+
+.. code-block:: text
+
+   drive   spare_c017_delay0/X   eco_hold0
+   connect spare_c017_delay0/A   NET_ON_THE_D_PIN
+   move    REGISTER/D            eco_hold0
+
+The list is checked against the base database before any edit. The check stops on a
+line it cannot read, an unknown instance, pin or net, an output of a cell that is not a
+spare, a new net without the prefix, a spare output onto an existing net, a spare
+output left driving nothing, a pin changed twice, a line whose kind does not fit its
+pin, a spare already in use (a scan-stitched flop's output among them), a design net
+left with its driver alone, and any change to the pins of a clock net.
+
+Only the changed nets are routed, in a session read from DEF in which every other net
+is held as special wiring in its exact shapes. A net whose Metal1 or Metal2 lies over a
+newly connected spare pin is routed again as well, and the report lists it. Clock nets
+are always held. The stage then compares every unchanged net of the final DEF with the
+base DEF, clock nets first, and stops on any difference. An antenna violation on a
+changed net is repaired only by wiring a free spare diode, and the stage stops where
+none serves, since a new diode would change the base layers. On a development database
+the stage took 84 to 108 s on 4 threads for a change of three nets.
+
+The stage cannot add, remove, resize or move a cell, so a change that needs more
+cells of a kind than a cluster holds takes spares from several clusters, and a register
+bit far from every free spare flop needs a long wire. A spare flop is clocked only on
+its cluster's clock. A change that needs a new diode, or whose route does not converge
+with every other net held, stops. The timing of a change is judged by its sign-off run
+alone.
+
+10 Open items
+=============
 
 Release 1.0 is signed off: run r15 ended SIGNOFF PASS, and ``signoff run --release``
 passed on the same database. Release 1.1 adds clock gating by function (run r17). Its
