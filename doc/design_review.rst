@@ -407,7 +407,7 @@ release 1.2. The findings below name the failing case and what answers it.
      - The groups that set the earliest and latest arrivals are found, and the tree is
        balanced where that cause allows.
      - the clock report at both corners
-     - open
+     - open (cause in the record of runs r21 to r23, section 5)
    * - F6
      - A lane a few steps above -2^24 takes a negative error at KI = 31, so that the sum
        would cross the limit. A low-limit flag that loads at KI = 31 then snaps
@@ -417,7 +417,8 @@ release 1.2. The findings below name the failing case and what answers it.
        and gives it an error of about -20 samples, and checks that FREQUENCY keeps its
        value, as section 6.4 of the Platte-SAE Interface Specification requires.
      - ``sae_integrator_tb`` seeds 1 and 2, the sign-off ``mutants`` check (mutant 102)
-     - open
+     - closed, run r21 (``mutants`` 30 of 30 and 20 of 20, mutant 102 caught by the
+       integrator bench)
    * - F7
      - The bad cases of the clock and capture reports wrote their corner files into the
        real checks' folders, so after a clean run ``build/flow/checks/clock_report/slow.txt``
@@ -462,7 +463,8 @@ before the work began. Its six findings follow.
        sharing, and the spare flops are stitched like any flop, with their scan enable on
        ``scan_en``.
      - the floorplan and scan check, the scan shift simulation through every chain
-     - open
+     - closed, run r21 (floorplan and scan check, scan shift with the spare flops in
+       the chains)
    * - E3
      - The clock-tree stage hangs at most six feed buffers of eight gates on a stripe's
        tap, and a stripe holds about 27 gates, so spare clock gates on a 120 um grid
@@ -471,7 +473,7 @@ before the work began. Its six findings follow.
      - The spare flops are sinks of their domain's tree, on a spare root of their own on
        each stripe (Platte-SAE Design Plan, section 9.5), and no spare gate is used.
      - the clock-tree stage, the sign-off ``electrical`` check
-     - open
+     - closed, run r21 (clock-tree stage, ``electrical`` 19 of 19)
    * - E4
      - On a 150 um square grid the centre of a square lies 150 um from the nearest
        cluster, so a reach of 120 um fails, and a cluster with one cell of each needed

@@ -292,6 +292,39 @@ digits of its SHA-256 up to r04, and the commit of the RTL from r05 on.
      - 0.037
      - 0
      - dec26b2
+   * - r21
+     - sign-off, two spare flops a cluster
+     - 2
+     - 66,688
+     - 1,040,223
+     - 57.8%
+     - 0.225 func, 1.031 shift (sign-off)
+     - 0.000
+     - 0.045
+     - 0
+     - dec26b2
+   * - r22
+     - ECO check stopped the flow
+     - 2
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - dec26b2
+   * - r23
+     - R23_STAGE
+     - 2
+     - R23_CELLS
+     - R23_AREA
+     - R23_UTIL
+     - R23_WNS
+     - R23_TNS
+     - R23_HOLD
+     - 0
+     - dec26b2
 
 2 Records
 =========
@@ -353,3 +386,7 @@ The power of r15's workload by cell group, clock branch and unit is kept in
 groups of the release RTL, with the share of edges at which each loads and its flops
 in r15's synthesized netlist, in ``excerpts/r15_register_groups.txt``
 (``make register-groups``). Both are the starting point for clock gating.
+* ``r21_spare_cells.rst`` covers r21 to r23, the spare cells in the base layers: the
+  spare flops' own trees, the power of two flops a cluster (55.67 mW), the trunks that
+  the electrical ECO left open and its check that now sees them, and the causes of the
+  skew of ``core_clk`` and ``axi_clk``.

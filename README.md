@@ -35,6 +35,36 @@ figures in `runs/signoff.csv`, views equal to the committed ones, and every proj
 check passing, the fill check among them. Its mutants check caught 30 of 30 and 20 of
 20, with no survivor.
 
+Main is now at work toward release 1.2, which keeps release 1.1's function, outline, pins
+and targets and adds spare cells in the base layers and a stage that makes a change in
+metal and vias alone. **Main is not signed off.** Its state is given by runs r21 to r23
+(`runs/r21_spare_cells.rst`), and the table below keeps release 1.1's figures.
+
+- Global placement places 165 clusters of 15 spare cells (one scan flop, NAND, NOR,
+  XOR, multiplexer, AND-OR-invert, OR-AND-invert, inverter, buffer, delay cell, three
+  ties and two antenna diodes) on a staggered grid of 100 um reach, fixed before scan
+  stitching and tie sharing. `make spare_report` checks the mix, ties, lane clusters
+  and the reach from every `core_clk` and `axi_clk` register against 120 um.
+  R23_SPARE
+- `make metal-eco ECO_CHANGES=FILE` applies a change list to the routed database and
+  routes the changed nets alone, with every other net held as special wiring, and
+  compares every unchanged net with the base before it streams the GDS. Its trial on a
+  development database passed sign-off's `frozen` (base layers, ports, pins, outline,
+  logic), `routing`, `antenna`, `drc` and `lvs` checks. The trial on a database of the
+  flow, and its whole sign-off run, are open.
+- With two spare flops a cluster, run r21 read 55.67 mW against the 55.0 mW budget, so
+  each cluster now holds one flop. R23_POWER
+- The electrical ECO of the flow left both clock trunks open in runs r21 and r22. Its
+  connectivity check now judges every net (it stopped r22 on exactly those two), and the
+  ECO routes the trunks from nothing. R23_TRUNKS
+- The skew of `core_clk` and `axi_clk` (0.531 ns in release 1.1 against the plan's
+  0.5 ns) comes from the stripe-wide register trees, which spread by up to 0.38 ns
+  alone, and from group means that move by up to 0.17 ns between the tree's estimate
+  and the route. A trial outside the flow that splits each register tree into local
+  groups read 0.364 ns after the detailed route. The spare flop trees are built by the
+  tree builder from sinks 100 to 200 um apart, and some of their leaves drive wires of
+  up to 600 um, so their slew buffers make those flops the latest registers. R23_SKEW
+
 Run r16 took the gated RTL through the flow first and gave 51.12 mW at sign-off, but
 missed hold at the fast corner by 1.5 ps and the setup target in shift mode
 (`runs/r16_clock_gating.rst`). Run r17 fixed both at their causes: the core reset
@@ -92,23 +122,25 @@ Open items and known weaknesses:
   (`tests/bench/sae_integrator_tb.sv`) holds each lane at both limits with errors
   pointing away from them, and catches the mutant. A release counts the locked bench
   alone, which catches 19 of the 20 control mutants, so release 1.1's release run
-  lists mutant 102 as a survivor. The design was not changed. The integrator bench
-  does not test a lane held just above the low limit with a negative error, where the
-  same mutant would set the flag.
+  lists mutant 102 as a survivor. The design was not changed. The integrator bench also
+  holds every lane a few steps above -2^24 at KI = 31 while an error of about -20
+  samples would take the sum below the limit, where the same mutant sets the flag.
 - DRC does not check density, because the signed-off GDS carries no fill. `make fill`
   writes a filled copy (`build/flow/final/6_filled.gds`), on which every density rule of
   the kit passes but TM2.c, the global TopMetal2 minimum, which only the chip's straps
   can meet (run r19, `runs/r19_fill.rst`). With sign-off's density rules on, the `drc`
   check would stay open on TM2.c, and the extraction does not count the fill's
   coupling, so the fill stays out of the signed-off layout.
-- OpenROAD's own extraction loses the nodes of the 51 clock nets that share their name
+- OpenROAD's own extraction loses the nodes of the clock nets that share their name
   with their buffer (the SPEF reader takes them for pins, STA-1652), so the flow's slack
-  tables after routing time those nets without their wires, and the ECO's connectivity
-  check judges only drivers that are not in that baseline. The final database
-  (`finish.tcl`) renames the instances apart, and sign-off reads the nets whole.
-- The ECO stage cannot route a net beside the clock spines without disturbing them
-  (r14). Holding them would take special nets in a session read from DEF, which the
-  stage does not do; its connectivity check stops such a result.
+  tables after the detailed route time those nets without their wires. The electrical
+  ECO's connectivity check renames those instances in its own sessions and judges every
+  net, and the final database (`finish.tcl`) renames them apart, so sign-off reads the
+  nets whole.
+- The flow's electrical ECO routes on the whole database and keeps the spines' wiring,
+  which the router can still move (r12, r14). Its connectivity check stops an open
+  result. The metal-only stage holds every net that a change does not touch as special
+  wiring in a session read from DEF, and the electrical ECO does not yet.
 - The SRAM read ports read both banks at each set, although one word often repeats a
   word that the tap window holds; reading only the new bank would change the window's
   sources, which release 1.1 does not do.
