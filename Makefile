@@ -819,7 +819,7 @@ fill_check-fails: $(CHECK_FILLED_GDS)
 # net has lost its wiring.
 route_eco_check-fails:
 	mkdir -p $(CHECK_CASES)/route_eco
-	test -s $(FLOW_BUILD)/route_eco_opens_before.txt
+	test -f $(FLOW_BUILD)/route_eco_opens_before.txt
 	CASE_DB=$(FLOW_BUILD)/route_eco.odb CASE_OUT=$(CHECK_CASES)/open_net.odb \
 	    openroad -exit -no_init -threads $(CHECK_THREADS) tests/cases/open_net.tcl
 	rm -f $(CHECK_CASES)/route_eco/reports/route_eco.txt

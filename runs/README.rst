@@ -315,14 +315,14 @@ digits of its SHA-256 up to r04, and the commit of the RTL from r05 on.
      - 0
      - dec26b2
    * - r23
-     - R23_STAGE
+     - sign-off, one spare flop a cluster
      - 2
-     - R23_CELLS
-     - R23_AREA
-     - R23_UTIL
-     - R23_WNS
-     - R23_TNS
-     - R23_HOLD
+     - 66,239
+     - 1,025,321
+     - 57.5%
+     - 0.180 func, 0.999 shift (sign-off)
+     - 0.000
+     - 0.060
      - 0
      - dec26b2
 

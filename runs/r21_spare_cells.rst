@@ -106,7 +106,99 @@ only the spines keep their wiring.
 Run r23 ran from global placement with one spare flop a cluster (165 clusters, 2,475
 cells) and the ECO's fresh trunks.
 
-RESULTS_R23
+The flow ran from global placement to GDS in 76 minutes on 8 threads, and ``make
+signoff`` followed on the same database. The electrical ECO's check found no open
+(``0 drivers miss a load that they reached before the ECO``), and sign-off's
+``routing``, ``lvs`` and ``parasitics`` passed. Sign-off gave SIGNOFF FAIL with 29
+checks passed and only ``rebuilt`` failed: the committed Liberty views are release
+1.1's, and 1,414 entries of the slow view and 1,287 of the fast one differ
+(``excerpts/r23_signoff.txt``). The LEF and the constraints matched. The figures are
+listed below against run r20 and the third attempt of r21.
+
+======================================  ==================  ==================  ==================
+Figure (sign-off and project checks)    r20                 r21                 r23
+======================================  ==================  ==================  ==================
+Spare clusters, cells                   none                165, 2,640          165, 2,475
+Cells, final layout                     63,508              66,688              66,239
+Utilization, final                      56.51%              57.83%              57.45%
+Workload power                          51.09 mW            55.67 mW            53.73 mW
+Clock power                             15.54 mW            18.44 mW            17.32 mW
+Sequential power                        18.44 mW            20.05 mW            19.25 mW
+Setup, slow corner, func                +0.314 ns           +0.225 ns           +0.180 ns
+Setup, slow corner, shift               +1.050 ns           +1.031 ns           +0.999 ns
+Hold, fast corner                       +0.037 ns           +0.045 ns           +0.060 ns
+Skew, slow corner                       0.531 ns            0.684 ns            0.581 ns
+Insertion, slow corner                  2.341 ns            2.549 ns            2.478 ns
+Skew, fast corner                       0.225 ns            not run             0.214 ns
+axi_clk against core_clk, slow, fast    -0.013, -0.008 ns   +0.026, +0.047 ns   -0.020, -0.000 ns
+IR drop                                 0.0385%             0.052%              0.046%
+======================================  ==================  ==================  ==================
+
+The spare cells cost 2.64 mW of the workload, 1.78 mW of it in the clock tree, 0.94% of
+utilization and 0.13 ns of setup slack at the slow corner (run to run variation
+included). Setup is under the +0.2 ns target of release 1.2. The skew rose from 0.531
+to 0.581 ns, within the specification's 0.6 ns and over the plan's 0.5 ns: the latest
+registers are still spare flops behind slew buffers, where the tree builder's leaves
+drive wires of up to 600 um. The spare tree of stripe 3 had its inner nodes at x = 380
+to 530 um, in the macro column, pulled there by the channel flops, and a leaf buffer at
+(529, 321) um drove five flops up to 700 um east of it. Two attempts outside the flow
+did not mend it: a spare root on each side of the spine left 85 spare clock pins over
+the slew limit, and stronger leaf buffers left their slew unchanged. A second call of
+the tree builder with a wider cluster diameter for the spare roots stopped with
+CTS-0065 in the same session.
+
+The project checks of ``make signoff`` passed on r23: the scan shift simulation
+through the nine chains with the spare flops in them, the four-state simulation, the
+clock report, the capture report (lane skew 0.141 ns, spread 0.255 ns, insertion
+1.440 ns at the slow corner), the utilization report, the spare report and the fill
+check (``excerpts/r23_signoff.txt``). Every bad case was rejected but one, which did
+not run: ``route_eco_check-fails`` required a baseline of partly annotated drivers that
+is not empty, and the baseline is now empty. With that precondition relaxed to the
+file's presence, the check stopped the bad case's open net on r23's database.
+
+The spare report of r23 (``excerpts/r23_spare_report.txt``) gives a reach of 101.2 um from
+the 6,019 ``core_clk`` and ``axi_clk`` registers, within 120 um, and 32,632 um2 of spare
+cells (0.84% of the core). The logic cells of its final netlist by function, spares
+apart, are in ``excerpts/r23_cell_functions.txt``.
+
+The trial change of the metal-only stage ran on r23's database (section 9 of the
+Platte-SAE Integration Notes describes the stage). Its change list puts
+``spare_c142_delay0`` ahead of the scan input of
+``u_lane3/u_farrow/product_coefficient[62]``, which had the least hold slack of the
+block at the fast corner, 67.6 um from the delay cell:
+
+.. code-block:: text
+
+   drive   spare_c142_delay0/X                                   eco_hold0
+   connect spare_c142_delay0/A                                   scan_q_865
+   move    u_lane3/u_farrow/product_coefficient\[62\]$_DFF_P_/SCD  eco_hold0
+
+The stage took 105 s on 4 threads: 18 s for the edit, 22 s to hold 64,749 nets as
+special wiring, 32 s to route the 3 changed nets and 1 net whose Metal2 lay over the
+delay cell's input (0 violations, 0 antenna nets), and 15 s to build the final
+database. Its comparison passed on 64,779 unchanged nets, 2,791 of them clock nets.
+``signoff run signoff/platte_sae_eco_trial.toml -j 6`` gave SIGNOFF FAIL with 30
+checks passed and only ``record`` failed, since ``runs/signoff.csv`` holds no row of the
+trial's name. ``frozen`` passed with ``base_layers``, ``ports``, ``pins``, ``outline`` and
+``logic`` kept, 0 cells added, removed, resized or moved and 4 nets rerouted, and
+``antenna``, ``routing``, ``drc`` and ``lvs`` passed. Timing before and after the change
+is listed below (sign-off's parasitics, each corner in a session of its own, with the
+constraints' derates).
+
+================================================  ==========  ==========
+Figure                                            r23         Trial
+================================================  ==========  ==========
+Hold of the endpoint, fast corner                 +0.060 ns   +0.346 ns
+Setup of the endpoint, slow corner                7.597 ns    6.886 ns
+Worst hold of the block, fast corner              +0.060 ns   +0.062 ns
+Worst setup of the block, slow corner, func       +0.180 ns   +0.180 ns
+Workload power                                    53.73 mW    53.73 mW
+================================================  ==========  ==========
+
+Every bad change list under ``tests/cases/eco_*.txt`` stopped with its own error on
+r23's database (``make metal-eco-check-fails``), and the comparison stopped a copy of the
+trial's DEF with one ``axi_clk`` wire moved by a track (``make metal-eco-compare-fails``).
+``make fill`` was not run on the changed layout.
 
 5 Skew of core_clk and axi_clk
 ==============================

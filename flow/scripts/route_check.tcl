@@ -8,8 +8,10 @@
 #
 # OpenROAD's extraction also leaves the nets of the trunk, tap and lane clock
 # buffers built by clock_trunk.tcl partly unannotated on a clean route (34
-# drivers on run r11's detailed route, whose sign-off found no open), so the
-# ECO stage compares the list against that of the routed database before it.
+# drivers on run r11's detailed route, whose sign-off found no open), since
+# those nets share their names with instances. The ECO stage's sessions rename
+# those instances first, which leaves the baseline of the routed database
+# empty (run r22), and compare the list against that baseline.
 #
 # Returns the drivers whose network misses a load: partially annotated ones,
 # and unannotated ones whose net has a load. Fails on output that it cannot

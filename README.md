@@ -45,25 +45,45 @@ metal and vias alone. **Main is not signed off.** Its state is given by runs r21
   ties and two antenna diodes) on a staggered grid of 100 um reach, fixed before scan
   stitching and tie sharing. `make spare_report` checks the mix, ties, lane clusters
   and the reach from every `core_clk` and `axi_clk` register against 120 um.
-  R23_SPARE
+  In run r23 the 165 clusters hold 2,475 cells (3.7% of the final layout's cells,
+  32,632 um2), the reach is 101.2 um and the final utilization is 57.45%
+  (`runs/excerpts/r23_spare_report.txt`).
 - `make metal-eco ECO_CHANGES=FILE` applies a change list to the routed database and
   routes the changed nets alone, with every other net held as special wiring, and
   compares every unchanged net with the base before it streams the GDS. Its trial on a
   development database passed sign-off's `frozen` (base layers, ports, pins, outline,
-  logic), `routing`, `antenna`, `drc` and `lvs` checks. The trial on a database of the
-  flow, and its whole sign-off run, are open.
+  logic), `routing`, `antenna`, `drc` and `lvs` checks, and its trial on run r23's
+  database is given below. `make fill` on a changed layout has not yet been compared
+  with the base's fill.
+- Run r23 (`make signoff` on 8 threads from global placement, at commit edc3ce8 with
+  the trunk change of bb9b6b3) gave SIGNOFF FAIL with 29 checks passed and only
+  `rebuilt` failed, since the committed views are release 1.1's. Setup is +0.180 ns at
+  the slow corner in functional mode (+0.999 ns in shift), under the +0.2 ns target of
+  release 1.2, and hold +0.060 ns at the fast corner. Every project check passed,
+  among them the clock report and the spare report (`runs/excerpts/r23_signoff.txt`).
+- The trial change (`tests/cases/eco_hold_trial.txt`) put spare delay cell
+  `spare_c142_delay0` ahead of the scan input with the least hold slack in r23, on
+  the database of r23. The stage took 105 s on 4 threads, routed the 3 changed nets and
+  1 net over the newly connected pin, and held 2,791 clock nets, which came out
+  unchanged. Its own sign-off configuration (`signoff/platte_sae_eco_trial.toml`)
+  passed 30 checks, `frozen` among them with `base_layers`, `ports`, `pins`, `outline`
+  and `logic` kept and no cell added, removed, resized or moved. It failed only
+  `record`, since `runs/signoff.csv` has no row of its own. The endpoint's hold slack
+  at the fast corner rose from +0.060 to +0.346 ns, and its setup slack at the slow
+  corner fell from 7.597 to 6.886 ns.
 - With two spare flops a cluster, run r21 read 55.67 mW against the 55.0 mW budget, so
-  each cluster now holds one flop. R23_POWER
+  each cluster now holds one flop. Run r23 reads 53.73 mW, 2.64 mW over release 1.1.
 - The electrical ECO of the flow left both clock trunks open in runs r21 and r22. Its
   connectivity check now judges every net (it stopped r22 on exactly those two), and the
-  ECO routes the trunks from nothing. R23_TRUNKS
+  ECO routes the trunks from nothing. In r23 the check passed with no open, and sign-off found none.
 - The skew of `core_clk` and `axi_clk` (0.531 ns in release 1.1 against the plan's
   0.5 ns) comes from the stripe-wide register trees, which spread by up to 0.38 ns
   alone, and from group means that move by up to 0.17 ns between the tree's estimate
   and the route. A trial outside the flow that splits each register tree into local
   groups read 0.364 ns after the detailed route. The spare flop trees are built by the
   tree builder from sinks 100 to 200 um apart, and some of their leaves drive wires of
-  up to 600 um, so their slew buffers make those flops the latest registers. R23_SKEW
+  up to 600 um, so their slew buffers make those flops the latest registers. In r23 the skew is 0.581 ns at the slow corner, within the 0.6 ns limit and over the
+  plan's budget, and the insertion 2.478 ns.
 
 Run r16 took the gated RTL through the flow first and gave 51.12 mW at sign-off, but
 missed hold at the fast corner by 1.5 ps and the setup target in shift mode
