@@ -57,7 +57,9 @@ metal and vias alone. **Main is not signed off.** Its state is given by runs r21
   with the base's fill.
 - Run r23 (`make signoff` on 8 threads from global placement, at commit edc3ce8 with
   the trunk change of bb9b6b3) gave SIGNOFF FAIL with 29 checks passed and only
-  `rebuilt` failed, since the committed views are release 1.1's. Setup is +0.180 ns at
+  `rebuilt` failed, since the committed views are release 1.1's. Those two Liberty
+  views stand in `signoff/pending` until release 1.2's base is signed off, and with the
+  list `rebuilt` reads OPEN. Setup is +0.180 ns at
   the slow corner in functional mode (+0.999 ns in shift), under the +0.2 ns target of
   release 1.2, and hold +0.060 ns at the fast corner. Every project check passed,
   among them the clock report and the spare report (`runs/excerpts/r23_signoff.txt`).
