@@ -59,9 +59,9 @@ metal and vias alone. **Main is not signed off.** Its state is given by runs r21
   the trunk change of bb9b6b3) gave SIGNOFF FAIL with 29 checks passed and only
   `rebuilt` failed, since the committed views are release 1.1's. Those two Liberty
   views stand in `signoff/pending` until release 1.2's base is signed off, and with the
-  list `rebuilt` reads OPEN. Setup is +0.180 ns at
-  the slow corner in functional mode (+0.999 ns in shift), under the +0.2 ns target of
-  release 1.2, and hold +0.060 ns at the fast corner. Every project check passed,
+  list `rebuilt` reads OPEN. Setup is +0.180 ns at the slow corner in functional mode
+  (+0.999 ns in shift), under the +0.2 ns target of release 1.2, and hold +0.060 ns at
+  the fast corner. Every project check passed,
   among them the clock report and the spare report (`runs/excerpts/r23_signoff.txt`).
 - The trial change (`tests/cases/eco_hold_trial.txt`) put spare delay cell
   `spare_c142_delay0` ahead of the scan input with the least hold slack in r23, on
@@ -77,15 +77,24 @@ metal and vias alone. **Main is not signed off.** Its state is given by runs r21
   each cluster now holds one flop. Run r23 reads 53.73 mW, 2.64 mW over release 1.1.
 - The electrical ECO of the flow left both clock trunks open in runs r21 and r22. Its
   connectivity check now judges every net (it stopped r22 on exactly those two), and the
-  ECO routes the trunks from nothing. In r23 the check passed with no open, and sign-off found none.
+  ECO routes the trunks from nothing. In r23 the check passed with no open, and
+  sign-off found none.
 - The skew of `core_clk` and `axi_clk` (0.531 ns in release 1.1 against the plan's
   0.5 ns) comes from the stripe-wide register trees, which spread by up to 0.38 ns
   alone, and from group means that move by up to 0.17 ns between the tree's estimate
   and the route. A trial outside the flow that splits each register tree into local
   groups read 0.364 ns after the detailed route. The spare flop trees are built by the
   tree builder from sinks 100 to 200 um apart, and some of their leaves drive wires of
-  up to 600 um, so their slew buffers make those flops the latest registers. In r23 the skew is 0.581 ns at the slow corner, within the 0.6 ns limit and over the
-  plan's budget, and the insertion 2.478 ns.
+  up to 600 um, so their slew buffers make those flops the latest registers. In r23 the
+  skew is 0.581 ns at the slow corner, within the 0.6 ns limit and over the plan's
+  budget, and the insertion 2.478 ns.
+
+Open for release 1.2: setup at the slow corner (+0.180 ns against +0.2 ns), the spare
+trees' late leaves and the skew within the plan's 0.5 ns (design review F5), the fill of
+a changed layout against the base's, the trial's own row in `runs/signoff.csv`, and a
+whole `make signoff` from a clean checkout followed by the release run. The figures
+above come from runs r21 to r23 on commits 309126c to bb9b6b3 (r23's flow scripts are
+those of commit 7209b5f but for comments).
 
 Run r16 took the gated RTL through the flow first and gave 51.12 mW at sign-off, but
 missed hold at the fast corner by 1.5 ps and the setup target in shift mode
