@@ -115,6 +115,19 @@ files     = ["tb/sae_tb_pkg.sv", "tb/sae_tb_axi.sv", "tests/bench/sae_integrator
 timescale = "1ns/1ps"
 plusargs  = ["+seed=1", "+seed=2"]
 
+# ARRIVAL against each board's latency and sampling phase, lane alignment
+# after DELAY is calibrated by the latency and by the integer part of
+# ARRIVAL, ARRIVAL over every position of the 23-cycle pattern, and output
+# from ring words not written since a core reset or a lane enable
+[[extra_bench]]
+top       = "sae_alignment_tb"
+files     = ["tb/sae_tb_pkg.sv", "tb/sae_tb_axi.sv", "tests/bench/sae_alignment_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=calibrate +seed=1", "+test=calibrate +seed=2",
+             "+test=calibrate_arrival +seed=1", "+test=calibrate_arrival +seed=2",
+             "+test=pattern +seed=3", "+test=pattern +seed=4",
+             "+test=unwritten +seed=5", "+test=unwritten_loop +seed=6"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
