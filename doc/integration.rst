@@ -298,18 +298,21 @@ The register names below are those of the Platte-SAE Interface Specification, se
    times, then release them.
 2. Read ID. Bits 31 to 8 read 0x5AE100, and bits 3 to 0 give ``FARROW_ORDER``.
 3. Program PAIR_WINDOW and GUARD, and for each lane in use LOOP, OFFSET and DELAY.
-   DELAY stays 0 until it is calibrated in step 6. OFFSET at its reset value keeps the
+   DELAY stays 0 until step 6. OFFSET at its reset value keeps the
    read point about half the ring behind the write pointer.
 4. Set the bits of the lanes in use in CONTROL.
 5. Wait until STATUS shows each enabled lane LIVE. A lane that sets NO_CLOCK in
    LANE_STATUS has no running clock.
 6. With sync pulses and markers running, each lane seeks on its first pair and sets
-   SEEKED. Read ARRIVAL over several pairs and check that it is steady to within one
-   ``core_clk`` cycle (0.35 sample). Write the integer part of ARRIVAL into DELAY, that
-   is ARRIVAL bits 31 to 22 into DELAY bits 25 to 16, with DELAY bits 15 to 0 at 0. A
-   write of SEEK in COMMAND makes the next pair take the new DELAY at once. The
-   calibration and its effect are described in the Platte-SAE Interface Specification,
-   section 6.7.
+   SEEKED. Write each board's latency in whole samples, from its sampling of a word's
+   beam 0 to that word's rising edge at the lane pins, into DELAY bits 25 to 16, with
+   bits 15 to 0 at 0. A write of SEEK in COMMAND makes the next pair take the new DELAY
+   at once. ARRIVAL, read over several pairs, is steady to within one ``core_clk``
+   cycle (0.35 sample) and gives the latency plus the board's sampling phase after the
+   pulse. Where its fraction lies between 0.35 and 0.65, its integer part must equal
+   the latency, which checks the board and its lane. Nearer a whole sample ARRIVAL cannot
+   tell the latency from the one below it (Platte-SAE Interface Specification, section
+   6.7).
 7. Wait until STATUS shows each enabled lane LOCKED, then clear the sticky bits of
    LANE_STATUS by writing 1 to bits 14 to 8.
 

@@ -232,6 +232,11 @@ distance d = (W - (b - 1)) mod 1024. The window is good when
 N + 1 + GUARD <= d <= 1024 - GUARD, where N is FARROW_ORDER. A smaller d sets UNDERRUN
 and a larger d sets OVERRUN. The lane's samples of that set are then zero.
 
+The check also fails while some tap of the set lies in a ring word not written since the
+lane's reset, which is while W has not passed address 1,023 since the lane became live
+and b - 1 >= W. Such a set sets neither UNDERRUN nor OVERRUN, since every start passes
+through it.
+
 A failed check also invalidates the lane's tap window, since a word read inside the
 guard may have been overwritten. The window is refilled as after a seek: the lane's
 samples are zero for the next two sets issued after the failing set as well, and those
@@ -271,12 +276,14 @@ to +512 samples. Register fields of phases show bits 39 to 8, in a 10.22 format.
 
 The position counter runs 0 to 22 and advances at every edge, and is 0 at the first
 edge after core reset. The edges that load it with 0, 3, 6, 9, 12, 15, 18 or 21 are the
-set issue edges. SET_COUNT counts them. At an edge that loads position p, the number of
-edges since the last issue edge is c = p mod 3 for p <= 21 and c = 1 for p = 22. The
-sub-set fraction is F(c) = floor(c * 8 * 2^30 / 23), that is F(0) = 0,
-F(1) = 373,475,417 and F(2) = 746,950,834.
+set issue edges. SET_COUNT counts them. At an edge that loads position p, the sub-set
+fraction is G(p) = floor(k * 2^30 / 23) with k = 8p mod 23, for example G(1) =
+373,475,417, G(3) = 46,684,427 and G(22) = 700,266,406. G(p) is the time since the last
+edge that loaded position 0, at 8/23 sample per edge, less the one sample per issue edge
+since then.
 
-The *phase at an edge* of a lane is its accumulator value loaded at that edge plus F(c).
+The *phase at an edge* of a lane is its accumulator value loaded at that edge plus G(p).
+With a step of 2^30 it grows by 8/23 sample at every edge of the pattern.
 
 6.3 Time stamper
 ----------------
@@ -287,15 +294,16 @@ SYNC_SET and SYNC_POSITION. At the edge that captures a marker's held address (s
 4.2), the lane records A, its phase at that edge, and the address m. When the pair is
 formed, the phase error is
 
-    x = A - S
+    x = A - S - 1.5 * 2^30
     y = x - DELAY * 2^14
     delta = 0 if y < 0, 2^30 - 1 if y >= 2^30, else y
     e = m * 2^30 + OFFSET * 2^14 - S - delta
 
-with x, y and e read as two's complement 40-bit values. delta is the sub-sample part of
-the marker's arrival after the sync event, less the lane's calibrated delay, so that two
-lanes whose sampling clocks differ by a fraction of a sample are still aligned (section 6.7).
-x is shown in ARRIVAL for calibration.
+with x, y and e read as two's complement 40-bit values. The 1.5 samples are the block's
+delay from the rising edge of a marked word at the lane pins to the lane's marker
+request, so x is the time from the rise of sync_in to that rising edge, in samples, to
+within one core_clk cycle either way. x is shown in ARRIVAL. y is x less the board's
+latency in DELAY, and delta limits it to one sample (section 6.7).
 
 6.4 Loop filter
 ---------------
@@ -335,10 +343,11 @@ At the edge at which a lane becomes live, its accumulator is loaded with
 and a seek is counted, so the next two sets are zero. The first pair then seeks.
 
 Until that first seek by a pair, the read point is 512 samples behind the write pointer,
-and the ring words there have not been written since the lane's reset. The lane's
-samples are therefore zero from the edge at which it becomes live until edge 3 of its
-first pair, whether or not the read guard passes. The sets issued from that edge on
-follow the rules of section 5, so the first two of them are zero as after any seek.
+in ring words not written since the lane's reset. The lane's samples are zero from the
+edge at which it becomes live until edge 3 of its first pair. The sets issued from that
+edge on follow the rules of section 5, so the first two of them are zero as after any
+seek, and further sets are zero while their taps reach words not yet written (section
+4.4).
 
 6.6 Farrow interpolation
 ------------------------
@@ -371,13 +380,24 @@ with R = 65,536, 21,845 and 5,461 for N = 2, 3 and 4. y is limited to -32,768 to
 6.7 Alignment
 -------------
 
-With DELAY set to the lane's arrival x less its sub-sample part, the loop holds
+DELAY holds the board's latency in whole samples, from the board's sampling of a word's
+beam 0 to that word's rising edge at the lane pins. A board marks the first sample that it
+takes at or after the sync pulse, so x is that latency plus the board's sampling phase
+after the pulse, 0 to 1 sample, and delta is that phase. The loop then holds
 m - delta + OFFSET at the phase of the sync event, which is the fractional ring index of
 the sample taken at the sync pulse plus the offset. Lanes whose sampling clocks differ
-by a fraction of a sample are then aligned to within the arrival measurement's
-resolution of one core_clk cycle (0.35 sample), averaged by the loop. With DELAY left at
-0 and x above one sample, delta is 2^30 - 1, and the lane is aligned to the sample after
-the pulse, as the plain marker address gives.
+by a fraction of a sample are aligned to within the arrival measurement's resolution of
+one core_clk cycle (0.348 sample), averaged by the loop where sync events fall at
+different pattern positions.
+
+ARRIVAL alone cannot give the latency near a whole sample. A latency L with a phase just
+above 0 and a latency L - 1 with a phase just below 1 give the same x to within the
+resolution, and their alignments lie one sample apart. The integer part of ARRIVAL is the
+latency whenever the fraction of ARRIVAL lies between 0.35 and 0.65. A DELAY one below
+the latency limits delta to just under one sample, and one above it to 0, so the lane
+lies up to one sample off. With DELAY left at 0 and x above one sample, delta is
+2^30 - 1, and the lane is aligned to the sample after the pulse, as the plain marker
+address gives.
 
 7 Registers
 ===========

@@ -198,7 +198,11 @@ banks, so both are read in one cycle. The tap window holds the last ``FARROW_ORD
 words. A seek reloads it over ``ceil((FARROW_ORDER + 1) / 2)`` read cycles, and the two
 sets after a seek are output as zero. A failed read guard invalidates the window, since a
 word read inside the guard may have been overwritten, so the failing set is zero and the
-next two sets reload the window as after a seek. Until the first pair of a live lane
+next two sets reload the window as after a seek. The guard's distance is taken modulo
+the ring, so it cannot tell a word left from before the lane's reset. Each lane therefore
+keeps a flag that its synchronized write pointer has passed address 1,023 since the lane
+became live, and until then a set whose oldest tap lies at or above the pointer fails
+the check in the same way, without an error flag. Until the first pair of a live lane
 has seeked, the read point lies in words not written since the lane's reset, and every
 set is zero. The Farrow computes beam 0 and beam 1 of a set in
 consecutive cycles. With sets on 8 of every 23 cycles this keeps every order from 2 to 4
@@ -230,10 +234,14 @@ the largest latency, and the testbench's sustained workload prints the largest a
 -------------------------------
 
 The sync pulse sets the output time base. At the sync event each lane records its
-accumulator phase, and the block records the set count and the position in the 23-cycle
-pattern. The phase error is the marker's ring address plus the lane's OFFSET, less that
-phase, and less the sub-sample part of the marker's arrival after the sync event beyond
-the lane's calibrated DELAY. The last term aligns lanes whose sampling clocks differ by a
+phase, and the block records the set count and the position in the 23-cycle pattern. A
+lane's phase at an edge is its accumulator plus the time since the pattern's position 0
+less the accumulator's whole steps since then, so it grows by 8/23 sample at every edge,
+although issue edges are three edges apart except for two at position 22. The phase
+error is the marker's ring address plus the lane's OFFSET, less that phase, and less the
+board's sampling phase after the sync pulse. That phase is the marker's arrival after the
+sync event, less the block's own 1.5 samples from the lane pins to the marker request,
+less the board's latency in DELAY. It aligns lanes whose sampling clocks differ by a
 fraction of a sample.
 
 Data crosses from a lane into the core in two ways. The Gray write pointer

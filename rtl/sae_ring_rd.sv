@@ -82,6 +82,31 @@ module sae_ring_rd #(
     end
 
     // ------------------------------------------------------------------------
+    // Words written since the lane's reset
+    // ------------------------------------------------------------------------
+
+    // The lane writes from address 0 after its reset, so until its pointer has
+    // passed 1023 only the words below the pointer hold samples of this start.
+    logic pointer_top_previous;
+    logic ring_filled;
+    logic filled_now;
+
+    assign filled_now = ring_filled | (pointer_top_previous & ~write_pointer[9]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pointer_top_previous <= 1'b0;
+            ring_filled          <= 1'b0;
+        end else if (!live) begin
+            pointer_top_previous <= 1'b0;
+            ring_filled          <= 1'b0;
+        end else begin
+            pointer_top_previous <= write_pointer[9];
+            ring_filled          <= filled_now;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Issue edge
     // ------------------------------------------------------------------------
 
@@ -117,14 +142,22 @@ module sae_ring_rd #(
     logic [9:0]  distance;
     logic [8:0]  lower_limit;
     logic [10:0] upper_sum;
+    logic [9:0]  oldest_tap;
     logic        guard_low;
     logic        guard_high;
+    logic        tap_unwritten;
 
     assign distance    = write_pointer - base_sample + 10'd1;
     assign lower_limit = GUARD_BASE + 9'(guard);
     assign upper_sum   = 11'(distance) + 11'(guard);
     assign guard_low   = 10'(lower_limit) > distance;
     assign guard_high  = upper_sum > 11'd1024;
+
+    // The distance modulo 1,024 cannot tell a word left from before the
+    // lane's reset, so a window that reaches one fails as well. Both flags
+    // stay clear, since every start passes through this.
+    assign oldest_tap    = base_sample - 10'd1;
+    assign tap_unwritten = ~filled_now & (oldest_tap >= write_pointer);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -134,7 +167,7 @@ module sae_ring_rd #(
         end else begin
             underrun <= issued_live & guard_low;
             overrun  <= issued_live & guard_high;
-            refill   <= issued_live & (guard_low | guard_high);
+            refill   <= issued_live & (guard_low | guard_high | tap_unwritten);
         end
     end
 
@@ -238,7 +271,7 @@ module sae_ring_rd #(
             tap_zero   <= 1'b1;
         end else begin
             write_stage[2]  <= issued_live;
-            zero_stage[2]   <= ~issued_live | seek_zero | unseeded | guard_low | guard_high;
+            zero_stage[2]   <= ~issued_live | seek_zero | unseeded | guard_low | guard_high | tap_unwritten;
             reload_stage[3] <= reload_pending;
             write_stage[3]  <= write_stage[2];
             for (int s = 3; s <= 4; s++) begin

@@ -20,9 +20,7 @@ module sae_timebase (
 
     // Every output describes the edge that closes the current cycle. position
     // is the value that edge loads, edge_count its edges since the last issue.
-    localparam logic [4:0]  LAST_POSITION = 5'd22;
-    localparam logic [29:0] FRACTION_ONE  = 30'd373475417;
-    localparam logic [29:0] FRACTION_TWO  = 30'd746950834;
+    localparam logic [4:0] LAST_POSITION = 5'd22;
 
     logic [1:0] edge_count;
     logic [4:0] next_position;
@@ -42,7 +40,10 @@ module sae_timebase (
     assign set_issue_next = (next_edge_count == 2'd0);
 
     // The reset values make the first edge after reset load position 0, an
-    // issue edge.
+    // issue edge. sub_fraction is the time since position 0 less the
+    // accumulator's whole steps, floor((8p mod 23) * 2^30 / 23) at position p,
+    // so the phase at an edge moves 8/23 sample at every edge, across the
+    // two-edge issue gap at position 22 too.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             position     <= '0;
@@ -53,9 +54,29 @@ module sae_timebase (
             position   <= next_position;
             edge_count <= next_edge_count;
             set_issue  <= set_issue_next;
-            case (next_edge_count)
-                2'd1:    sub_fraction <= FRACTION_ONE;
-                2'd2:    sub_fraction <= FRACTION_TWO;
+            case (next_position)
+                5'd1 :   sub_fraction <= 30'd373475417;
+                5'd2 :   sub_fraction <= 30'd746950834;
+                5'd3 :   sub_fraction <= 30'd46684427;
+                5'd4 :   sub_fraction <= 30'd420159844;
+                5'd5 :   sub_fraction <= 30'd793635261;
+                5'd6 :   sub_fraction <= 30'd93368854;
+                5'd7 :   sub_fraction <= 30'd466844271;
+                5'd8 :   sub_fraction <= 30'd840319688;
+                5'd9 :   sub_fraction <= 30'd140053281;
+                5'd10:   sub_fraction <= 30'd513528698;
+                5'd11:   sub_fraction <= 30'd887004115;
+                5'd12:   sub_fraction <= 30'd186737708;
+                5'd13:   sub_fraction <= 30'd560213125;
+                5'd14:   sub_fraction <= 30'd933688542;
+                5'd15:   sub_fraction <= 30'd233422135;
+                5'd16:   sub_fraction <= 30'd606897552;
+                5'd17:   sub_fraction <= 30'd980372969;
+                5'd18:   sub_fraction <= 30'd280106562;
+                5'd19:   sub_fraction <= 30'd653581979;
+                5'd20:   sub_fraction <= 30'd1027057396;
+                5'd21:   sub_fraction <= 30'd326790989;
+                5'd22:   sub_fraction <= 30'd700266406;
                 default: sub_fraction <= '0;
             endcase
         end

@@ -248,15 +248,26 @@ module sae_timestamp (
     // Edge 0: arrival, clamp input and error base
     // ------------------------------------------------------------------------
 
-    // Each difference adds the inverted subtrahends, and the three-operand
-    // sums pass one carry-save level first. The clamp input needs +2 for its
-    // two inversions, one as bit 0 of the carry vector and one as carry in.
+    // Each difference adds the inverted subtrahends, and the sums of three or
+    // more operands pass carry-save levels first. The clamp input needs +2 for
+    // its two inversions, one as bit 0 of the carry vector and one as carry in.
+    //
+    // The lane toggles its marker request at the second falling edge after the
+    // marked word's rising edge, and the request and sync_in pass alike
+    // synchronizers, so the arrival and the clamp input add -1.5 samples to
+    // count from the word's rising edge at the lane pins.
+    localparam logic [39:0] MARKER_PATH = 40'hFF_A000_0000;
+
     logic [39:0] marker_term;
     logic [39:0] offset_term;
     logic [39:0] delay_inverted;
     logic [39:0] sync_inverted;
+    logic [39:0] arrival_save_sum;
+    logic [39:0] arrival_save_carry;
     logic [39:0] clamp_save_sum;
     logic [39:0] clamp_save_carry;
+    logic [39:0] clamp_path_sum;
+    logic [39:0] clamp_path_carry;
     logic [39:0] base_save_sum;
     logic [39:0] base_save_carry;
     logic [39:0] arrival_next;
@@ -270,11 +281,23 @@ module sae_timestamp (
     assign delay_inverted = ~{delay, 14'd0};
     assign sync_inverted  = ~sync_phase;
 
+    assign arrival_save_sum         = marker_phase ^ sync_inverted ^ MARKER_PATH;
+    assign arrival_save_carry[0]    = 1'b0;
+    assign arrival_save_carry[39:1] = (marker_phase[38:0] & sync_inverted[38:0])
+                                    | (marker_phase[38:0] & MARKER_PATH[38:0])
+                                    | (sync_inverted[38:0] & MARKER_PATH[38:0]);
+
     assign clamp_save_sum         = marker_phase ^ sync_inverted ^ delay_inverted;
     assign clamp_save_carry[0]    = 1'b1;
     assign clamp_save_carry[39:1] = (marker_phase[38:0] & sync_inverted[38:0])
                                   | (marker_phase[38:0] & delay_inverted[38:0])
                                   | (sync_inverted[38:0] & delay_inverted[38:0]);
+
+    assign clamp_path_sum         = clamp_save_sum ^ clamp_save_carry ^ MARKER_PATH;
+    assign clamp_path_carry[0]    = 1'b0;
+    assign clamp_path_carry[39:1] = (clamp_save_sum[38:0] & clamp_save_carry[38:0])
+                                  | (clamp_save_sum[38:0] & MARKER_PATH[38:0])
+                                  | (clamp_save_carry[38:0] & MARKER_PATH[38:0]);
 
     assign base_save_sum         = marker_term ^ offset_term ^ sync_inverted;
     assign base_save_carry[0]    = 1'b0;
@@ -283,16 +306,16 @@ module sae_timestamp (
                                  | (offset_term[38:0] & sync_inverted[38:0]);
 
     sae_add #(.WIDTH(40), .SEGMENT(40)) u_arrival (
-        .a         (marker_phase),
-        .b         (sync_inverted),
+        .a         (arrival_save_sum),
+        .b         (arrival_save_carry),
         .carry_in  (1'b1),
         .sum       (arrival_next),
         .carry_out ()
     );
 
     sae_add #(.WIDTH(40), .SEGMENT(40)) u_clamp_input (
-        .a         (clamp_save_sum),
-        .b         (clamp_save_carry),
+        .a         (clamp_path_sum),
+        .b         (clamp_path_carry),
         .carry_in  (1'b1),
         .sum       (clamp_input_next),
         .carry_out ()
