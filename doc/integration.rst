@@ -212,11 +212,12 @@ pins to the north outputs are timed against ``axi_clk``, with ``core_rst_n`` arr
 most 3.0 ns and ``axi_rst_n`` at most 7.0 ns after a rising edge of ``axi_clk`` (section
 4). The chip must therefore assert ``core_rst_n`` from a flop on the ``core_clk`` edges
 that coincide with rising edges of ``axi_clk``, and the bus master must drive
-``axi_rst_n`` like its other AXI outputs. A reset that falls at any other time is not
-timed against the master's ready inputs, so the handshake at the next ``axi_clk`` edge
-may go either way, as the Platte-SAE Interface Specification, section 3.1, allows for a
-handshake whose edge coincides with the fall of a reset. The rise of either reset may
-come at any time, because only the synchronizers act on it.
+``axi_rst_n`` like its other AXI outputs. Each reset must fall within its budget after a
+rising edge of ``axi_clk``, and it may rise at any time, because only the synchronizers
+act on the rise. A reset that falls later in the cycle can make the master count a write
+that the slave drops, so that the bus waits for BVALID for ever, or make the slave answer
+SLVERR to a write that the master never made (Platte-SAE Interface Specification,
+section 3.1).
 
 The minimum low times below are those of the Platte-SAE Interface Specification, section
 3.1, and they hold with every clock running.
@@ -312,6 +313,10 @@ The register names below are those of the Platte-SAE Interface Specification, se
    section 6.7.
 7. Wait until STATUS shows each enabled lane LOCKED, then clear the sticky bits of
    LANE_STATUS by writing 1 to bits 14 to 8.
+
+Sync pulses must be further apart than every lane's marker arrival (ARRIVAL). Each lane
+keeps one unpaired sync event, so a marker that arrives after the next sync event is
+paired with that one, and the lane aligns a sync period off.
 
 In operation, LOCKED and the sticky bits of LANE_STATUS show the state of each lane.
 LOCK_LOST shows a lost lock. UNDERRUN and OVERRUN show a read window that came within

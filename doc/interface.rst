@@ -32,13 +32,13 @@ The ports, their direction, clock and function are listed below. Every input is
 driven by ``sg13g2_buf_4`` and every clock input by ``sg13g2_buf_8``. Every output
 carries 10 fF.
 
-=====================  =====  ========  ==========  ==================================================
+=====================  =====  ========  ==========  ================================================================
 Port                   Dir    Width     Clock       Function
-=====================  =====  ========  ==========  ==================================================
+=====================  =====  ========  ==========  ================================================================
 core_clk               in     1         (clock)     core clock, 115 MHz
 axi_clk                in     1         (clock)     bus clock, core_clk divided by two, rising edges aligned
-core_rst_n             in     1         async       core reset, active low
-axi_rst_n              in     1         async       bus reset, active low
+core_rst_n             in     1         axi_clk     core reset, active low, falls at most 3.0 ns after axi_clk rises
+axi_rst_n              in     1         axi_clk     bus reset, active low, falls at most 7.0 ns after axi_clk rises
 lane_clk0..3           in     1 each    (clock)     forwarded lane clocks, 40 MHz
 lane_data0..3          in     16 each   lane_clkN   beam samples, both edges
 lane_marker0..3        in     1 each    lane_clkN   sync marker, both edges
@@ -68,7 +68,7 @@ scan_en                in     1         static      scan shift enable, 0 in func
 test_mode              in     1         static      test mode, 0 in functional mode
 scan_in                in     9         (scan)      chain inputs
 scan_out               out    9         (scan)      chain outputs, 0 in the RTL
-=====================  =====  ========  ==========  ==================================================
+=====================  =====  ========  ==========  ================================================================
 
 The block has 338 signal pins: 72 on the west edge, 129 on the east, 114 on the north
 and 23 on the south.
@@ -141,11 +141,19 @@ as data: the slave holds each handshake for two axi_clk edges, until its synchro
 show both resets as they were at the handshake edge, and passes it to the register file
 only if both were high then. A handshake taken while core_rst_n was low, which the master
 did not see, is dropped and gets no response. Each access therefore reaches the register
-file two axi_clk cycles after its handshake. A handshake whose edge coincides with the
-fall of a reset is either taken, and then answered SLVERR, or not taken at all. A lane writes no sample to its ring until its reset has been
-released. sync_in is ignored while core_rst_n is low, and it must stay high and low for at least
-two core_clk cycles each (17.4 ns) to be seen. out_data and out_strobe are 0
-while core_rst_n is low.
+file two axi_clk cycles after its handshake.
+
+Each reset must fall within its budget of section 2.1 after a rising edge of axi_clk,
+and it may rise at any time. The master and the slave then agree on every handshake. A
+reset that falls later in the cycle can make the master count a write that the slave
+drops, so that the bus waits for BVALID for ever, or make the slave answer SLVERR to a
+write whose handshake the master never made.
+
+A lane writes no sample to its ring until its reset has been released. sync_in is
+ignored while core_rst_n is low, and it must stay high and low for at least two core_clk
+cycles each (17.4 ns) to be seen. A rise of sync_in is seen only if sync_in is low at
+the first core_clk edge after core_rst_n rises, or at a later edge before the rise.
+out_data and out_strobe are 0 while core_rst_n is low.
 
 3.2 AXI boundary in reset
 -------------------------
@@ -173,7 +181,8 @@ and marker toggle, performs no window check, and outputs zero for it. The synchr
 copies of the pointer, the marker toggle and ready are held cleared while the enable bit
 is 0, so they are current by the time the lane becomes live. The lane's accumulator is loaded when it becomes live (section 6.5).
 A lane whose clock has stopped never becomes live, and NO_CLOCK in LANE_STATUS is set
-after the lane has been enabled and not ready for 64 cycles.
+after the lane has been enabled and not ready for 64 cycles. NO_CLOCK clears when the
+lane's ready is seen or its enable bit is 0.
 
 4 Lane protocol
 ===============
@@ -182,8 +191,8 @@ after the lane has been enabled and not ready for 64 cycles.
 ---------------
 
 Each lane writes one 32-bit word per lane_clk cycle into its ring, beam 1 in bits 31 to
-16 and beam 0 in bits 15 to 0. The first word after the lane's reset is written at ring
-address 0 and each further word at the next address, modulo 1,024. Even addresses are
+16 and beam 0 in bits 15 to 0. The first word after the lane's reset (word 0) is written
+at ring address 0 and each further word at the next address, modulo 1,024. Even addresses are
 held in the even bank and odd addresses in the odd bank, at row address / 2. The write
 pointer is the address of the next word to be written, and it crosses into the core as
 a Gray code through a two-stage synchronizer.
@@ -193,8 +202,10 @@ a Gray code through a two-stage synchronizer.
 
 lane_markerN is sampled on both edges. A marker pulse marks exactly one word: the word
 whose rising-edge or falling-edge sample is the first sample at 1 after a sample at 0.
-The sample before the first edge after reset counts as 1, so a line held high through
-reset marks nothing. A pulse that spans several edges marks only the first of them.
+The lane's first marker sample after its reset is taken at the falling edge before
+word 0 and belongs to no word. The sample before the first edge after reset counts as
+1, so a line held high through reset marks nothing. A pulse that spans several edges
+marks only the first of them.
 
 A marked word is accepted when the lane's marker handshake is idle. The lane then holds
 the word's ring address and its dropped count, and toggles its marker request. The
@@ -222,6 +233,11 @@ the edge being judged. A held marker or an unpaired sync event lapses at the fir
 edge at which that count has reached K, and an event on that same edge is still inside
 the window. When a sync event and a marker capture fall on the same edge, they are
 paired with each other, and a marker held from before is discarded as unmatched.
+
+Each lane keeps one unpaired sync event, so a marker whose capture comes after the next
+sync event is paired with that one, and the lane aligns a sync period off. Sync pulses
+must be further apart than every lane's marker arrival (ARRIVAL). A lane that stops
+being live discards its held marker and its open sync event without setting a flag.
 
 4.4 Read guard
 --------------
@@ -269,8 +285,9 @@ to +512 samples. Register fields of phases show bits 39 to 8, in a 10.22 format.
 6.2 Time base
 -------------
 
-The position counter runs 0 to 22 and advances at every edge, and is 0 at the first
-edge after core reset. The edges that load it with 0, 3, 6, 9, 12, 15, 18 or 21 are the
+The position counter runs 0 to 22 and advances at every edge, and is 0 at the third
+core_clk edge after core_rst_n rises. The edges that load it with 0, 3, 6, 9, 12, 15,
+18 or 21 are the
 set issue edges. SET_COUNT counts them. At an edge that loads position p, the number of
 edges since the last issue edge is c = p mod 3 for p <= 21 and c = 1 for p = 22. The
 sub-set fraction is F(c) = floor(c * 8 * 2^30 / 23), that is F(0) = 0,
@@ -281,8 +298,8 @@ The *phase at an edge* of a lane is its accumulator value loaded at that edge pl
 6.3 Time stamper
 ----------------
 
-The sync event edge is the edge that loads the synchronizer's rising-edge detector
-with 1. At that edge each lane records S, its phase at the edge, and the block records
+The sync event edge is the third core_clk edge after sync_in rises. At that edge each
+lane records S, its phase at the edge, and the block records
 SYNC_SET and SYNC_POSITION. At the edge that captures a marker's held address (section
 4.2), the lane records A, its phase at that edge, and the address m. When the pair is
 formed, the phase error is
@@ -320,8 +337,10 @@ step and correction over one set therefore lie between 0.48 and 1.52 samples, so
 needs at most two new ring words.
 
 LOCKED is set after four consecutive filter steps with abs(e) <= LOCK_THRESHOLD * 2^22,
-and cleared by a seek or by a filter step with a larger error. LOCK_LOST is set when
-LOCKED clears while the lane stays live.
+and cleared by a seek or by a filter step with a larger error. LOCKED is 0 while the lane
+is not live. LOCK_LOST is set when LOCKED clears while the lane stays live. A pair in
+flight when its lane stops being live may or may not load its records and set its
+sticky bits.
 
 The steering latency of a pair is the number of edges from edge 0 to the first set
 issue edge at or after edge 3. It is at most 6 cycles and is at most 5 with the 23-cycle
@@ -387,11 +406,15 @@ the pulse, as the plain marker address gives.
 
 Registers are 32 bits wide at word addresses, and s_axi_awaddr and s_axi_araddr bits 1
 and 0 are ignored. Writes honour s_axi_wstrb. Unmapped addresses read 0 and ignore
-writes, with an OKAY response. The slave holds one access at a time. When a read and a
-write are both presented in the same axi_clk cycle, the write is carried out first. A
+writes, with an OKAY response. The slave holds one access at a time. At each axi_clk
+edge at which the slave holds no access and its synchronizers show both resets high, it
+takes the write if AWVALID and WVALID are both high, and otherwise the read if ARVALID
+is high. The slave raises s_axi_awready and s_axi_wready together, only after an edge
+at which both valid inputs are high, so a write's two handshakes fall on one edge. A
 read returns the register's value before any update at the same core_clk edge. A
 sticky bit that hardware sets at the same edge as a write of 1 clears it stays set. A
-write to CONTROL takes effect at the edge that carries it out.
+write to CONTROL changes the enable bits at the edge that carries it out, so a set
+issued at that edge still sees the old bits.
 
 7.2 Map
 -------
@@ -406,7 +429,8 @@ Offset   Name            Type  Fields
 0x008    STATUS          RO    [3:0] LIVE, [11:8] LOCKED, one bit per lane
 0x00C    SET_COUNT       RO    sets issued since reset, wraps
 0x010    SYNC_COUNT      RO    sync events since reset, wraps
-0x014    SYNC_SET        RO    SET_COUNT at the last sync event
+0x014    SYNC_SET        RO    SET_COUNT at the last sync event, not counting a set
+                               issued at that edge
 0x018    SYNC_POSITION   RO    [4:0] pattern position loaded at the last sync event
 0x01C    PAIR_WINDOW     RW    [9:0] PAIR_BEFORE, reset 64; [25:16] PAIR_AFTER, reset 960
 0x020    GUARD           RW    [7:0] GUARD in samples, reset 8
@@ -441,4 +465,6 @@ Fields without a stated reset value read 0 after core_rst_n, the read-only recor
 (MARKER, PHASE_ERROR, SYNC_PHASE, ARRIVAL, STEER, DROP_COUNT, SYNC_SET and SYNC_POSITION)
 included, until the event that loads them. The sticky bits of LANE_STATUS are set by the
 core whatever the state of the AXI slave, and only a write of 1 or core_rst_n clears them. SEEKED is set by every seek, the start
-at live included.
+at live included. A SEEK written before a lane's first pair does not carry over to a
+later pair. While a lane is not live, its SYNC_PHASE, PHASE and FREQUENCY are not
+specified.
