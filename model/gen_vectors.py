@@ -267,27 +267,34 @@ def marker_cases(generator):
     cases = []
 
     # Held high through reset
-    cases.append(([(1, 1)] * 5 + [(0, 0)] * 2 + [(1, 1)] + [(0, 0)] * 4, 3))
+    cases.append((1, [(1, 1)] * 5 + [(0, 0)] * 2 + [(1, 1)] + [(0, 0)] * 4, 3))
+
+    # Around word 0: rising before its rising edge, before its falling edge, and
+    # high at the first sample
+    cases.append((0, [(1, 1), (1, 0)] + [(0, 0)] * 4, 0))
+    cases.append((0, [(0, 1), (0, 0)] + [(0, 0)] * 4, 0))
+    cases.append((1, [(1, 0), (0, 0), (0, 1), (0, 0)] + [(0, 0)] * 4, 0))
 
     # Falling edge pulse, rising edge pulse, long pulse
-    cases.append(([(0, 0), (0, 1), (0, 0), (1, 0), (0, 0), (1, 1), (1, 1), (1, 0), (0, 0)]
+    cases.append((0, [(0, 0), (0, 1), (0, 0), (1, 0), (0, 0), (1, 1), (1, 1), (1, 0), (0, 0)]
                   + [(0, 0)] * 4, 0))
 
     # Falling then rising edge, one lane cycle apart
-    cases.append(([(0, 0), (0, 1), (1, 0), (0, 0), (0, 1), (0, 1), (0, 0)] + [(0, 0)] * 4, 2))
+    cases.append((0, [(0, 0), (0, 1), (1, 0), (0, 0), (0, 1), (0, 1), (0, 0)] + [(0, 0)] * 4, 2))
 
     # A marker on every word and a slow handshake
-    cases.append(([(1, 0)] * 24, 3))
-    cases.append(([(0, 1)] * 24, 12))
-    cases.append(([(1, 0)] * 40, 30))
+    cases.append((0, [(1, 0)] * 24, 3))
+    cases.append((1, [(0, 1)] * 24, 12))
+    cases.append((0, [(1, 0)] * 40, 30))
 
     # Random pulses and handshakes
-    while sum(len(words) for words, _ in cases) < 320:
+    while sum(len(words) for _, words, _ in cases) < 320:
         density = generator.choice((0.1, 0.3, 0.6))
+        first = int(generator.random() < density)
         words = []
         for _ in range(generator.randint(16, 40)):
             words.append((int(generator.random() < density), int(generator.random() < density)))
-        cases.append((words, generator.randint(0, 10)))
+        cases.append((first, words, generator.randint(0, 10)))
     return cases
 
 
@@ -296,17 +303,20 @@ def markers_file():
     names = [("case", 2), ("word", 3), ("in_flags", 1), ("out_flags", 1), ("sent", 1),
              ("pending", 1)]
     lines = []
-    for number, (words, round_trip) in enumerate(marker_cases(generator)):
-        outcomes, busy_words = model.accept_markers_round_trip(words, round_trip)
+    for number, (first, words, round_trip) in enumerate(marker_cases(generator)):
+        outcomes, busy_words = model.accept_markers_round_trip(words, round_trip, first)
+        previous = first
         for word, ((rising, falling), busy, outcome) in enumerate(zip(words, busy_words, outcomes)):
-            in_flags = ((word == 0) << 3) | (busy << 2) | (rising << 1) | falling
+            in_flags = (previous << 3) | (busy << 2) | (rising << 1) | falling
             out_flags = (outcome.marked << 3) | (outcome.accepted << 2) | (outcome.dropped << 1)
             lines.append(record([(number, 2), (word, 3), (in_flags, 1), (out_flags, 1),
                                  (outcome.sent, 1), (outcome.pending, 1)]))
-    header = ["// Marker acceptance, one lane word per line. word is the ring address."
-              " Word 0 follows reset, so the sample before it counts as 1.",
-              "// in_flags: [3] first word after reset, [2] handshake busy, [1] rising-edge sample,"
-              " [0] falling-edge sample.",
+            previous = falling
+    header = ["// Marker acceptance, one lane word per line. word is the ring address, from 0"
+              " after the lane's reset.",
+              "// in_flags: [3] falling-edge sample before the word, [2] handshake busy,"
+              " [1] rising-edge sample, [0] falling-edge sample. For word 0, [3] is the lane's"
+              " first sample, which marks no word.",
               "// out_flags: [3] marked, [2] accepted, [1] dropped, [0] 0. sent is the dropped count"
               " carried by an accepted marker, pending the lane's count after the word."]
     return document(header, names, lines)

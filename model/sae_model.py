@@ -305,9 +305,11 @@ DROP_LIMIT       = 7
 DROP_COUNT_LIMIT = 0xFFFF
 
 
-# samples holds (rising, falling) per word, from the first word after reset.
-def marked_words(samples, previous=1):
+# samples holds (rising, falling) per word from word 0. first is the lane's
+# first sample, taken at the falling edge before word 0, which marks no word.
+def marked_words(samples, first=1):
     marks = []
+    previous = first
     for rising, falling in samples:
         marks.append(bool((rising and not previous) or (falling and not rising)))
         previous = falling
@@ -339,19 +341,19 @@ class MarkerHandshake:
         return MarkerOutcome(True, True, False, sent, 0)
 
 
-def accept_markers(samples, busy):
+def accept_markers(samples, busy, first=1):
     handshake = MarkerHandshake()
-    marks = marked_words(samples)
+    marks = marked_words(samples, first)
     return [handshake.offer(mark, flag) for mark, flag in zip(marks, busy)]
 
 
 # A handshake that stays busy for round_trip words after each accepted word.
-def accept_markers_round_trip(samples, round_trip):
+def accept_markers_round_trip(samples, round_trip, first=1):
     handshake = MarkerHandshake()
     outcomes = []
     busy_words = []
     busy_until = -1
-    for word, mark in enumerate(marked_words(samples)):
+    for word, mark in enumerate(marked_words(samples, first)):
         busy = word <= busy_until
         outcome = handshake.offer(mark, busy)
         if outcome.accepted:
