@@ -85,9 +85,9 @@ module sae_axi_slave (
     // edges, until the synchronizers show both resets as they were sampled at
     // the handshake edge, and is carried to the register file only if both
     // were high then. The master saw ready high at that edge exactly when both
-    // resets were high before it, so both sides agree on every handshake but
-    // one whose edge coincides with the fall of a reset, which may go either
-    // way (interface specification, section 3.1).
+    // resets were high before it, so both sides agree on every handshake while
+    // each reset falls within its budget after an axi_clk edge (interface
+    // specification, section 3.1).
     logic idle;
     logic start_write;
     logic start_read;
