@@ -32,13 +32,13 @@ The ports, their direction, clock and function are listed below. Every input is
 driven by ``sg13g2_buf_4`` and every clock input by ``sg13g2_buf_8``. Every output
 carries 10 fF.
 
-=====================  =====  ========  ==========  ==================================================
+=====================  =====  ========  ==========  ================================================================
 Port                   Dir    Width     Clock       Function
-=====================  =====  ========  ==========  ==================================================
+=====================  =====  ========  ==========  ================================================================
 core_clk               in     1         (clock)     core clock, 115 MHz
 axi_clk                in     1         (clock)     bus clock, core_clk divided by two, rising edges aligned
-core_rst_n             in     1         async       core reset, active low
-axi_rst_n              in     1         async       bus reset, active low
+core_rst_n             in     1         axi_clk     core reset, active low, falls at most 3.0 ns after axi_clk rises
+axi_rst_n              in     1         axi_clk     bus reset, active low, falls at most 7.0 ns after axi_clk rises
 lane_clk0..3           in     1 each    (clock)     forwarded lane clocks, 40 MHz
 lane_data0..3          in     16 each   lane_clkN   beam samples, both edges
 lane_marker0..3        in     1 each    lane_clkN   sync marker, both edges
@@ -68,7 +68,7 @@ scan_en                in     1         static      scan shift enable, 0 in func
 test_mode              in     1         static      test mode, 0 in functional mode
 scan_in                in     9         (scan)      chain inputs
 scan_out               out    9         (scan)      chain outputs, 0 in the RTL
-=====================  =====  ========  ==========  ==================================================
+=====================  =====  ========  ==========  ================================================================
 
 The block has 338 signal pins: 72 on the west edge, 129 on the east, 114 on the north
 and 23 on the south.
@@ -141,11 +141,19 @@ as data: the slave holds each handshake for two axi_clk edges, until its synchro
 show both resets as they were at the handshake edge, and passes it to the register file
 only if both were high then. A handshake taken while core_rst_n was low, which the master
 did not see, is dropped and gets no response. Each access therefore reaches the register
-file two axi_clk cycles after its handshake. A handshake whose edge coincides with the
-fall of a reset is either taken, and then answered SLVERR, or not taken at all. A lane writes no sample to its ring until its reset has been
-released. sync_in is ignored while core_rst_n is low, and it must stay high and low for at least
-two core_clk cycles each (17.4 ns) to be seen. out_data and out_strobe are 0
-while core_rst_n is low.
+file two axi_clk cycles after its handshake.
+
+Each reset must fall within its budget of section 2.1 after a rising edge of axi_clk,
+and it may rise at any time. The master and the slave then agree on every handshake. A
+reset that falls later in the cycle can make the master count a write that the slave
+drops, so that the bus waits for BVALID for ever, or make the slave answer SLVERR to a
+write whose handshake the master never made.
+
+A lane writes no sample to its ring until its reset has been released. sync_in is
+ignored while core_rst_n is low, and it must stay high and low for at least two core_clk
+cycles each (17.4 ns) to be seen. A rise of sync_in is seen only if sync_in is low at
+the first core_clk edge after core_rst_n rises, or at a later edge before the rise.
+out_data and out_strobe are 0 while core_rst_n is low.
 
 3.2 AXI boundary in reset
 -------------------------
@@ -173,7 +181,8 @@ and marker toggle, performs no window check, and outputs zero for it. The synchr
 copies of the pointer, the marker toggle and ready are held cleared while the enable bit
 is 0, so they are current by the time the lane becomes live. The lane's accumulator is loaded when it becomes live (section 6.5).
 A lane whose clock has stopped never becomes live, and NO_CLOCK in LANE_STATUS is set
-after the lane has been enabled and not ready for 64 cycles.
+after the lane has been enabled and not ready for 64 cycles. NO_CLOCK clears when the
+lane's ready is seen or its enable bit is 0.
 
 4 Lane protocol
 ===============
@@ -182,8 +191,8 @@ after the lane has been enabled and not ready for 64 cycles.
 ---------------
 
 Each lane writes one 32-bit word per lane_clk cycle into its ring, beam 1 in bits 31 to
-16 and beam 0 in bits 15 to 0. The first word after the lane's reset is written at ring
-address 0 and each further word at the next address, modulo 1,024. Even addresses are
+16 and beam 0 in bits 15 to 0. The first word after the lane's reset (word 0) is written
+at ring address 0 and each further word at the next address, modulo 1,024. Even addresses are
 held in the even bank and odd addresses in the odd bank, at row address / 2. The write
 pointer is the address of the next word to be written, and it crosses into the core as
 a Gray code through a two-stage synchronizer.
@@ -193,8 +202,10 @@ a Gray code through a two-stage synchronizer.
 
 lane_markerN is sampled on both edges. A marker pulse marks exactly one word: the word
 whose rising-edge or falling-edge sample is the first sample at 1 after a sample at 0.
-The sample before the first edge after reset counts as 1, so a line held high through
-reset marks nothing. A pulse that spans several edges marks only the first of them.
+The lane's first marker sample after its reset is taken at the falling edge before
+word 0 and belongs to no word. The sample before the first edge after reset counts as
+1, so a line held high through reset marks nothing. A pulse that spans several edges
+marks only the first of them.
 
 A marked word is accepted when the lane's marker handshake is idle. The lane then holds
 the word's ring address and its dropped count, and toggles its marker request. The
@@ -223,6 +234,11 @@ edge at which that count has reached K, and an event on that same edge is still 
 the window. When a sync event and a marker capture fall on the same edge, they are
 paired with each other, and a marker held from before is discarded as unmatched.
 
+Each lane keeps one unpaired sync event, so a marker whose capture comes after the next
+sync event is paired with that one, and the lane aligns a sync period off. Sync pulses
+must be further apart than every lane's marker arrival (ARRIVAL). A lane that stops
+being live discards its held marker and its open sync event without setting a flag.
+
 4.4 Read guard
 --------------
 
@@ -231,6 +247,11 @@ W. With b the integer part of the set's phase, the oldest tap is at b - 1, and t
 distance d = (W - (b - 1)) mod 1024. The window is good when
 N + 1 + GUARD <= d <= 1024 - GUARD, where N is FARROW_ORDER. A smaller d sets UNDERRUN
 and a larger d sets OVERRUN. The lane's samples of that set are then zero.
+
+The check also fails while some tap of the set lies in a ring word not written since the
+lane's reset, which is while W has not passed address 1,023 since the lane became live
+and b - 1 >= W. Such a set sets neither UNDERRUN nor OVERRUN, since every start passes
+through it.
 
 A failed check also invalidates the lane's tap window, since a word read inside the
 guard may have been overwritten. The window is refilled as after a seek: the lane's
@@ -269,33 +290,35 @@ to +512 samples. Register fields of phases show bits 39 to 8, in a 10.22 format.
 6.2 Time base
 -------------
 
-The position counter runs 0 to 22 and advances at every edge, and is 0 at the first
-edge after core reset. The edges that load it with 0, 3, 6, 9, 12, 15, 18 or 21 are the
-set issue edges. SET_COUNT counts them. At an edge that loads position p, the number of
-edges since the last issue edge is c = p mod 3 for p <= 21 and c = 1 for p = 22. The
-sub-set fraction is F(c) = floor(c * 8 * 2^30 / 23), that is F(0) = 0,
-F(1) = 373,475,417 and F(2) = 746,950,834.
+The position counter runs 0 to 22 and advances at every edge, and is 0 at the third
+core_clk edge after core_rst_n rises. The edges that load it with 0, 3, 6, 9, 12, 15, 18
+or 21 are the set issue edges. SET_COUNT counts them. At an edge that loads position p,
+the sub-set fraction is G(p) = floor(k * 2^30 / 23) with k = 8p mod 23, for example
+G(1) = 373,475,417, G(3) = 46,684,427 and G(22) = 700,266,406. G(p) is the time since
+the last edge that loaded position 0, at 8/23 sample per edge, less the one sample per
+issue edge since then.
 
-The *phase at an edge* of a lane is its accumulator value loaded at that edge plus F(c).
+The *phase at an edge* of a lane is its accumulator value loaded at that edge plus G(p).
+With a step of 2^30 it grows by 8/23 sample at every edge of the pattern.
 
 6.3 Time stamper
 ----------------
 
-The sync event edge is the edge that loads the synchronizer's rising-edge detector
-with 1. At that edge each lane records S, its phase at the edge, and the block records
-SYNC_SET and SYNC_POSITION. At the edge that captures a marker's held address (section
-4.2), the lane records A, its phase at that edge, and the address m. When the pair is
-formed, the phase error is
+The sync event edge is the third core_clk edge after sync_in rises. At that edge each
+lane records S, its phase at the edge, and the block records SYNC_SET and SYNC_POSITION.
+At the edge that captures a marker's held address (section 4.2), the lane records A,
+its phase at that edge, and the address m. When the pair is formed, the phase error is
 
-    x = A - S
+    x = A - S - 1.5 * 2^30
     y = x - DELAY * 2^14
     delta = 0 if y < 0, 2^30 - 1 if y >= 2^30, else y
     e = m * 2^30 + OFFSET * 2^14 - S - delta
 
-with x, y and e read as two's complement 40-bit values. delta is the sub-sample part of
-the marker's arrival after the sync event, less the lane's calibrated delay, so that two
-lanes whose sampling clocks differ by a fraction of a sample are still aligned (section 6.7).
-x is shown in ARRIVAL for calibration.
+with x, y and e read as two's complement 40-bit values. The 1.5 samples are the block's
+delay from the rising edge of a marked word at the lane pins to the lane's marker
+request, so x is the time from the rise of sync_in to that rising edge, in samples, to
+within one core_clk cycle either way. x is shown in ARRIVAL. y is x less the board's
+latency in DELAY, and delta limits it to one sample (section 6.7).
 
 6.4 Loop filter
 ---------------
@@ -320,8 +343,10 @@ step and correction over one set therefore lie between 0.48 and 1.52 samples, so
 needs at most two new ring words.
 
 LOCKED is set after four consecutive filter steps with abs(e) <= LOCK_THRESHOLD * 2^22,
-and cleared by a seek or by a filter step with a larger error. LOCK_LOST is set when
-LOCKED clears while the lane stays live.
+and cleared by a seek or by a filter step with a larger error. LOCKED is 0 while the lane
+is not live. LOCK_LOST is set when LOCKED clears while the lane stays live. A pair in
+flight when its lane stops being live may or may not load its records and set its
+sticky bits.
 
 The steering latency of a pair is the number of edges from edge 0 to the first set
 issue edge at or after edge 3. It is at most 6 cycles and is at most 5 with the 23-cycle
@@ -335,10 +360,11 @@ At the edge at which a lane becomes live, its accumulator is loaded with
 and a seek is counted, so the next two sets are zero. The first pair then seeks.
 
 Until that first seek by a pair, the read point is 512 samples behind the write pointer,
-and the ring words there have not been written since the lane's reset. The lane's
-samples are therefore zero from the edge at which it becomes live until edge 3 of its
-first pair, whether or not the read guard passes. The sets issued from that edge on
-follow the rules of section 5, so the first two of them are zero as after any seek.
+in ring words not written since the lane's reset. The lane's samples are zero from the
+edge at which it becomes live until edge 3 of its first pair. The sets issued from that
+edge on follow the rules of section 5, so the first two of them are zero as after any
+seek, and further sets are zero while their taps reach words not yet written (section
+4.4).
 
 6.6 Farrow interpolation
 ------------------------
@@ -371,13 +397,24 @@ with R = 65,536, 21,845 and 5,461 for N = 2, 3 and 4. y is limited to -32,768 to
 6.7 Alignment
 -------------
 
-With DELAY set to the lane's arrival x less its sub-sample part, the loop holds
+DELAY holds the board's latency in whole samples, from the board's sampling of a word's
+beam 0 to that word's rising edge at the lane pins. A board marks the first sample that it
+takes at or after the sync pulse, so x is that latency plus the board's sampling phase
+after the pulse, 0 to 1 sample, and delta is that phase. The loop then holds
 m - delta + OFFSET at the phase of the sync event, which is the fractional ring index of
 the sample taken at the sync pulse plus the offset. Lanes whose sampling clocks differ
-by a fraction of a sample are then aligned to within the arrival measurement's
-resolution of one core_clk cycle (0.35 sample), averaged by the loop. With DELAY left at
-0 and x above one sample, delta is 2^30 - 1, and the lane is aligned to the sample after
-the pulse, as the plain marker address gives.
+by a fraction of a sample are aligned to within the arrival measurement's resolution of
+one core_clk cycle (0.348 sample), averaged by the loop where sync events fall at
+different pattern positions.
+
+ARRIVAL alone cannot give the latency near a whole sample. A latency L with a phase just
+above 0 and a latency L - 1 with a phase just below 1 give the same x to within the
+resolution, and their alignments lie one sample apart. The integer part of ARRIVAL is the
+latency whenever the fraction of ARRIVAL lies between 0.35 and 0.65. A DELAY one below
+the latency limits delta to just under one sample, and one above it to 0, so the lane
+lies up to one sample off. With DELAY left at 0 and x above one sample, delta is
+2^30 - 1, and the lane is aligned to the sample after the pulse, as the plain marker
+address gives.
 
 7 Registers
 ===========
@@ -387,11 +424,15 @@ the pulse, as the plain marker address gives.
 
 Registers are 32 bits wide at word addresses, and s_axi_awaddr and s_axi_araddr bits 1
 and 0 are ignored. Writes honour s_axi_wstrb. Unmapped addresses read 0 and ignore
-writes, with an OKAY response. The slave holds one access at a time. When a read and a
-write are both presented in the same axi_clk cycle, the write is carried out first. A
+writes, with an OKAY response. The slave holds one access at a time. At each axi_clk
+edge at which the slave holds no access and its synchronizers show both resets high, it
+takes the write if AWVALID and WVALID are both high, and otherwise the read if ARVALID
+is high. The slave raises s_axi_awready and s_axi_wready together, only after an edge
+at which both valid inputs are high, so a write's two handshakes fall on one edge. A
 read returns the register's value before any update at the same core_clk edge. A
 sticky bit that hardware sets at the same edge as a write of 1 clears it stays set. A
-write to CONTROL takes effect at the edge that carries it out.
+write to CONTROL changes the enable bits at the edge that carries it out, so a set
+issued at that edge still sees the old bits.
 
 7.2 Map
 -------
@@ -406,7 +447,8 @@ Offset   Name            Type  Fields
 0x008    STATUS          RO    [3:0] LIVE, [11:8] LOCKED, one bit per lane
 0x00C    SET_COUNT       RO    sets issued since reset, wraps
 0x010    SYNC_COUNT      RO    sync events since reset, wraps
-0x014    SYNC_SET        RO    SET_COUNT at the last sync event
+0x014    SYNC_SET        RO    SET_COUNT at the last sync event, not counting a set
+                               issued at that edge
 0x018    SYNC_POSITION   RO    [4:0] pattern position loaded at the last sync event
 0x01C    PAIR_WINDOW     RW    [9:0] PAIR_BEFORE, reset 64; [25:16] PAIR_AFTER, reset 960
 0x020    GUARD           RW    [7:0] GUARD in samples, reset 8
@@ -441,4 +483,6 @@ Fields without a stated reset value read 0 after core_rst_n, the read-only recor
 (MARKER, PHASE_ERROR, SYNC_PHASE, ARRIVAL, STEER, DROP_COUNT, SYNC_SET and SYNC_POSITION)
 included, until the event that loads them. The sticky bits of LANE_STATUS are set by the
 core whatever the state of the AXI slave, and only a write of 1 or core_rst_n clears them. SEEKED is set by every seek, the start
-at live included.
+at live included. A SEEK written before a lane's first pair does not carry over to a
+later pair. While a lane is not live, its SYNC_PHASE, PHASE and FREQUENCY are not
+specified.
