@@ -336,13 +336,19 @@ module sae_alignment_tb;
   int     ring_base       [4];
   bit     ring_base_known [4];
 
-  // Released a quarter cycle after the given rising edge of core_clk, at least CORE_RESET_NS after the fall
-  task automatic core_reset(longint release_edge);
+  // Falls 1 ns after a rising edge of axi_clk, inside the specification's 3.0 ns
+  task automatic core_reset_fall();
+    @(posedge axi_clk);
+    #(1.0);
     core_rst_n = 0;
     for (int lane = 0; lane < 4; lane++) begin
       lane_mark[lane]       = -1;
       ring_base_known[lane] = 0;
     end
+  endtask
+
+  // Rises a quarter cycle after the given rising edge of core_clk
+  task automatic core_reset_release(longint release_edge);
     wait_until(core_rise(release_edge) + core_period_ns / 4.0);
     core_rst_n = 1;
   endtask
@@ -350,6 +356,11 @@ module sae_alignment_tb;
   function automatic longint release_edge_after(real delay_ns);
     return rise_after($realtime + delay_ns);
   endfunction
+
+  task automatic core_reset();
+    core_reset_fall();
+    core_reset_release(release_edge_after(CORE_RESET_NS));
+  endtask
 
   // The first paired marker after a lane reset gives the word at ring address 0
   task automatic check_marker(int lane, string context_text);
@@ -613,7 +624,7 @@ module sae_alignment_tb;
       lane_latency[lane] = start_latency[start][lane];
       lane_source[lane]  = SOURCE_WAVE;
     end
-    core_reset(release_edge_after(CORE_RESET_NS));
+    core_reset();
     info($sformatf("%s: latencies %0d %0d %0d %0d samples, OFFSET %0.4f, pulses %0.3f cycles after edge %0d",
                    context_text, lane_latency[0], lane_latency[1], lane_latency[2], lane_latency[3],
                    start_offset[start], grid_phase[start], grid_edge[start]));
@@ -772,6 +783,7 @@ module sae_alignment_tb;
     string       context_text;
 
     // Release edge
+    core_reset_fall();
     pattern_release = release_edge_after(CORE_RESET_NS);
     if (position_constant >= 0) begin
       first_word = pattern_word_after($realtime + 4000.0);
@@ -786,7 +798,7 @@ module sae_alignment_tb;
       end
       pattern_release += best_shift;
     end
-    core_reset(pattern_release);
+    core_reset_release(pattern_release);
 
     // The integrator stays at 0 (KI 31), so that the phase advances by exactly one sample a set and
     // ARRIVAL takes at most two values one cycle apart. Its share of the step would otherwise move
@@ -927,19 +939,19 @@ module sae_alignment_tb;
     end
 
     // Rings filled
-    core_reset(release_edge_after(CORE_RESET_NS));
+    core_reset();
     reg_write(REG_CONTROL, 32'hF);
     wait_status(32'h0000_000F, 5000.0, "filling the rings, lanes live");
     #(1100.0 * LANE_PERIOD_NS);
 
     // Core reset with the macros keeping their words
-    core_rst_n = 0;
+    core_reset_fall();
     for (int lane = 0; lane < 4; lane++) begin
       set_constants(lane, 2);
       expect_constants(lane);
     end
     stale_on = 1;
-    core_reset(release_edge_after(CORE_RESET_NS));
+    core_reset_release(release_edge_after(CORE_RESET_NS));
     reset_ns = $realtime;
     info($sformatf("core reset released, latencies %0d %0d %0d %0d samples", lane_latency[0], lane_latency[1],
                    lane_latency[2], lane_latency[3]));
@@ -1073,7 +1085,7 @@ module sae_alignment_tb;
     u_axi.monitor_on = 1;
     #(200.0);
     axi_rst_n = 1;
-    core_reset(release_edge_after(10.0));
+    core_reset_release(release_edge_after(10.0));
     reg_read(REG_ID, id);
     check(id[31:8] == ID_CODE, $sformatf("ID reads 0x%08h", id));
 
