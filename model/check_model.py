@@ -33,8 +33,21 @@ def expect(condition, detail):
 
 @check
 def subset_fractions():
-    values = [model.subset_fraction(count) for count in range(3)]
-    expect(values == [0, 373_475_417, 746_950_834], "F(0..2) = %s" % values)
+    values = [model.subset_fraction(position) for position in (0, 1, 2, 3, 20, 21, 22)]
+    expect(values == [0, 373_475_417, 746_950_834, 46_684_427, 1_027_057_396, 326_790_989,
+                      700_266_406], "G(0, 1, 2, 3, 20, 21, 22) = %s" % values)
+
+
+@check
+def phase_grows_every_edge():
+    accumulator = 0x0F_0000_0000
+    phases = []
+    for edge in range(1, 48):
+        accumulator = model.accumulator_next(accumulator, model.is_issue(edge % 23), 0)
+        phases.append(model.phase_at_edge(accumulator, edge % 23))
+    steps = {model.wrap(later - earlier) for earlier, later in zip(phases, phases[1:])}
+    eighth = 8 * ONE // 23
+    expect(steps <= {eighth, eighth + 1}, "steps %s" % sorted(steps))
 
 
 @check
@@ -222,7 +235,7 @@ def farrow_set_reads_ring():
 def phase_error_late_marker():
     sync_phase = 516 * ONE
     result = model.phase_error(5, 512 << 16, 0, sync_phase, sync_phase + 3 * ONE)
-    expect(result.arrival == 3 * ONE, "x = %d" % result.arrival)
+    expect(result.arrival == 3 * ONE // 2, "x = %d" % result.arrival)
     expect(result.delta == ONE - 1, "delta = %d" % result.delta)
     expect(result.error == 1, "e = %d" % result.error)
 
@@ -230,7 +243,7 @@ def phase_error_late_marker():
 @check
 def phase_error_marker_before_sync():
     result = model.phase_error(100, 0, 0, 50 * ONE, 48 * ONE)
-    expect(result.arrival == -2 * ONE and result.delta == 0, "x %d delta %d" %
+    expect(result.arrival == -7 * ONE // 2 and result.delta == 0, "x %d delta %d" %
            (result.arrival, result.delta))
     expect(result.error == 50 * ONE, "e = %d" % result.error)
 
@@ -238,7 +251,7 @@ def phase_error_marker_before_sync():
 @check
 def phase_error_sub_sample_delta():
     sync_phase = 700 * ONE + 12345
-    result = model.phase_error(700, 0, 2 << 16, sync_phase, sync_phase + 2 * ONE + ONE // 4)
+    result = model.phase_error(700, 0, 2 << 16, sync_phase, sync_phase + 3 * ONE + 3 * ONE // 4)
     expect(result.late == ONE // 4 and result.delta == ONE // 4, "y %d delta %d" %
            (result.late, result.delta))
     expect(result.error == -12345 - ONE // 4, "e = %d" % result.error)
@@ -379,6 +392,18 @@ def read_guard_edges():
                 status, measured = model.read_guard(40, base * ONE + 5, order, guard)
                 expect((status, measured) == (expected, distance % 1024),
                        "N %d GUARD %d d %d gives %d" % (order, guard, distance, status))
+
+
+@check
+def read_guard_unwritten():
+    # W 300 before the first pass of 1023: taps from 299 down are written
+    cases = {1: model.GUARD_GOOD, 200: model.GUARD_GOOD, 0: model.GUARD_UNWRITTEN,
+             900: model.GUARD_UNWRITTEN, 290: model.GUARD_UNDERRUN}
+    for base, expected in cases.items():
+        status, _ = model.read_guard(300, base * ONE, 3, 8, filled=False)
+        expect(status == expected, "b %d before the pass gives %d" % (base, status))
+        status, _ = model.read_guard(300, base * ONE, 3, 8)
+        expect(status != model.GUARD_UNWRITTEN, "b %d after the pass gives %d" % (base, status))
 
 
 # ----------------------------------------------------------------------------
@@ -638,10 +663,15 @@ def lane_zero_until_first_seek():
     after = [issue for issue in lane.sets if issue.edge >= edge3]
     expect(len(before) > 20 and all(issue.zero for issue in before),
            "set before edge 3 of the first pair not zero")
-    expect(any(issue.guard == model.GUARD_GOOD for issue in before),
-           "no good guard before the first seek, so the case shows nothing")
-    expect([issue.zero for issue in after[:3]] == [True, True, False],
-           "zero flags from edge 3 %s" % [issue.zero for issue in after[:3]])
+    expect(any(issue.guard == model.GUARD_UNWRITTEN for issue in before),
+           "no set before the first seek reaches unwritten words")
+    expect([issue.zero for issue in after[:2]] == [True, True],
+           "zero flags from edge 3 %s" % [issue.zero for issue in after[:2]])
+    expect(not any(issue.guard == model.GUARD_UNWRITTEN and not issue.zero for issue in after),
+           "a set that reaches unwritten words is not zero")
+    first_output = next(n for n, issue in enumerate(after) if not issue.zero)
+    expect(all(issue.guard == model.GUARD_GOOD for issue in after[first_output - 2:first_output + 1]),
+           "first output set %d follows a failing check" % first_output)
 
 
 def issue_edge_after(edge):
@@ -658,7 +688,8 @@ def lane_guard_failure_refills():
     clean = closed_loop(0, 5)
     for glitches in ((first,), (first, second)):
         lane = closed_loop(0, 5, glitches=glitches)
-        failing = [n for n, issue in enumerate(lane.sets) if issue.guard != model.GUARD_GOOD]
+        failing = [n for n, issue in enumerate(lane.sets)
+                   if issue.guard in (model.GUARD_UNDERRUN, model.GUARD_OVERRUN)]
         expect([lane.sets[n].edge for n in failing] == list(glitches),
                "failing sets at %s" % [lane.sets[n].edge for n in failing])
         zero = [n for n, issue in enumerate(lane.sets) if issue.zero and issue.edge > first - 100]
@@ -709,6 +740,10 @@ def vectors_current():
         with open(path) as handle:
             written = handle.read()
         expect(written.startswith(gen_vectors.GENERATED), "%s lacks the generated line" % name)
+        if name in gen_vectors.OPEN:
+            expect(written != text, "tests/cases/%s is listed open but equals the model" % name)
+            print("OPEN tests/cases/%s: %s" % (name, gen_vectors.OPEN[name]))
+            continue
         expect(written == text, "tests/cases/%s differs from the model" % name)
 
 
@@ -741,7 +776,8 @@ def vectors_decode():
             taps = [to_signed(entry["x[%d]" % k], 16) for k in range(-1, order)]
             expect(model.farrow(taps, entry["mu"], order) == to_signed(entry["y"], 16),
                    "farrow_n%d record %s" % (order, entry))
-    for entry in read_records("phase_error.hex"):
+    phase_error_records = [] if "phase_error.hex" in gen_vectors.OPEN else read_records("phase_error.hex")
+    for entry in phase_error_records:
         result = model.phase_error(entry["m"], entry["OFFSET"], entry["DELAY"], entry["S"], entry["A"])
         expect(model.wrap(result.error) == entry["e"] and result.delta == entry["delta"]
                and model.wrap(result.arrival) == entry["x"], "phase_error record %s" % entry)

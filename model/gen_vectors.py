@@ -465,9 +465,20 @@ def build_all():
     }
 
 
+# Locked vector files that a repair of the rules has left behind. They keep the
+# locked content, are not written, and check_model.py reports them as open.
+OPEN = {
+    "phase_error.hex": "the locked copy takes x = A - S; the Interface Specification, "
+                       "section 6.3, now takes x = A - S - 1.5 samples",
+}
+
+
 def main():
     os.makedirs(CASES_DIR, exist_ok=True)
     for name, text in build_all().items():
+        if name in OPEN:
+            print("kept tests/cases/%s (open: %s)" % (name, OPEN[name]))
+            continue
         with open(os.path.join(CASES_DIR, name), "w") as handle:
             handle.write(text)
         count = sum(1 for line in text.splitlines() if not line.startswith("//"))

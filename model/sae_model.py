@@ -93,12 +93,13 @@ def edges_since_issue(position):
     return position % 3
 
 
-def subset_fraction(count):
-    return (count * SETS_PER_PATTERN * ONE_SAMPLE) // PATTERN_LENGTH
+# Time since position 0 at 8/23 sample an edge, less one sample per issue edge
+def subset_fraction(position):
+    return ((position * SETS_PER_PATTERN) % PATTERN_LENGTH * ONE_SAMPLE) // PATTERN_LENGTH
 
 
 def phase_at_edge(accumulator, position):
-    return wrap(accumulator + subset_fraction(edges_since_issue(position)))
+    return wrap(accumulator + subset_fraction(position))
 
 
 def steer_latency(edge0_position):
@@ -174,8 +175,13 @@ class PhaseError:
     error:   int
 
 
+# The lane's marker request follows the marked word's rising edge at the pins
+# by 1.5 lane cycles.
+MARKER_PATH = 3 * ONE_SAMPLE // 2
+
+
 def phase_error(marker, offset, delay, sync_phase, capture_phase):
-    arrival = signed(capture_phase - sync_phase)
+    arrival = signed(capture_phase - sync_phase - MARKER_PATH)
     late = signed(arrival - phase_10_16(delay))
 
     if late < 0:
@@ -283,17 +289,24 @@ def accumulator_next(accumulator, issue, integrator, correction=0):
 # Read guard
 # ----------------------------------------------------------------------------
 
-GUARD_GOOD     = 0
-GUARD_UNDERRUN = 1
-GUARD_OVERRUN  = 2
+GUARD_GOOD      = 0
+GUARD_UNDERRUN  = 1
+GUARD_OVERRUN   = 2
+GUARD_UNWRITTEN = 3
 
 
-def read_guard(write_pointer, phase, order, guard):
-    distance = (write_pointer - (integer_part(phase) - 1)) % RING_WORDS
+# filled: the write pointer has passed 1023 since the lane became live. Until
+# then a window whose oldest tap lies at or above it reaches a word not
+# written since the lane's reset, which fails without a flag.
+def read_guard(write_pointer, phase, order, guard, filled=True):
+    oldest = (integer_part(phase) - 1) % RING_WORDS
+    distance = (write_pointer - oldest) % RING_WORDS
     if distance < order + 1 + guard:
         return GUARD_UNDERRUN, distance
     if distance > RING_WORDS - guard:
         return GUARD_OVERRUN, distance
+    if not filled and oldest >= write_pointer:
+        return GUARD_UNWRITTEN, distance
     return GUARD_GOOD, distance
 
 
@@ -530,6 +543,8 @@ class LaneSlice:
         self.pairing = PairingWindow(self.settings.pair_before, self.settings.pair_after)
         self.zero_sets = 0
         self.unseeded = True
+        self.filled = False
+        self.pointer_top = 0
         self.flight = []
         self.awaiting_steer = []
         self.pairs = []
@@ -555,7 +570,17 @@ class LaneSlice:
             self.awaiting_steer = []
             self.loop.locked = False
             self.loop.lock_count = 0
+            self.filled = False
+            self.pointer_top = 0
             return None
+
+        # Ring words written since the lane's reset
+        pointer_top = write_pointer >> 9
+        if became_live:
+            self.filled = False
+        elif self.pointer_top and not pointer_top:
+            self.filled = True
+        self.pointer_top = pointer_top
 
         # Accumulator
         if became_live:
@@ -628,7 +653,7 @@ class LaneSlice:
         self.awaiting_steer = []
 
         status, distance = read_guard(write_pointer, self.accumulator, self.settings.order,
-                                      self.settings.guard)
+                                      self.settings.guard, self.filled)
         if status == GUARD_UNDERRUN:
             self.sticky["UNDERRUN"] = True
         if status == GUARD_OVERRUN:
