@@ -61,6 +61,46 @@ set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 estimate_parasitics -placement
 repair_design
+
+# repair_design counts a net of nine loads within a few microns of each other
+# as a fanout violation but leaves it as it is. Such a net gets a buffer ahead
+# of the half of its loads farthest from the driver, at their centre.
+set fanout_splits 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] <= $::env(ROUTE_MAX_FANOUT)} continue
+
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set ranked {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+    }
+    set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {[llength $loads] / 2}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+        set iterm [lindex $entry 1]
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set micron [expr {double([$block getDbUnitsPerMicron]) * [llength $pins]}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] -load_pins $pins \
+        -buffer_name fanout_split_$fanout_splits -net_name fanout_split_net_$fanout_splits \
+        -location [list [expr {$sum_x / $micron}] [expr {$sum_y / $micron}]]
+    incr fanout_splits
+}
+puts $report "nets split for fanout after repair: $fanout_splits"
+
 detailed_placement
 set_case_analysis 0 $test_ports
 foreach net [$block getNets] {
