@@ -62,9 +62,9 @@ unset_case_analysis $test_ports
 estimate_parasitics -placement
 repair_design
 
-# repair_design counts a net of nine loads within a few microns of each other
-# as a fanout violation but leaves it as it is. Such a net gets a buffer ahead
-# of the half of its loads farthest from the driver, at their centre.
+# repair_design reports some nets of nine loads as fanout violations and
+# leaves them unchanged. Such a net gets a buffer ahead of the half of its
+# loads farthest from the driver, at their centre.
 set fanout_splits 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
