@@ -250,8 +250,9 @@ and a larger d sets OVERRUN. The lane's samples of that set are then zero.
 
 The check also fails while some tap of the set lies in a ring word not written since the
 lane's reset, which is while W has not passed address 1,023 since the lane became live
-and b - 1 >= W. Such a set sets neither UNDERRUN nor OVERRUN, since every start passes
-through it.
+and b - 1 >= W. The newer taps lie below W whenever d is in range. This failure alone
+sets neither UNDERRUN nor OVERRUN, since every start passes through it, and d out of
+range sets its flag whatever this check gives.
 
 A failed check also invalidates the lane's tap window, since a word read inside the
 guard may have been overwritten. The window is refilled as after a seek: the lane's
@@ -299,7 +300,9 @@ the last edge that loaded position 0, at 8/23 sample per edge, less the one samp
 issue edge since then.
 
 The *phase at an edge* of a lane is its accumulator value loaded at that edge plus G(p).
-With a step of 2^30 it grows by 8/23 sample at every edge of the pattern.
+With a step of 2^30 it grows by 8/23 sample at every edge of the pattern. A *set's
+phase* is the accumulator value loaded at its issue edge, without G(p), so that sets lie
+one step apart.
 
 6.3 Time stamper
 ----------------
