@@ -155,10 +155,13 @@ The findings, their fixes and the runs that cover them are listed below.
        clocks differ by 0.4 sample locked 10 ns apart, and a lane wandering across the
        sync edge moved by a whole sample.
      - high
-     - The sub-sample part of each marker's arrival after the sync event in core time,
-       less the lane's calibrated DELAY, enters the phase error as delta.
-     - ``+test=align``, lane 1 sampling 0.4 sample after lane 0
-     - closed, run r08
+     - The board's sampling phase after the sync pulse enters the phase error as delta:
+       the marker's arrival after the sync event in core time, less the block's own
+       1.5 samples from the lane pins, less the board's latency in DELAY (finding A1).
+     - ``+test=align``, lane 1 sampling 0.4 sample after lane 0, and
+       ``sae_alignment_tb +test=calibrate``, DELAY from the board's latency
+     - open (``+test=align`` calibrated DELAY from the marker's true time, which the
+       chip's software cannot know; see A1)
    * - C2
      - No rule said which sync pulse a marker belongs to. With pulses 5,000 samples
        apart, a lane whose marker came 2 cycles before the sync and one whose marker came
@@ -504,3 +507,67 @@ before the work began. Its six findings follow.
      - the sign-off ``antenna`` check on the tried change
      - closed, run r23 (``antenna`` passed on the trial; a development trial wired a
        spare diode)
+
+7 Findings on the alignment and the axi_clk window
+==================================================
+
+Release 1.1 was worked through the software start-up of the Platte-SAE Integration
+Notes, section 8, with boards whose latency and sampling phase the testbench knows, and
+the constraints were read against the chip's divider. The findings below name the
+failing case and what answers it. The alignment testbench
+(``tests/bench/sae_alignment_tb.sv``) fails each of A1 to A3 on the RTL of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 18 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - A1
+     - Four boards of latency 30 sampling 0.25 sample apart read ARRIVAL 32.000,
+       32.348, 32.000 and 31.652 samples. ARRIVAL held the block's own 1.5 samples from
+       the marked word's rising edge to the marker request, so its integer part took
+       L + 1 or L + 2 by the board's phase, and lanes of one latency were aligned a
+       whole sample apart.
+     - high
+     - x is A - S less 1.5 samples, the time from the sync pulse to the marked word at
+       the lane pins. DELAY holds the board's latency, since the integer part of ARRIVAL
+       names it only when the fraction of ARRIVAL lies between 0.35 and 0.65
+       (Platte-SAE Interface Specification, section 6.7).
+     - ``sae_alignment_tb +test=calibrate`` seeds 1 and 2, six starts
+     - open (passes on the RTL, lanes at most 0.21 sample apart; layout pending)
+   * - A2
+     - With sync events at every position of the 23-cycle pattern, each lane's ARRIVAL
+       spread over 0.652 to 0.696 sample, because the phase at an edge lagged time by
+       j/23 sample in the j-th issue interval.
+     - high
+     - The sub-set fraction is G(p) of the pattern position, so the phase at an edge
+       grows 8/23 sample at every edge (section 6.2).
+     - ``sae_alignment_tb +test=pattern`` seeds 3 and 4, all 23 positions
+     - open (passes on the RTL, spread 0.348 sample; layout pending)
+   * - A3
+     - With OFFSET at its reset value, the first seek put the read point in ring words
+       not written since the lane's reset, and about 380 sets carried the Farrow
+       interpolation of old ring content, 437 after a lane was enabled again.
+     - high
+     - A set whose oldest tap lies at or above the write pointer, before the pointer has
+       passed 1,023 since the lane became live, fails the read check without a flag and
+       refills the window (section 4.4).
+     - ``sae_alignment_tb +test=unwritten`` and ``+test=unwritten_loop``
+     - open (passes on the RTL, no stale set; layout pending)
+   * - A4
+     - The constraints let axi_clk rise with core_clk at the pins, but a divide-by-two
+       flop at the clock pad puts it about 0.45 ns later at the slow corner, and the
+       paths between the two clocks, of one core_clk period, are timed nowhere in the
+       chip's sign-off.
+     - high
+     - The Platte-SAE Integration Notes, section 4, give the window of axi_clk's rising
+       edge at the pins, and the constraints time every path between the two clocks
+       at both ends of it, in both modes and at both corners.
+     - the sign-off ``slack`` check with the window's constraints
+     - open
+
