@@ -26,8 +26,10 @@ set spare_mix {
     diode1 sg13g2_antennanp      -
 }
 # One flop a cluster: with two, the spare flops and their trees took 4.6 mW
-# of the workload's power (first run of r21, 55.67 mW against 55.0).
-set spare_rows {{flop0 diode0 tiehi0 nand0 nor0} {xor0 tielo0 mux0 aoi0 oai0 tielo1 inv0 buf0 delay0 diode1}}
+# of the workload's power (first run of r21, 55.67 mW against 55.0). The flop
+# stays free for timing repair and ends the shorter row, so that a repair that
+# sizes it up pushes a movable neighbour rather than a fixed spare cell.
+set spare_rows {{diode0 tiehi0 nand0 nor0 flop0} {xor0 tielo0 mux0 aoi0 oai0 tielo1 inv0 buf0 delay0 diode1}}
 
 set spare_db    [ord::get_db]
 set spare_pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
