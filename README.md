@@ -35,10 +35,47 @@ figures in `runs/signoff.csv`, views equal to the committed ones, and every proj
 check passing, the fill check among them. Its mutants check caught 30 of 30 and 20 of
 20, with no survivor.
 
-Main is now at work toward release 1.2, which keeps release 1.1's function, outline, pins
-and targets and adds spare cells in the base layers and a stage that makes a change in
-metal and vias alone. **Main is not signed off.** Its state is given by runs r21 to r23
-(`runs/r21_spare_cells.rst`), and the table below keeps release 1.1's figures.
+**Release 1.1 carries three faults of function** (Platte-SAE Design Review, findings A1
+to A3), and its constraints take `axi_clk` to rise with `core_clk` at the pins (A4).
+After the start-up of the integration notes, lanes of one board latency can be aligned a
+whole sample apart, because ARRIVAL held 1.5 samples of the block's own delay. ARRIVAL
+spreads over 0.65 to 0.70 sample with the position of the events in the 23-cycle pattern.
+After a lane starts, about 400 sets carry interpolations of ring words from before its
+reset. The alignment bench (`tests/bench/sae_alignment_tb.sv`) fails on each of these on
+release 1.1's RTL.
+
+**Main is not signed off.** It repairs the three faults in the RTL (commit 9eda351) and
+states the repaired rules in the interface specification (sections 4.4, 6.2, 6.3, 6.5
+and 6.7), the integration notes (section 8) and the plan (sections 4.1 and 4.3):
+
+- ARRIVAL is A - S less 1.5 samples, the time from the sync pulse to the marked word's
+  rising edge at the lane pins, and DELAY holds the board's latency. The integer part
+  of ARRIVAL names the latency only where the fraction of ARRIVAL lies between 0.35 and
+  0.65, since one `core_clk` cycle of resolution cannot tell latency L with a phase just
+  above 0 from L - 1 with a phase just below 1.
+- The sub-set fraction is G(p) of the pattern position, so the phase at an edge grows by
+  8/23 sample at every edge.
+- A set whose taps reach ring words not written since the lane's reset is zero and
+  refills the window, without UNDERRUN or OVERRUN.
+
+On the repaired RTL (commit 814049e) the alignment bench passes seven of its eight runs:
+ARRIVAL within
+0.336 sample of latency plus phase, lanes at most 0.21 sample apart over six starts (0.257
+over 36 more), the spread of ARRIVAL over all 23 positions 0.348 sample, and no stale set.
+The eighth run, `calibrate_arrival +seed=1`, keeps the old rule (DELAY from the integer
+part of ARRIVAL) and stays as a listed miss: a lane whose arrival lies 0.113 sample below
+a whole sample gets a DELAY one above its latency and lies 0.908 sample off. Seven of the
+eleven runs of the locked bench hold the old rules (the SYNC_PHASE fraction F(c) in five,
+cases built for x = A - S in `exact` and `align`) and fail. Each stands in
+`signoff/pending` with the rule that replaces it, and `coverage` and `mutants`, which need
+every run to pass, stand there too, so neither is measured on main. The locked
+`tests/cases/phase_error.hex` takes the old x, and `model/check_model.py` reports it as
+open.
+
+Before these repairs, main was at work toward release 1.2, which adds spare cells in the
+base layers and a stage that makes a change in metal and vias alone, on release 1.1's RTL.
+Its state is given by runs r21 to r23 (`runs/r21_spare_cells.rst`), and the table below
+keeps release 1.1's figures.
 
 - Global placement places 165 clusters of 15 spare cells (one scan flop, NAND, NOR,
   XOR, multiplexer, AND-OR-invert, OR-AND-invert, inverter, buffer, delay cell, three
