@@ -18,8 +18,35 @@ foreach lane {0 1 2 3} {
 }
 
 # Uncertainty
-set_clock_uncertainty -setup 1.2  [all_clocks]
-set_clock_uncertainty -hold  0.05 [all_clocks]
+set shift_setup      1.2
+set hold_uncertainty 0.05
+set_clock_uncertainty -setup $shift_setup      [all_clocks]
+set_clock_uncertainty -hold  $hold_uncertainty [all_clocks]
+array set setup_uncertainty [list core_clk $shift_setup axi_clk $shift_setup]
+
+# ----------------------------------------------------------------------------
+# Window of axi_clk's edge against core_clk's
+# ----------------------------------------------------------------------------
+# The divider outside the block puts axi_clk's rising edge at its pin 0.10 to
+# 0.50 ns after core_clk's, at either corner. axi_clk takes the window's
+# middle as its source latency, which the tree centres on core_clk's mean
+# arrival. Paths between the two clocks, in both directions, add half the
+# window's width to the capture clock's own setup and hold uncertainty, so
+# that each check meets the end of the window that binds it. Paths within
+# axi_clk and the AXI port budgets move with the clock and keep its own
+# uncertainty.
+set axi_window_early  0.10
+set axi_window_late   0.50
+set axi_window_middle [expr {($axi_window_early + $axi_window_late) / 2.0}]
+set axi_window_half   [expr {($axi_window_late - $axi_window_early) / 2.0}]
+set_clock_latency -source $axi_window_middle [get_clocks axi_clk]
+
+foreach {launch capture} {core_clk axi_clk axi_clk core_clk} {
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] \
+        -setup [expr {$setup_uncertainty($capture) + $axi_window_half}]
+    set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] \
+        -hold  [expr {$hold_uncertainty + $axi_window_half}]
+}
 
 # ----------------------------------------------------------------------------
 # Derates, clock propagation, drivers and loads
@@ -89,7 +116,8 @@ set_output_delay {*}$axi_outside -max 7.0 $axi_outputs
 
 # core_rst_n closes the AXI ready outputs through a gate, across the die from
 # its south pin to the north pins. It comes from the chip's reset synchronizer
-# on core_clk, whose edges align with axi_clk's, and is given 3.0 ns of it.
+# on the core_clk edges that axi_clk is divided from, and is given 3.0 ns of
+# axi_clk's cycle.
 set_input_delay  {*}$axi_outside -min 0.0 [get_ports core_rst_n]
 set_input_delay  {*}$axi_outside -max 3.0 [get_ports core_rst_n]
 
@@ -119,9 +147,11 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports sync_in] -to $register_
 # No hold check into registers, because each synchronizer takes any arrival
 set_false_path -hold -from [get_ports sync_in] -to $register_inputs
 
-# The resets into registers: their time outside plus the same 8.0 ns from the pin
-set_max_delay 15.0 -ignore_clock_latency -from [get_ports axi_rst_n] -to $register_inputs
-set_max_delay 11.0 -ignore_clock_latency -from [get_ports core_rst_n] -to $register_inputs
+# The resets into registers: their time outside plus the same 8.0 ns from the
+# pin. Their input delays count from axi_clk's edge at its source, so its
+# source latency is part of the time outside.
+set_max_delay [expr {7.0 + $axi_window_middle + 8.0}] -ignore_clock_latency -from [get_ports axi_rst_n] -to $register_inputs
+set_max_delay [expr {3.0 + $axi_window_middle + 8.0}] -ignore_clock_latency -from [get_ports core_rst_n] -to $register_inputs
 # No hold check into registers, because each reset synchronizer takes any arrival
 set_false_path -hold -from [get_ports {axi_rst_n core_rst_n}] -to $register_inputs
 

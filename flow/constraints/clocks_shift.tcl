@@ -12,5 +12,9 @@ foreach lane {0 1 2 3} {
 }
 
 # Uncertainty
-set_clock_uncertainty -setup 1.2  [all_clocks]
-set_clock_uncertainty -hold  0.05 [all_clocks]
+set shift_setup      1.2
+set hold_uncertainty 0.05
+set_clock_uncertainty -setup $shift_setup      [all_clocks]
+set_clock_uncertainty -hold  $hold_uncertainty [all_clocks]
+array set setup_uncertainty [list core_clk $shift_setup axi_clk $shift_setup]
+source flow/constraints/axi_window.tcl

@@ -38,7 +38,8 @@ set_output_delay {*}$axi_outside -max 7.0 $axi_outputs
 
 # core_rst_n closes the AXI ready outputs through a gate, across the die from
 # its south pin to the north pins. It comes from the chip's reset synchronizer
-# on core_clk, whose edges align with axi_clk's, and is given 3.0 ns of it.
+# on the core_clk edges that axi_clk is divided from, and is given 3.0 ns of
+# axi_clk's cycle.
 set_input_delay  {*}$axi_outside -min 0.0 [get_ports core_rst_n]
 set_input_delay  {*}$axi_outside -max 3.0 [get_ports core_rst_n]
 
@@ -68,8 +69,10 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_ports sync_in] -to $register_
 # No hold check into registers, because each synchronizer takes any arrival
 set_false_path -hold -from [get_ports sync_in] -to $register_inputs
 
-# The resets into registers: their time outside plus the same 8.0 ns from the pin
-set_max_delay 15.0 -ignore_clock_latency -from [get_ports axi_rst_n] -to $register_inputs
-set_max_delay 11.0 -ignore_clock_latency -from [get_ports core_rst_n] -to $register_inputs
+# The resets into registers: their time outside plus the same 8.0 ns from the
+# pin. Their input delays count from axi_clk's edge at its source, so its
+# source latency is part of the time outside.
+set_max_delay [expr {7.0 + $axi_window_middle + 8.0}] -ignore_clock_latency -from [get_ports axi_rst_n] -to $register_inputs
+set_max_delay [expr {3.0 + $axi_window_middle + 8.0}] -ignore_clock_latency -from [get_ports core_rst_n] -to $register_inputs
 # No hold check into registers, because each reset synchronizer takes any arrival
 set_false_path -hold -from [get_ports {axi_rst_n core_rst_n}] -to $register_inputs
