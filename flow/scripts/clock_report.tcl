@@ -3,9 +3,10 @@
 # ============================================================================
 
 # Latest arrival of the rising edge at each register clock pin, by corner and
-# clock: {corner {clock {pin seconds}}}. Every flop and macro port captures on
-# the rising edge at its pin, so a falling-edge flop counts the clock's fall
-# through its inverter.
+# clock: {corner {clock {pin seconds}}}, from the clock's edge at its source,
+# so axi_clk's source latency is included. Every flop and macro port captures
+# on the rising edge at its pin, so a falling-edge flop counts the clock's
+# fall through its inverter.
 proc clock_arrivals {pins} {
     set found {}
     foreach pin $pins {
@@ -100,7 +101,7 @@ proc report_clock_tree {channel} {
     set arrivals [clock_arrivals $flop_pins]
     set macro_arrivals [clock_arrivals [concat $read_clocks $write_clocks]]
 
-    puts $channel "Clock arrival at register clock pins, latest rising edge, ns"
+    puts $channel "Clock arrival at register clock pins, latest rising edge, source latency included, ns"
     puts $channel [format "%-24s %-5s %6s %7s %7s %7s %7s" group corner pins min mean max skew]
     foreach corner {slow fast} {
         set both {}

@@ -296,7 +296,10 @@ estimate_clock_parasitics
 # The trees below the taps differ in depth, and a gate adds its own delay.
 # Buffers ahead of the earlier groups bring every group of core_clk and
 # axi_clk to the latest one, and the rising capture flops of each lane to the
-# falling ones.
+# falling ones. Arrivals count from each clock's edge at its source, so
+# axi_clk's tap is brought to the latest core_clk group less its source
+# latency, and the window of its edge outside the block is centred on
+# core_clk's registers.
 balance_groups core $group_roots
 for {set lane 0} {$lane < 4} {incr lane} {
     balance_groups lane$lane $capture_roots($lane)

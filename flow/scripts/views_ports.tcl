@@ -47,6 +47,10 @@ proc read_constraints {sdc {drivers 0}} {
     if {[regexp -line {^.*(Warning.*not found|Error).*$} $output line]} {
         error "$sdc names objects that do not exist: $line"
     }
+
+    # Arcs count from the clock pins, as the model's do, so axi_clk's source
+    # latency outside the block is left out
+    unset_clock_latency -source [all_clocks]
 }
 
 # Arc measurement
