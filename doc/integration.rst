@@ -166,10 +166,42 @@ TopMetal2    0.00%      0.00%     25% to 70%
 
 ``core_clk`` comes from the chip's clock pad and enters at the south-west corner.
 ``axi_clk`` is ``core_clk`` divided by two at that pad and enters on the pin beside it.
-Their rising edges must be aligned at the two pins. The block's constraints define each
-as a clock of its own at its pin (8.695 ns and 17.39 ns, both rising at 0) and time them
-as one synchronous pair in both directions, so any skew that the chip adds between them
-must be included when the chip times the block's Liberty.
+At the two pins, each rising edge of ``axi_clk`` must follow the rising edge of
+``core_clk`` that it is divided from by at least 0.10 ns and at most 0.50 ns. The rule
+holds in both modes and at every corner, with the chip's own on-chip variation
+included. The paths between the two clocks lie inside the block, and the Liberty models
+give the two clock pins only their clock-tree arcs, so the chip's timing of the models
+does not see them. The chip must therefore check the rule on its own clock network.
+
+The block's timing covers the whole window. Its constraints define each clock at
+its own pin (8.695 ns and 17.39 ns, both rising at 0), give ``axi_clk`` a source latency
+of 0.30 ns, the window's middle, and add half the window's width, 0.20 ns, to the setup
+and hold uncertainty of every path between the two clocks in both directions. The
+block's clock tree brings the ``axi_clk`` registers, that latency included, to
+``core_clk``'s mean arrival at the slow corner, so each direction gives up 0.20 ns there.
+Paths within ``axi_clk`` and the AXI port budgets move with the clock and keep its own
+uncertainty.
+
+The window is derived from a divider of the kind that the chip places at its clock pad:
+an ``sg13g2_dfrbp_1`` clocked from the net that feeds ``core_clk``'s pin buffer, with
+its output through an ``sg13g2_buf_8`` like that buffer. The table below gives the delays
+of the two branches from the kit's Liberty in OpenSTA, at a clock slew of 0.15 ns, with
+both buffers driving 50 fF and the flop's output carrying the buffer and 0 to 10 fF of
+wire. Times are in ns.
+
+=====================  ===============  ==============  ===============  ==============
+Corner                 Flop clock to Q  axi_clk buffer  core_clk buffer  Difference
+=====================  ===============  ==============  ===============  ==============
+slow, 1.08 V, 125 C    0.390 to 0.431   0.144 to 0.172  0.181            0.353 to 0.423
+fast, 1.32 V, -40 C    0.185 to 0.202   0.059 to 0.068  0.096            0.147 to 0.173
+=====================  ===============  ==============  ===============  ==============
+
+The difference barely moves with the clock slew (0.05 to 0.30 ns) or the pin load (20 to
+100 fF), since both branches see them alike. With the 5% derates of the block's own
+constraints applied late to one branch and early to the other, the difference spans 0.13
+to 0.47 ns over those slews and loads, which leaves 0.03 ns at each end of the window. A
+divider with more wire on its output, or with other cells, must be checked against the
+window in the chip's timing.
 
 Each ``lane_clkN`` is forwarded by its board with its data. The data window of the
 specification, valid from 4.0 ns before to 4.0 ns after every edge, applies at the
@@ -211,7 +243,7 @@ gate the ready outputs, and ``axi_rst_n`` gates the valid outputs. These paths f
 pins to the north outputs are timed against ``axi_clk``, with ``core_rst_n`` arriving at
 most 3.0 ns and ``axi_rst_n`` at most 7.0 ns after a rising edge of ``axi_clk`` (section
 4). The chip must therefore assert ``core_rst_n`` from a flop on the ``core_clk`` edges
-that coincide with rising edges of ``axi_clk``, and the bus master must drive
+that rising edges of ``axi_clk`` are divided from, and the bus master must drive
 ``axi_rst_n`` like its other AXI outputs. A reset that falls at any other time is not
 timed against the master's ready inputs, so the handshake at the next ``axi_clk`` edge
 may go either way, as the Platte-SAE Interface Specification, section 3.1, allows for a

@@ -36,7 +36,7 @@ carries 10 fF.
 Port                   Dir    Width     Clock       Function
 =====================  =====  ========  ==========  ==================================================
 core_clk               in     1         (clock)     core clock, 115 MHz
-axi_clk                in     1         (clock)     bus clock, core_clk divided by two, rising edges aligned
+axi_clk                in     1         (clock)     bus clock, core_clk divided by two, rising 0.10 to 0.50 ns after core_clk
 core_rst_n             in     1         async       core reset, active low
 axi_rst_n              in     1         async       bus reset, active low
 lane_clk0..3           in     1 each    (clock)     forwarded lane clocks, 40 MHz

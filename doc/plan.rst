@@ -76,11 +76,14 @@ Clock                             Functional period    Shift period  Setup      
 Setup uncertainty in shift mode is 1.2 ns on every clock. Hold uncertainty is 0.05 ns
 everywhere. Cells and nets are derated by 5% early and late.
 
-The rising edges of ``axi_clk`` coincide with every other rising edge of ``core_clk``.
-The two clocks are timed as one synchronous pair in both directions, so a path between
-them has one ``core_clk`` period. Each lane clock is asynchronous to every other clock,
-and every path between a lane clock and ``core_clk`` passes through a synchronizer or
-through the qualified marker crossing of section 4.3.
+Each rising edge of ``axi_clk`` follows every other rising edge of ``core_clk`` by 0.10
+to 0.50 ns at the pins, the window of the divider outside the block that the Platte-SAE
+Integration Notes, section 4, derive. The two clocks are timed as one synchronous pair in
+both directions across that window, so a path between them has one ``core_clk`` period,
+and half the window's width (0.20 ns) is added to the capture clock's setup and hold
+uncertainty. Each lane clock is asynchronous to every other clock, and every path
+between a lane clock and ``core_clk`` passes through a synchronizer or through the
+qualified marker crossing of section 4.3.
 
 2.2 Modes
 ---------
@@ -539,11 +542,17 @@ network is then held so that timing repair does not resize or remove its buffers
 
 ``axi_clk`` has a trunk of its own beside ``core_clk``'s, and a spine of its own 8 um
 east of ``core_clk``'s, at x = 894 um in run r08, to one tap at the AXI slave's mean
-height. Its arrival there is held within 0.1 ns of ``core_clk``'s mean arrival by pad
-buffers ahead of the tap. Skew is measured over the registers of both clocks together.
-The output registers' arrivals are held within 0.3 ns of their mean, because the output
-budget counts from that mean (0.056 ns of spread at the slow corner after the tree stage
-of run r08).
+height. The constraints give ``axi_clk`` a source latency of 0.30 ns, the middle of its
+window (section 2.1). Its arrival at the AXI registers, that latency included, is held
+within 0.1 ns of ``core_clk``'s mean arrival at the slow corner by pad buffers ahead of
+the tap, so its tree is about 0.3 ns shorter than ``core_clk``'s. The window is thus
+centred on the core registers, and each direction between the two clocks gives up half
+its width. At the fast corner the tree's delays shrink and the source latency does not,
+so the AXI registers then arrive later than the core mean by about half that latency,
+and hold at that corner is timed with it. Skew is measured over the registers of both
+clocks together, with the source latency included. The output registers' arrivals are
+held within 0.3 ns of their mean, because the output budget counts from that mean
+(0.056 ns of spread at the slow corner after the tree stage of run r08).
 
 9.2 Lane clocks
 ---------------
@@ -579,6 +588,10 @@ Lane clock skew over the capture flops       0.2 ns        0.5 ns    0.3 ns     
 Every tree obeys the library's fanout limit of 8. The project's own scripts measure
 insertion, skew and port-to-flop spread per clock at both corners, from the port to the
 clock pins at each corner's delays, without the OCV derate that the timing checks add.
+Means and skews count from each clock's edge at its source, so ``axi_clk``'s 0.30 ns
+source latency enters its mean and the skew of both clocks together, and insertion
+counts from the port without it. Run r08 timed the two clocks with aligned edges, so its
+``axi_clk`` figures carry no source latency.
 
 9.4 Clock gates
 ---------------
@@ -767,9 +780,9 @@ cut on the same paths.
 
 ``sync_in`` is bounded by 8.0 ns from its pin into every register. The resets are bounded
 by their time outside plus the same 8.0 ns, 11.0 ns from ``core_rst_n`` and 15.0 ns from
-``axi_rst_n``. None of the three has a hold check into registers, because every
-synchronizer takes any arrival. Each timing exception has its reason written beside it
-in the constraints.
+``axi_rst_n``, both counted from the ``axi_clk`` edge of their input delays. None of the
+three has a hold check into registers, because every synchronizer takes any arrival.
+Each timing exception has its reason written beside it in the constraints.
 
 11.6 Margins
 ------------
@@ -786,6 +799,8 @@ Lane input hold                            4.0 - 0.05 + 0.23                    
 Crossing bound against core_clk period     8.695 - 8.0                                  0.7 ns
 core_clk insertion                         2.7 - (1.2 + 1.2)                            0.3 ns
 core_clk and axi_clk skew                  0.6 - 0.5                                    0.1 ns
+axi_clk window against the divider         0.13 - 0.10 and 0.50 - 0.47                  0.03 ns
+Paths between core_clk and axi_clk         (0.50 - 0.10) / 2 more uncertainty           0.20 ns less
 Lane clock skew over the capture flops     0.5 - 0.2                                    0.3 ns
 Steering latency                           6 - 5                                        1 cycle
 Throughput                                 2.875 - 23 / 8                               none
