@@ -470,23 +470,23 @@ XOR and AND-OR-invert cells lead, and the changes that come late: a register bit
 decode, compare or select, an inverted polarity, or a delayed or buffered net. Each
 cluster holds the cells below, in two rows of about 28 um.
 
-=====================  ========================  ========================================
-Role                   Cell                      Use
-=====================  ========================  ========================================
-``flop0``              ``sg13g2_sdfrbpq_1``      register bit, the design's scan flop
-``nand0``              ``sg13g2_nand2_1``        decode, gating
-``nor0``               ``sg13g2_nor2_1``         decode, gating
-``xor0``               ``sg13g2_xor2_1``         compare, polarity
-``mux0``               ``sg13g2_mux2_1``         select
-``aoi0``               ``sg13g2_a21oi_1``        AND-OR-invert
-``oai0``               ``sg13g2_o21ai_1``        OR-AND-invert
-``inv0``               ``sg13g2_inv_1``          polarity
-``buf0``               ``sg13g2_buf_4``          long or loaded net
-``delay0``             ``sg13g2_dlygate4sd3_1``  hold delay
-``tiehi0``             ``sg13g2_tiehi``          ties the flop's D and reset and the NAND
-``tielo0``, ``tielo1`` ``sg13g2_tielo``          tie the other inputs, eight each
-``diode0``, ``diode1`` ``sg13g2_antennanp``      antenna repair by wiring
-=====================  ========================  ========================================
+========================  ========================  ========================================
+Role                      Cell                      Use
+========================  ========================  ========================================
+``flop0``                 ``sg13g2_sdfrbpq_1``      register bit, the design's scan flop
+``nand0``                 ``sg13g2_nand2_1``        decode, gating
+``nor0``                  ``sg13g2_nor2_1``         decode, gating
+``xor0``                  ``sg13g2_xor2_1``         compare, polarity
+``mux0``                  ``sg13g2_mux2_1``         select
+``aoi0``                  ``sg13g2_a21oi_1``        AND-OR-invert
+``oai0``                  ``sg13g2_o21ai_1``        OR-AND-invert
+``inv0``                  ``sg13g2_inv_1``          polarity
+``buf0``                  ``sg13g2_buf_4``          long or loaded net
+``delay0``                ``sg13g2_dlygate4sd3_1``  hold delay
+``tiehi0``                ``sg13g2_tiehi``          ties the flop's D and reset and the NAND
+``tielo0``, ``tielo1``    ``sg13g2_tielo``          tie the other inputs, eight each
+``diode0``, ``diode1``    ``sg13g2_antennanp``      antenna repair by wiring
+========================  ========================  ========================================
 
 Every input but the flop's clock and scan pins is tied by the cluster's own tie cells,
 within the library's fanout limit of 8, and every output is open but the flop's ``Q``,
@@ -611,29 +611,28 @@ load condition, or a wider one where the group keeps a load enable of its own. T
 table below lists the groups. Widths are per lane, except for the register file's
 global groups and the output register.
 
-==============================  ==========================================  ====  ====================================
-Group                           Enable                                      Bits  Edges
-==============================  ==========================================  ====  ====================================
-Lane configuration              lane register write                         78    bus writes
-Pair record                     ``pair_loaded``                             74    one edge a pair
-Sync record                     ``sync_loaded``                             32    one edge a sync event
-Steering record                 ``steer_loaded``                            16    one edge a pair
-Dropped marker count            ``marker_dropped_event``                    16    dropped markers
-Global configuration            global register write                       32    bus writes
-Sync event count                ``sync_event``                              69    one edge a sync event
-Read response                   request toggle changed                      33    one edge a bus access
-Marker hold and event phase     request toggle changed, or ``sync_event``   43    marker and sync events
-Marker phase                    ``capture_delayed``                         50    one edge a marker
-Sync phase                      ``sync_delayed``                            40    one edge a sync event
-Steering edge 0                 ``pair_stamped``                            130   one edge a pair
-Steering edge 1                 ``pair_registered``                         40    one edge a pair
-Correction and integrator       ``pair_loaded``                             69    one edge a pair
-Read data                       read issued at the edge before              64    one edge a read
-Tap window and set phase        a word or the phase loads                   110   set and reload edges
-Resampler level n               set strobe delayed by n - 1 or n            16 to  16 of 23 edges (the last: 8)
-                                                                            103
-Output register                 ``sample_valid``                            128   8 of 23 edges
-==============================  ==========================================  ====  ====================================
+==============================  ==========================================  =========  ====================================
+Group                           Enable                                      Bits       Edges
+==============================  ==========================================  =========  ====================================
+Lane configuration              lane register write                         78         bus writes
+Pair record                     ``pair_loaded``                             74         one edge a pair
+Sync record                     ``sync_loaded``                             32         one edge a sync event
+Steering record                 ``steer_loaded``                            16         one edge a pair
+Dropped marker count            ``marker_dropped_event``                    16         dropped markers
+Global configuration            global register write                       32         bus writes
+Sync event count                ``sync_event``                              69         one edge a sync event
+Read response                   request toggle changed                      33         one edge a bus access
+Marker hold and event phase     request toggle changed, or ``sync_event``   43         marker and sync events
+Marker phase                    ``capture_delayed``                         50         one edge a marker
+Sync phase                      ``sync_delayed``                            40         one edge a sync event
+Steering edge 0                 ``pair_stamped``                            130        one edge a pair
+Steering edge 1                 ``pair_registered``                         40         one edge a pair
+Correction and integrator       ``pair_loaded``                             69         one edge a pair
+Read data                       read issued at the edge before              64         one edge a read
+Tap window and set phase        a word or the phase loads                   110        set and reload edges
+Resampler level n               set strobe delayed by n - 1 or n            16 to 103  16 of 23 edges (the last: 8)
+Output register                 ``sample_valid``                            128        8 of 23 edges
+==============================  ==========================================  =========  ====================================
 
 The resampler has no load enable. Each of its levels takes beam 0 and beam 1 of a set
 on two edges in a row, one edge after the level before it, so each level has a gate of

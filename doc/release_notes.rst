@@ -42,17 +42,17 @@ r18), so a rebuild of the same commit gives another SHA-256 for the GDS even whe
 layout is equal. The final netlist of run r18 was equal to that of run r17, which was
 built from the same sources.
 
-================================  =============  =============
-Figure                            Release 1.1    Release 1.0
-================================  =============  =============
-Power, workload, typical corner   51.09 mW       73.05 mW
-Setup, slow corner, func          +0.314 ns      +0.464 ns
-Setup, slow corner, shift         +1.050 ns      +0.410 ns
-Hold, fast corner                 +0.037 ns      +0.047 ns
-Cells in the final layout         63,508         65,856
-Utilization, final                56.51%         56.34%
-Die                               1,650.40 x 2,455.61 um (both)
-================================  =============  =============
+================================  ======================  =============
+Figure                            Release 1.1             Release 1.0
+================================  ======================  =============
+Power, workload, typical corner   51.09 mW                73.05 mW
+Setup, slow corner, func          +0.314 ns               +0.464 ns
+Setup, slow corner, shift         +1.050 ns               +0.410 ns
+Hold, fast corner                 +0.037 ns               +0.047 ns
+Cells in the final layout         63,508                  65,856
+Utilization, final                56.51%                  56.34%
+Die                               1,650.40 x 2,455.61 um  the same
+================================  ======================  =============
 
 Changed from release 1.0:
 

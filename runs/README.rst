@@ -375,6 +375,10 @@ Each run that decided something has a record beside this table.
   passed, the figures of ``signoff.csv`` unchanged, mutants 30 of 30 and 20 of 20, and
   every project check passing (``excerpts/r20_signoff.txt``). It took 117 minutes on 8
   threads.
+* ``r21_spare_cells.rst`` covers r21 to r23, the spare cells in the base layers: the
+  spare flops' own trees, the power of two flops a cluster (55.67 mW), the trunks that
+  the electrical ECO left open and its check that now sees them, and the causes of the
+  skew of ``core_clk`` and ``axi_clk``.
 
 The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.
 The sign-off verdicts, the worst path of each mode and corner, and the clock and
@@ -386,7 +390,3 @@ The power of r15's workload by cell group, clock branch and unit is kept in
 groups of the release RTL, with the share of edges at which each loads and its flops
 in r15's synthesized netlist, in ``excerpts/r15_register_groups.txt``
 (``make register-groups``). Both are the starting point for clock gating.
-* ``r21_spare_cells.rst`` covers r21 to r23, the spare cells in the base layers: the
-  spare flops' own trees, the power of two flops a cluster (55.67 mW), the trunks that
-  the electrical ECO left open and its check that now sees them, and the causes of the
-  skew of ``core_clk`` and ``axi_clk``.
