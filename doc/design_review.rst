@@ -104,7 +104,8 @@ The findings, their fixes and the runs that cover them are listed below.
        3's.
      - medium
      - The spine is one net driven from its base, ``axi_clk`` is held within 0.1 ns of
-       ``core_clk``'s mean, and the combined skew is planned at 0.5 ns.
+       ``core_clk``'s mean, its source latency included (finding A4), and the combined
+       skew is planned at 0.5 ns.
      - insertion and skew script over both clocks at both corners after the tree
      - closed, run r15: 0.380 ns of skew at the slow corner and 0.173 ns at the fast,
        and ``axi_clk`` -0.017 and -0.019 ns from ``core_clk``'s mean, with the spines

@@ -72,6 +72,17 @@ every run to pass, stand there too, so neither is measured on main. The locked
 `tests/cases/phase_error.hex` takes the old x, and `model/check_model.py` reports it as
 open.
 
+The constraints now time every path between `core_clk` and `axi_clk` across the window
+of `axi_clk`'s rising edge at the pins, 0.10 to 0.50 ns after `core_clk`'s, which the
+integration notes (section 4) derive from a divider of the kit's cells and give as a rule
+for the chip. `axi_clk` takes the window's middle as source latency and the paths between
+the clocks add half its width to their uncertainty, in both modes. A trial of the whole
+flow with these constraints on release 1.1's RTL passed sign-off's `slack` check in both
+modes at every corner (worst setup +0.156 ns, worst hold +0.033 ns, neither between the
+two clocks; +0.561 ns of setup from `axi_clk` to `core_clk`). The clock report now judges
+`axi_clk`'s match to `core_clk`'s mean (design review R8) with the source latency
+included and at the slow corner alone. Run r24 below was made before the window.
+
 Before these repairs, main was at work toward release 1.2, which adds spare cells in the
 base layers and a stage that makes a change in metal and vias alone, on release 1.1's RTL.
 Its state is given by runs r21 to r23 (`runs/r21_spare_cells.rst`), and the table below
