@@ -325,6 +325,17 @@ digits of its SHA-256 up to r04, and the commit of the RTL from r05 on.
      - 0.060
      - 0
      - dec26b2
+   * - r24
+     - sign-off, repaired alignment RTL
+     - 2
+     - not read
+     - not read
+     - not read
+     - 0.294 func, 0.958 shift (sign-off)
+     - 0.000
+     - 0.034
+     - 0
+     - 9eda351
 
 2 Records
 =========
@@ -379,6 +390,10 @@ Each run that decided something has a record beside this table.
   spare flops' own trees, the power of two flops a cluster (55.67 mW), the trunks that
   the electrical ECO left open and its check that now sees them, and the causes of the
   skew of ``core_clk`` and ``axi_clk``.
+* ``r24_alignment.rst`` covers r24, the RTL that repairs the arrival, the pattern phase
+  and the unwritten ring words: two flow faults met on the way (a net repair left at nine
+  loads, a spare flop sized up against its fixed neighbour) and the sign-off, whose
+  timing passed and whose bench-based checks stay open on the locked bench's old rules.
 
 The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.
 The sign-off verdicts, the worst path of each mode and corner, and the clock and

@@ -72,6 +72,18 @@ every run to pass, stand there too, so neither is measured on main. The locked
 `tests/cases/phase_error.hex` takes the old x, and `model/check_model.py` reports it as
 open.
 
+Run r24 took the repaired RTL through the whole flow and `make signoff` on 8 threads
+(commit fd5999e, before the `axi_clk` window below; `runs/r24_alignment.rst`). Sign-off's
+timing passed in both modes at every corner: setup +0.294 ns at the slow corner in
+functional mode and +0.958 ns in shift, hold +0.034 ns at the fast corner. Routing,
+antennas, LVS, equivalence, crossings, the power grid and the electrical checks passed.
+`clocks` failed on nine clock pins of lane 3's write branch, up to 157.16 ps of slew
+against 150 ps at the typical corner, which stands in `signoff/pending` as the next
+work of the flow. Power and static drop were not measured, since they take their
+activity from the locked workload run, which fails on the changed rules. The flow needed
+two fixes on the way: a net that electrical repair leaves at nine loads is split by a
+buffer, and the spare flop ends its cluster's shorter row, so that repair may size it up.
+
 The constraints now time every path between `core_clk` and `axi_clk` across the window
 of `axi_clk`'s rising edge at the pins, 0.10 to 0.50 ns after `core_clk`'s, which the
 integration notes (section 4) derive from a divider of the kit's cells and give as a rule
