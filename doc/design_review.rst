@@ -540,7 +540,7 @@ failing case and what answers it. The alignment testbench
        names it only when the fraction of ARRIVAL lies between 0.35 and 0.65
        (Platte-SAE Interface Specification, section 6.7).
      - ``sae_alignment_tb +test=calibrate`` seeds 1 and 2, six starts
-     - open (passes on the RTL, lanes at most 0.21 sample apart; layout pending)
+     - open (passes on the RTL, lanes at most 0.21 sample apart; laid out in run r24, whose sign-off stays open)
    * - A2
      - With sync events at every position of the 23-cycle pattern, each lane's ARRIVAL
        spread over 0.652 to 0.696 sample, because the phase at an edge lagged time by
@@ -549,7 +549,7 @@ failing case and what answers it. The alignment testbench
      - The sub-set fraction is G(p) of the pattern position, so the phase at an edge
        grows 8/23 sample at every edge (section 6.2).
      - ``sae_alignment_tb +test=pattern`` seeds 3 and 4, all 23 positions
-     - open (passes on the RTL, spread 0.348 sample; layout pending)
+     - open (passes on the RTL, spread 0.348 sample; laid out in run r24, whose sign-off stays open)
    * - A3
      - With OFFSET at its reset value, the first seek put the read point in ring words
        not written since the lane's reset, and about 380 sets carried the Farrow
@@ -559,7 +559,7 @@ failing case and what answers it. The alignment testbench
        passed 1,023 since the lane became live, fails the read check without a flag and
        refills the window (section 4.4).
      - ``sae_alignment_tb +test=unwritten`` and ``+test=unwritten_loop``
-     - open (passes on the RTL, no stale set; layout pending)
+     - open (passes on the RTL, no stale set; laid out in run r24, whose sign-off stays open)
    * - A4
      - The constraints let axi_clk rise with core_clk at the pins, but a divide-by-two
        flop at the clock pad puts it about 0.45 ns later at the slow corner, and the
