@@ -132,7 +132,9 @@ keeps release 1.1's figures.
   and `logic` kept and no cell added, removed, resized or moved. It failed only
   `record`, since `runs/signoff.csv` has no row of its own. The endpoint's hold slack
   at the fast corner rose from +0.060 to +0.346 ns, and its setup slack at the slow
-  corner fell from 7.597 to 6.886 ns.
+  corner fell from 7.597 to 6.886 ns. The trial's change list and configuration name
+  cells and nets of r23's database and run at commit 7209b5f. They stay in the tree,
+  outside the build and CI, until they are pointed at a later base.
 - With two spare flops a cluster, run r21 read 55.67 mW against the 55.0 mW budget, so
   each cluster now holds one flop. Run r23 reads 53.73 mW, 2.64 mW over release 1.1.
 - The electrical ECO of the flow left both clock trunks open in runs r21 and r22. Its
