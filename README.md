@@ -207,6 +207,21 @@ at sign-off.
 
 Open items and known weaknesses:
 
+- DELAY must come from the board's latency. The integer part of ARRIVAL cannot name it
+  within one `core_clk` cycle of a whole sample, and the alignment bench's
+  `calibrate_arrival +seed=1`, which takes DELAY from it, fails as a listed miss (a lane
+  0.908 sample off). No function of one lane's ARRIVAL can serve both latency L with a
+  phase just above 0 and L - 1 with a phase just below 1.
+- Seven runs of the locked bench, and with them `coverage`, `mutants`, `gatesim`, `power`
+  and `ir`, fail on the repaired rules until the locked bench takes them, so main has no
+  measured power, drop, coverage or mutant figure (`signoff/pending`).
+- The alignment bench's pattern run holds KI at 31, since with KI 13 the integrator moves
+  ARRIVAL by a few thousandths beyond the 8/23-sample quantization (0.350 to 0.354
+  against 0.35). Its pulses lie about 2.7 us apart, further apart than ARRIVAL, as the
+  integration notes now require.
+- Run r24 fails `clocks` on nine clock pins of lane 3's write branch (157.16 ps against
+  150 ps at the typical corner), and the `axi_clk` window has not yet been through a
+  layout of the repaired RTL.
 - The locked bench never holds an integrator at its limit, so the mutant that lets the
   low-limit flag of `sae_dpll` load at KI = 31 survived it. A pair whose error is not
   negative clears the flag, and a lane held at -2^24 then reads the low 25 bits of the
