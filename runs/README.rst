@@ -328,9 +328,9 @@ digits of its SHA-256 up to r04, and the commit of the RTL from r05 on.
    * - r24
      - sign-off, repaired alignment RTL
      - 2
-     - not read
-     - not read
-     - not read
+     - 66,952
+     - 1,034,954
+     - 57.7%
      - 0.294 func, 0.958 shift (sign-off)
      - 0.000
      - 0.034

@@ -69,7 +69,16 @@ The layout checks that do not depend on the bench passed: ``structure``, ``equiv
 typical corner: nine pins of lane 3's write branch, the worst
 ``u_lane3/u_ring_wr/write_row[5]$_DFF_N_/CLK`` at 157.16 ps against 150 ps, in both
 modes. Run r23 had none, and the branch's loads are the next work of the flow.
-``rebuilt`` is open on the two Liberty views, which are release 1.1's.
+``rebuilt`` is open on the two Liberty views, which are release 1.1's. ``drc`` passed
+(3 of 3, in 58 minutes, density not checked). ``goals`` failed because the workload run
+ended before it printed the throughput and steering figures. The verdict was SIGNOFF
+FAIL with 21 checks passed (``excerpts/r24_signoff.txt``). The final layout holds 66,952
+placed cells at 57.70% utilization, and 55,844 cells came out of synthesis (55,233 in
+release 1.1).
+
+The project's own checks of ``make signoff`` (scan shift, four-state, clock and capture
+reports, utilization, fill, spare report) were still running when this record was
+written, and their results are not given here.
 
 The worst slacks of sign-off's timing are listed below against run r23, whose RTL is
 release 1.1's.
