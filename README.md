@@ -73,8 +73,8 @@ every run to pass, stand there too, so neither is measured on main. The locked
 open.
 
 Run r24 took the repaired RTL through the whole flow and `make signoff` on 8 threads
-(commit fd5999e, before the `axi_clk` window below; `runs/r24_alignment.rst`). Sign-off's
-timing passed in both modes at every corner: setup +0.294 ns at the slow corner in
+(commit fd5999e, before the `axi_clk` window below; `runs/r24_alignment.rst`). Sign-off
+gave SIGNOFF FAIL with 21 checks passed, DRC and LVS among them. Its timing passed in both modes at every corner: setup +0.294 ns at the slow corner in
 functional mode and +0.958 ns in shift, hold +0.034 ns at the fast corner. Routing,
 antennas, LVS, equivalence, crossings, the power grid and the electrical checks passed.
 `clocks` failed on nine clock pins of lane 3's write branch, up to 157.16 ps of slew
