@@ -155,10 +155,14 @@ export SPINE_PITCH          ?= 8.0
 export TRUNK_LAYER          ?= Metal5
 export SPINE_LAYER          ?= TopMetal1
 
-# Buffer for a register or macro clock pin whose slew at the slow corner
-# exceeds CLOCK_SLEW_LIMIT (ns) on the tree's estimate
+# Sign-off holds clock pins to 150 ps at the typical corner, about 0.25 ns at
+# the slow one after routing, which adds about 14% to the tree's estimate
+# (run r24). A tree buffer whose loads exceed CLOCK_LEAF_SLEW (ns, slow
+# corner, estimate) takes the next drive strength; a register or macro clock
+# pin still over CLOCK_SLEW_LIMIT after the balance gets a buffer of its own.
 export SLEW_BUF             ?= sg13g2_buf_4
-export CLOCK_SLEW_LIMIT     ?= 0.25
+export CLOCK_LEAF_SLEW      ?= 0.19
+export CLOCK_SLEW_LIMIT     ?= 0.21
 
 # Group balancing below the taps
 export PAD_BUF              ?= sg13g2_buf_4

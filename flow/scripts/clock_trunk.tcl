@@ -292,6 +292,40 @@ proc clock_slew_misses {limit} {
     return [lsort -real -decreasing -index 1 $misses]
 }
 
+# A leaf net of the tree builder can span several hundred um: its clusters
+# follow the tree's topology, not the sinks' spread. In run r24 one leaf of
+# lane 3's write branch (a sg13g2_buf_4 driving five flops over 470 um) and
+# the spare flop leaves (eight flops 100 to 200 um apart) read 151 to 157 ps
+# of slew at the typical corner after routing, against the 150 ps limit;
+# their estimates here at the slow corner were 0.23 to 0.25 ns, and routing
+# added about 14%. Each tree buffer whose loads read more than the limit
+# takes the next drive strength (buf_2 to buf_4, buf_4 to buf_8). Returns
+# the number of buffers resized.
+proc upsize_clock_leaves {limit} {
+    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+    set drivers {}
+    foreach miss [clock_slew_misses $limit] {
+        set iterm [sta::sta_to_db_pin [lindex $miss 0]]
+        foreach driver_pin [[$iterm getNet] getITerms] {
+            if {[$driver_pin isOutputSignal]} { dict set drivers [[$driver_pin getInst] getName] [lindex $miss 1] }
+        }
+    }
+    set resized 0
+    dict for {name slew} $drivers {
+        set inst [[ord::get_db_block] findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $sizes $master]} {
+            utl::info FLW 353 [format "%s (%s): %.3f ns of slew at its loads, no larger size listed, left" $name $master $slew]
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
+        utl::info FLW 354 [format "%s: %s to %s, %.3f ns of slew at its loads at the slow corner" \
+            $name $master [dict get $sizes $master] $slew]
+        incr resized
+    }
+    return $resized
+}
+
 # A clock pin far from its net's other loads got 159 ps of slew at the
 # typical corner after routing, against the 150 ps limit (run r07:
 # u_lane2/u_ring_rd/odd_word[0], alone on a branch net 635 um wide). Each
