@@ -640,6 +640,7 @@ views-min-arcs:
 	    VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_PORTS) 2>&1 | tee $(FLOW_BUILD)/logs/views_late_$$corner.log; \
 	    test -s $(VIEWS_DIR)/port_arcs_$$corner.txt; \
 	    mv $(VIEWS_DIR)/port_arcs_$$corner.txt $(VIEWS_DIR)/port_arcs_late_$$corner.txt; \
+	    mv $(VIEWS_DIR)/port_arcs_$$corner.txt.edges $(VIEWS_DIR)/port_arcs_late_$$corner.txt.edges; \
 	    $(PYTHON_EXE) flow/scripts/views_min_arcs.py $(VIEWS_DIR)/platte_sae_$$corner.lib \
 	        $(VIEWS_DIR)/port_arcs_late_$$corner.txt $(VIEWS_DIR)/platte_sae_$$corner.lib.new; \
 	    mv $(VIEWS_DIR)/platte_sae_$$corner.lib.new $(VIEWS_DIR)/platte_sae_$$corner.lib; \

@@ -4,8 +4,9 @@
 # ============================================================================
 """The timing model carries one clock-to-output arc per output and clock, on
 the late path. Where the block's own minimum clock-to-output, measured by
-views_ports.tcl, lies below that arc, a copy of the arc is added with its
-delays lowered by the difference. The chip's timer takes the larger arc for
+views_ports.tcl for each output edge, lies below that arc, a copy of the arc
+is added with its cell_rise and cell_fall delays each lowered by its own
+edge's difference. The chip's timer takes the larger arc for
 setup and the smaller for hold.
 
 The writer lists a pin's arcs in a different order from one run to the next,
@@ -28,7 +29,11 @@ def fail(message):
 
 
 def read_minimums(path):
-    minimums = []
+    """Minimum arcs to add, from the per-data-edge report that views_ports.tcl
+    writes beside its arc report: {(port, clock, edge): {data_edge: offset}},
+    where an offset is the model's late arc less the block's minimum for that
+    output edge, kept where it exceeds the tolerance."""
+    offsets = {}
     ended = False
     with open(path) as handle:
         for line in handle:
@@ -39,18 +44,22 @@ def read_minimums(path):
             fields = line.split()
             if not fields:
                 continue
-            if len(fields) != 8:
+            if len(fields) != 7:
                 fail(f"{path}: cannot read the line {line.rstrip()!r}")
-            port, arc, clock, edge = fields[:4]
+            port, arc, clock, edge, data = fields[:5]
             if arc != "output_min":
                 continue
-            block, model, difference = float(fields[4]), float(fields[5]), float(fields[6])
-            offset = max(model - block, difference)
-            if offset > TOLERANCE_NS:
-                minimums.append((port, clock, edge, offset))
+            if data not in ("rise", "fall"):
+                fail(f"{path}: unknown data edge in {line.rstrip()!r}")
+            if "-" in fields[5:7]:
+                continue
+            block, model = float(fields[5]), float(fields[6])
+            offsets.setdefault((port, clock, edge), {"rise": 0.0, "fall": 0.0})[data] = model - block
     if not ended:
         fail(f"{path} has no end line")
-    return minimums
+    return [(port, clock, edge, {data: max(0.0, value) for data, value in by_edge.items()})
+            for (port, clock, edge), by_edge in offsets.items()
+            if max(by_edge.values()) > TOLERANCE_NS]
 
 
 def group_end(text, start):
@@ -65,12 +74,13 @@ def group_end(text, start):
     fail("unbalanced braces in the model")
 
 
-def lowered(group, offset):
+def lowered(group, offsets):
     def shift(match):
-        values = [float(value) - offset for value in match.group(2).split(",")]
-        return match.group(1) + ",".join(f"{value:.5f}" for value in values) + match.group(3)
+        offset = offsets["rise" if match.group(2) == "cell_rise" else "fall"]
+        values = [float(value) - offset for value in match.group(3).split(",")]
+        return match.group(1) + ",".join(f"{value:.5f}" for value in values) + match.group(4)
 
-    body = re.sub(r'((?:cell_rise|cell_fall)\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]*)("\))',
+    body = re.sub(r'(((?:cell_rise|cell_fall))\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]*)("\))',
                   shift, group)
     if body.count("cell_rise") + body.count("cell_fall") != 2:
         fail("an arc without both cell_rise and cell_fall tables")
@@ -113,7 +123,7 @@ def main():
     model_path, arcs_path, out_path = sys.argv[1:]
     text = open(model_path).read()
     added = 0
-    for port, clock, edge, offset in read_minimums(arcs_path):
+    for port, clock, edge, offsets in read_minimums(arcs_path + ".edges"):
         pin = re.search(r'\n(\s*)pin\("' + re.escape(port) + r'"\) \{', text)
         if not pin:
             fail(f"the model has no pin {port}")
@@ -135,13 +145,15 @@ def main():
             fail(f"the model has no {timing_type} arc from {clock} to {port}")
         found, end, group = arc
         indent = text[text.rfind("\n", 0, found) + 1:found]
-        copy = lowered(group, offset)
+        copy = lowered(group, offsets)
         copy = copy.replace("timing() {", "timing() {\n" + indent +
-                            f"  /* minimum path, {offset:.4f} ns below the arc above */\n" + indent +
+                            f"  /* minimum path, rising output {offsets['rise']:.4f} ns and falling "
+                            f"{offsets['fall']:.4f} ns below the arc above */\n" + indent +
                             f'  when : "{CONDITION}";\n' + indent + f'  sdf_cond : "{CONDITION}";', 1)
         text = text[:end] + "\n" + indent + copy + text[end:]
         added += 1
-        print(f"{port}: minimum arc from {clock} {edge}, {offset:.4f} ns below the late arc")
+        print(f"{port}: minimum arc from {clock} {edge}, rising output {offsets['rise']:.4f} ns and "
+              f"falling {offsets['fall']:.4f} ns below the late arc")
     with open(out_path, "w") as handle:
         handle.write(sorted_arcs(text))
     print(f"{added} minimum arcs added to {out_path}")

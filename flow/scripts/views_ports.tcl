@@ -344,6 +344,25 @@ puts $out "# inputs at their drivers' slews, outputs at the constraints' load"
 puts $out [join $lines \n]
 puts $out "# end of [llength $lines] arcs"
 close $out
+
+# The same arcs by data edge, from which views_min_arcs.py lowers the cell_rise
+# and cell_fall tables of a minimum arc each by its own edge's difference
+set edge_lines {}
+foreach arc [lsort -dictionary [dict keys $arcs]] {
+    foreach data {rise fall} {
+        set key [list {*}$arc $data]
+        set fields [list {*}$arc $data]
+        foreach source [list $block_arcs $model_arcs] {
+            lappend fields [expr {[dict exists $source $key] ? [format %.4f [dict get $source $key]] : "-"}]
+        }
+        lappend edge_lines [format "%-18s %-10s %-10s %-4s %-4s %9s %9s" {*}$fields]
+    }
+}
+set out [open $report.edges w]
+puts $out "# port arc clock edge data_edge block model (ns, $corner)"
+puts $out [join $edge_lines \n]
+puts $out "# end of [llength $edge_lines] arcs"
+close $out
 puts "[llength $lines] port arcs written to $report in [expr {[clock seconds] - $started}] s"
 
 } message]} {
