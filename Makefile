@@ -113,7 +113,7 @@ $(FLOW_BUILD)/cts.stamp: SETTINGS = $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN) $(MAC
                                  $(CTS_BUF_LIST) $(CTS_ROOT_BUF) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
                                  $(CTS_BUF_DISTANCE) $(TRUNK_BUF) $(TAP_BUF) $(READ_BUF) $(GATE_FEED_BUF) $(LANE_BUF) \
                                  $(LANE_INVERTER) $(SPINE_PITCH) $(PAD_BUF) $(PAD_DELAY) $(BALANCE_ROUNDS) \
-                                 $(SLEW_BUF) $(CLOCK_LEAF_SLEW) $(CLOCK_SLEW_LIMIT) $(RESET_TREE_BUF) \
+                                 $(SLEW_BUF) $(CLOCK_LEAF_SLEW) $(CLOCK_SLEW_LIMIT) $(SPARE_LEAF_REACH) $(RESET_TREE_BUF) \
                                  $(TRUNK_H_RESISTANCE) $(TRUNK_H_CAPACITANCE) $(TRUNK_V_RESISTANCE) $(TRUNK_V_CAPACITANCE)
 $(FLOW_BUILD)/cts.stamp: $(FLOW_BUILD)/place.odb FORCE
 	$(stamp)

@@ -160,6 +160,9 @@ export SPINE_LAYER          ?= TopMetal1
 # (run r24). A tree buffer whose loads exceed CLOCK_LEAF_SLEW (ns, slow
 # corner, estimate) takes the next drive strength; a register or macro clock
 # pin still over CLOCK_SLEW_LIMIT after the balance gets a buffer of its own.
+# The flops of a spare leaf are grouped within SPARE_LEAF_REACH (um,
+# Manhattan), each group on its own copy of the leaf buffer.
+export SPARE_LEAF_REACH     ?= 120
 export SLEW_BUF             ?= sg13g2_buf_4
 export CLOCK_LEAF_SLEW      ?= 0.19
 export CLOCK_SLEW_LIMIT     ?= 0.21

@@ -66,9 +66,10 @@ The layout checks that do not depend on the bench passed: ``structure``, ``equiv
 ``rtl``, ``crossings``, ``placement``, ``macros``, ``grid``, ``routing``, ``antenna``,
 ``lvs``, ``parasitics``, ``corners``, ``electrical``, ``sdc``, ``constrained``,
 ``exceptions`` and ``slack`` (39 of 39 items). ``clocks`` failed on clock pin slew at the
-typical corner: nine pins of lane 3's write branch, the worst
-``u_lane3/u_ring_wr/write_row[5]$_DFF_N_/CLK`` at 157.16 ps against 150 ps, in both
-modes. Run r23 had none, and the branch's loads are the next work of the flow.
+typical corner, in both modes: nine pins over 150 ps, five on one leaf of lane 3's
+write branch (the worst ``u_lane3/u_ring_wr/write_row[5]$_DFF_N_/CLK`` at 157.16 ps, a
+``sg13g2_buf_4`` driving five flops over 470 um) and four spare flops (150.95 to
+156.24 ps, on the leaves of the spare flop trees). Run r23 had none.
 ``rebuilt`` is open on the two Liberty views, which are release 1.1's. ``drc`` passed
 (3 of 3, in 58 minutes, density not checked). ``goals`` failed because the workload run
 ended before it printed the throughput and steering figures. The verdict was SIGNOFF
@@ -76,9 +77,15 @@ FAIL with 21 checks passed (``excerpts/r24_signoff.txt``). The final layout hold
 placed cells at 57.70% utilization, and 55,844 cells came out of synthesis (55,233 in
 release 1.1).
 
-The project's own checks of ``make signoff`` (scan shift, four-state, clock and capture
-reports, utilization, fill, spare report) were still running when this record was
-written, and their results are not given here.
+Of the project's own checks of ``make signoff``, scan shift, four-state, the capture
+report and utilization passed. The clock report failed at the slow corner on the skew of
+``core_clk``, 0.808 ns against the specification's 0.6 ns (registers from 1.829 to 2.637
+ns): the latest 26 registers are spare flops behind their per-pin slew buffers, 2.405 to
+2.637 ns, while the other registers end at about 2.35 ns. At the fast corner it passed
+(0.328 ns). The fill step and the spare report did not run, since the session ended
+while the fill was being drawn. The hand-off views' port check found the minimum arcs of
+``s_axi_awready`` and ``s_axi_wready`` 28 ps below the block at the slow corner on one
+output edge, over its 20 ps tolerance.
 
 The worst slacks of sign-off's timing are listed below against run r23, whose RTL is
 release 1.1's.

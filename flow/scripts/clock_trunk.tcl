@@ -292,6 +292,70 @@ proc clock_slew_misses {limit} {
     return [lsort -real -decreasing -index 1 $misses]
 }
 
+# The spare flops stand one to a cluster, 100 to 200 um apart, so a leaf of
+# their trees drives wires of up to 700 um from the tree's node to its flops,
+# and its slew is the wire's (0.45 to 0.56 ns at the slow corner on the
+# tree's estimate in run r25). A per-pin buffer behind such a wire put those
+# flops 0.3 ns after the other registers (run r24). Instead the flops of each
+# spare leaf are grouped greedily within the reach, the leaf buffer moves to
+# its first group's centre, and each other group gets a copy of the buffer at
+# its centre on the same input net. Every flop thus keeps the same depth of
+# tree, and the long wires move up to the leaf buffers' input net. Returns
+# the number of copies.
+proc split_spare_leaves {reach} {
+    set block [ord::get_db_block]
+    set copies 0
+    foreach net [$block getNets] {
+        set loads [net_loads $net]
+        if {![llength $loads]} continue
+        set spare 1
+        foreach iterm $loads {
+            if {![string match spare_*_flop* [[$iterm getInst] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+                set spare 0
+                break
+            }
+        }
+        if {!$spare} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} continue
+        set input [[$driver findITerm A] getNet]
+
+        # Greedy groups within the reach of each group's first flop
+        set left $loads
+        set groups {}
+        while {[llength $left]} {
+            set first [lindex $left 0]
+            lassign [pin_location $first] x0 y0
+            set group {}
+            set rest {}
+            foreach iterm $left {
+                lassign [pin_location $iterm] x y
+                if {abs($x - $x0) + abs($y - $y0) <= $reach} { lappend group $iterm } else { lappend rest $iterm }
+            }
+            lappend groups $group
+            set left $rest
+        }
+        lassign [pin_location [$driver findITerm X]] dx dy
+        lassign [centroid [lindex $groups 0]] gx gy
+        if {[llength $groups] < 2 && abs($dx - $gx) + abs($dy - $gy) <= $reach / 2} continue
+        move_to $driver [list $gx $gy]
+        set index 0
+        foreach group [lrange $groups 1 end] {
+            incr index
+            set name [$driver getName]_split$index
+            set copy [place_clock_buffer $name [[$driver getMaster] getName] {*}[centroid $group]]
+            [$copy findITerm A] connect $input
+            move_loads $group [drive_clock_net $copy $name]
+            incr copies
+        }
+        utl::info FLW 356 "[$driver getName]: [llength $loads] spare flops in [llength $groups] groups"
+    }
+    return $copies
+}
+
 # A leaf net of the tree builder can span several hundred um: its clusters
 # follow the tree's topology, not the sinks' spread. In run r24 one leaf of
 # lane 3's write branch (a sg13g2_buf_4 driving five flops over 470 um) and

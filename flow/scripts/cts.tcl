@@ -290,8 +290,12 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_clock_parasitics
 
-# Leaf buffers with wide nets are sized up ahead of the balance, which then
-# sees their delays.
+# Spare leaves are split, and leaf buffers with wide nets sized up, ahead of
+# the balance, which then sees their delays.
+utl::info FLW 357 "[split_spare_leaves $::env(SPARE_LEAF_REACH)] spare leaf buffers copied"
+detailed_placement
+estimate_clock_parasitics
+
 utl::info FLW 355 "[upsize_clock_leaves $::env(CLOCK_LEAF_SLEW)] tree buffers sized up for slew"
 detailed_placement
 estimate_clock_parasitics
