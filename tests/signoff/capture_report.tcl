@@ -42,6 +42,10 @@ proc worst {values} {
 # Capture flops and their slack, with the SDC's derates
 # ----------------------------------------------------------------------------
 # A capture flop is a lane receiver register fed from the lane's own ports.
+# The constraints run at the global level, and a loop of theirs leaves a
+# variable named capture behind, so both tables start empty here.
+set capture [dict create]
+set slack [dict create]
 for {set lane 0} {$lane < 4} {incr lane} {
     set flops {}
     foreach cell [get_cells u_lane$lane/u_rx/*] {
