@@ -792,7 +792,8 @@ utilization-fails:
 	    echo "utilization passed two more SRAMs in the placed database"; exit 1; fi
 	grep -E "^placed .* FAIL" $(CHECK_CASES)/utilization.txt
 
-# The spare report must reject a layout whose central cluster is missing.
+# The spare report must reject a layout whose central cluster is missing, and
+# one whose chain-ending spare flop also drives a gate.
 spare_report-fails:
 	mkdir -p $(CHECK_CASES)
 	CASE_DB=$(CHECK_FINAL_DB) CASE_OUT=$(CHECK_CASES)/spare_removed.odb \
@@ -801,6 +802,12 @@ spare_report-fails:
 	    > $(CHECK_CASES)/spare_report.log 2>&1; then \
 	    echo "spare_report passed a layout without its central cluster"; exit 1; fi
 	grep -E "^FAIL: reach .* above 120.0 um" $(CHECK_CASES)/spare_report.txt
+	CASE_DB=$(CHECK_FINAL_DB) CASE_OUT=$(CHECK_CASES)/spare_flop_load.odb \
+	    openroad -exit -no_init -threads $(CHECK_THREADS) tests/cases/spare_flop_logic_load.tcl
+	if SPARE_DB=$(CHECK_CASES)/spare_flop_load.odb SPARE_REPORT=$(CHECK_CASES)/spare_flop_load.txt $(SPARE_CHECK) \
+	    > $(CHECK_CASES)/spare_flop_load.log 2>&1; then \
+	    echo "spare_report passed a spare flop that drives a gate"; exit 1; fi
+	grep -E "^FAIL: spare_c[0-9]+_flop0/Q drives more than a scan input" $(CHECK_CASES)/spare_flop_load.txt
 
 fill_check: $(CHECK_FILLED_GDS)
 	mkdir -p $(CHECK_REPORTS)

@@ -112,9 +112,16 @@ dict for {cluster insts} $clusters {
 # puts on the scan path in shift mode
 proc scan_loads {net} {
     set loads {}
+    # The flop that ends a chain drives its scan_out port, which counts as a
+    # scan input, and an antenna diode on the way is no load (run r25:
+    # spare_c002_flop0 ends chain 3 through two buffers and a diode).
+    foreach bterm [$net getBTerms] {
+        if {[regexp {^scan_out\[[0-9]+\]$} [$bterm getName]]} { lappend loads SCD } else { lappend loads [$bterm getName] }
+    }
     foreach other [$net getITerms] {
         if {![$other isInputSignal]} continue
         set master [[$other getInst] getMaster]
+        if {[$master getName] eq "sg13g2_antennanp"} continue
         if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
             set output [[$other getInst] findITerm X]
             if {[$output getNet] ne "NULL"} { lappend loads {*}[scan_loads [$output getNet]] }
