@@ -411,7 +411,8 @@ release 1.2. The findings below name the failing case and what answers it.
      - The groups that set the earliest and latest arrivals are found, and the tree is
        balanced where that cause allows.
      - the clock report at both corners
-     - open (cause in the record of runs r21 to r23, section 5)
+     - open (cause in the record of runs r21 to r23, section 5; 0.562 ns at the slow
+       corner in run r25, with the spare leaves' slew buffers latest)
    * - F6
      - A lane a few steps above -2^24 takes a negative error at KI = 31, so that the sum
        would cross the limit. A low-limit flag that loads at KI = 31 then snaps
@@ -540,7 +541,7 @@ failing case and what answers it. The alignment testbench
        names it only when the fraction of ARRIVAL lies between 0.35 and 0.65
        (Platte-SAE Interface Specification, section 6.7).
      - ``sae_alignment_tb +test=calibrate`` seeds 1 and 2, six starts
-     - open (passes on the RTL, lanes at most 0.21 sample apart; laid out in run r24, whose sign-off stays open)
+     - open (passes on the RTL, lanes at most 0.21 sample apart; laid out in runs r24 and r25, whose sign-off stays open on the locked bench's old rules)
    * - A2
      - With sync events at every position of the 23-cycle pattern, each lane's ARRIVAL
        spread over 0.652 to 0.696 sample, because the phase at an edge lagged time by
@@ -549,7 +550,7 @@ failing case and what answers it. The alignment testbench
      - The sub-set fraction is G(p) of the pattern position, so the phase at an edge
        grows 8/23 sample at every edge (section 6.2).
      - ``sae_alignment_tb +test=pattern`` seeds 3 and 4, all 23 positions
-     - open (passes on the RTL, spread 0.348 sample; laid out in run r24, whose sign-off stays open)
+     - open (passes on the RTL, spread 0.348 sample; laid out in runs r24 and r25, whose sign-off stays open on the locked bench's old rules)
    * - A3
      - With OFFSET at its reset value, the first seek put the read point in ring words
        not written since the lane's reset, and about 380 sets carried the Farrow
@@ -559,7 +560,7 @@ failing case and what answers it. The alignment testbench
        passed 1,023 since the lane became live, fails the read check without a flag and
        refills the window (section 4.4).
      - ``sae_alignment_tb +test=unwritten`` and ``+test=unwritten_loop``
-     - open (passes on the RTL, no stale set; laid out in run r24, whose sign-off stays open)
+     - open (passes on the RTL, no stale set; laid out in runs r24 and r25, whose sign-off stays open on the locked bench's old rules)
    * - A4
      - The constraints let axi_clk rise with core_clk at the pins, but a divide-by-two
        flop at the clock pad puts it about 0.45 ns later at the slow corner, and the
@@ -570,5 +571,6 @@ failing case and what answers it. The alignment testbench
        edge at the pins, and the constraints time every path between the two clocks
        at both ends of it, in both modes and at both corners.
      - the sign-off ``slack`` check with the window's constraints
-     - open
+     - closed (run r25: ``slack`` 39 of 39 across the window, setup +0.537 ns, hold
+       +0.026 ns)
 

@@ -336,6 +336,17 @@ digits of its SHA-256 up to r04, and the commit of the RTL from r05 on.
      - 0.034
      - 0
      - 9eda351
+   * - r25
+     - sign-off, axi_clk window, leaf sizing
+     - 2
+     - 66,982
+     - 1,034,934
+     - 57.7%
+     - 0.537 func, 0.947 shift (sign-off)
+     - 0.000
+     - 0.026
+     - 0
+     - 9eda351
 
 2 Records
 =========
@@ -394,6 +405,10 @@ Each run that decided something has a record beside this table.
   and the unwritten ring words: two flow faults met on the way (a net repair left at nine
   loads, a spare flop sized up against its fixed neighbour) and the sign-off, whose
   timing passed and whose bench-based checks stay open on the locked bench's old rules.
+* ``r25_window.rst`` covers r25, the same RTL with the ``axi_clk`` window's constraints
+  and clock leaves sized up for slew: the sign-off's slack and clock checks passed, the
+  clock report's skew fell to 0.562 ns, and the capture and spare reports were mended
+  of faults of their own.
 
 The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.
 The sign-off verdicts, the worst path of each mode and corner, and the clock and

@@ -72,28 +72,38 @@ every run to pass, stand there too, so neither is measured on main. The locked
 `tests/cases/phase_error.hex` takes the old x, and `model/check_model.py` reports it as
 open.
 
-Run r24 took the repaired RTL through the whole flow and `make signoff` on 8 threads
-(commit fd5999e, before the `axi_clk` window below; `runs/r24_alignment.rst`). Sign-off
-gave SIGNOFF FAIL with 21 checks passed, DRC and LVS among them. Its timing passed in both modes at every corner: setup +0.294 ns at the slow corner in
-functional mode and +0.958 ns in shift, hold +0.034 ns at the fast corner. Routing,
-antennas, LVS, equivalence, crossings, the power grid and the electrical checks passed.
-`clocks` failed on nine clock pins of lane 3's write branch, up to 157.16 ps of slew
-against 150 ps at the typical corner, which stands in `signoff/pending` as the next
-work of the flow. Power and static drop were not measured, since they take their
-activity from the locked workload run, which fails on the changed rules. The flow needed
-two fixes on the way: a net that electrical repair leaves at nine loads is split by a
-buffer, and the spare flop ends its cluster's shorter row, so that repair may size it up.
-
-The constraints now time every path between `core_clk` and `axi_clk` across the window
-of `axi_clk`'s rising edge at the pins, 0.10 to 0.50 ns after `core_clk`'s, which the
+The constraints time every path between `core_clk` and `axi_clk` across the window of
+`axi_clk`'s rising edge at the pins, 0.10 to 0.50 ns after `core_clk`'s, which the
 integration notes (section 4) derive from a divider of the kit's cells and give as a rule
 for the chip. `axi_clk` takes the window's middle as source latency and the paths between
-the clocks add half its width to their uncertainty, in both modes. A trial of the whole
-flow with these constraints on release 1.1's RTL passed sign-off's `slack` check in both
-modes at every corner (worst setup +0.156 ns, worst hold +0.033 ns, neither between the
-two clocks; +0.561 ns of setup from `axi_clk` to `core_clk`). The clock report now judges
-`axi_clk`'s match to `core_clk`'s mean (design review R8) with the source latency
-included and at the slow corner alone. Run r24 below was made before the window.
+the clocks add half its width to their uncertainty, in both modes. The clock report
+judges `axi_clk`'s match to `core_clk`'s mean (design review R8) with the source latency
+included and at the slow corner alone.
+
+Run r24 (commit fd5999e, before the window; `runs/r24_alignment.rst`) took the repaired
+RTL through the flow first, and needed two fixes on the way: a net that electrical repair
+leaves at nine loads is split by a buffer, and the spare flop ends its cluster's shorter
+row, so that repair may size it up. Run r25 took the repaired RTL with the window's
+constraints through the whole flow and
+`make signoff` on 8 threads (commit b07f14a; `runs/r25_window.rst`). Sign-off gave
+SIGNOFF FAIL with 21 checks passed (`runs/excerpts/r25_signoff.txt`). Its timing passed
+in both modes at every corner across the window: setup +0.537 ns at the slow corner in
+functional mode and +0.947 ns in shift, hold +0.026 ns at the fast corner. DRC, LVS,
+routing, antennas, equivalence, crossings, the power grid and the electrical checks
+passed, and the clock-pin slew passed at every pin, since clock tree buffers whose loads
+read over 0.19 ns at the slow corner are now sized up (run r24 had read up to 157.16 ps
+against 150 ps at the typical corner on five flops of lane 3's write branch and four
+spare flops). `clocks` failed only on the two pending rows for that slew, which are now
+removed. Power and static drop were not measured, since they take their activity from
+the locked workload run, which fails on the changed rules; `bench`, `coverage`,
+`mutants`, `gatesim` and `goals` stay open for the same reason, and `rebuilt` on release
+1.1's Liberty views. Scan shift, four-state, the clock report (`core_clk` skew 0.562 ns
+at the slow corner, insertion 2.415 ns, `axi_clk` +0.029 ns from `core_clk`'s mean;
+`runs/excerpts/r25_clock_report.txt`), utilization (57.70%), the fill check and the
+hand-off views' checks passed. The capture and spare reports stopped on faults of their
+own (a global variable that the window's constraints leave, and a chain-ending spare flop
+whose `scan_out` port and antenna diode the report did not count); both were mended, and
+both then passed on r25's database and refused their bad inputs.
 
 Before these repairs, main was at work toward release 1.2, which adds spare cells in the
 base layers and a stage that makes a change in metal and vias alone, on release 1.1's RTL.
@@ -219,9 +229,14 @@ Open items and known weaknesses:
   ARRIVAL by a few thousandths beyond the 8/23-sample quantization (0.350 to 0.354
   against 0.35). Its pulses lie about 2.7 us apart, further apart than ARRIVAL, as the
   integration notes now require.
-- Run r24 fails `clocks` on nine clock pins of lane 3's write branch (157.16 ps against
-  150 ps at the typical corner), and the `axi_clk` window has not yet been through a
-  layout of the repaired RTL.
+- The skew of `core_clk` in run r25 is 0.562 ns at the slow corner, within the
+  specification's 0.6 ns and over the plan's 0.5 ns budget (design review F5). Its latest
+  registers are the spare flops that still get a slew buffer of their own, since the
+  leaves of the spare flop trees drive wires of up to 700 um. Commit a9c3fbb splits each
+  spare leaf by location instead; on r25's placement the tree's estimate read 0.549 ns
+  (0.680 ns without), and it has not yet been through a signed-off layout.
+- The project's capture and spare reports ran with faults of their own in `make signoff`
+  of run r25; the figures above come from running them again on its database.
 - The locked bench never holds an integrator at its limit, so the mutant that lets the
   low-limit flag of `sae_dpll` load at KI = 31 survived it. A pair whose error is not
   negative clears the flag, and a lane held at -2^24 then reads the low 25 bits of the
