@@ -11,8 +11,8 @@ AXI4-Lite register file holds gains, offsets, timestamps and lock status.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed GDS of run r17 (macros in blue, Metal2 to TopMetal1 over
-them), drawn by `flow/scripts/picture_routed.py`.
+The picture is the routed GDS of run r25 (macros in blue, Metal2 to TopMetal1 over
+them), drawn by `flow/scripts/picture_routed.py` (`make picture-routed`).
 
 ## Status
 
