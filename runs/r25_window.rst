@@ -44,6 +44,8 @@ of setup and +0.012 ns of hold.
 ``make signoff`` gave SIGNOFF FAIL with 21 checks passed (``excerpts/r25_signoff.txt``).
 ``clocks`` passed every item of the clock-pin slew at every corner, and failed only on
 its two pending rows for that slew, which named run r24's misses and are now removed.
+With them removed, ``signoff run --only clocks`` on this database passed 40 of 40 items
+(``excerpts/r25_clocks.txt``).
 ``drc`` (3 of 3, 63 minutes, density not checked), ``lvs``, ``routing``, ``antenna``,
 ``equiv``, ``rtl``, ``crossings``, ``grid``, ``electrical``, ``slack`` (39 of 39),
 ``corners``, ``sdc``, ``constrained`` and ``exceptions`` passed. The checks that run the
