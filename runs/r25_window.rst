@@ -86,6 +86,13 @@ against the specification's 0.6 ns (0.808 ns in r24), and ``axi_clk``'s mean lie
 still spare flops behind their own slew buffers; the skew is over the plan's 0.5 ns
 budget (finding F5 stays open).
 
+The hand-off views were built again on this database at commit 01d867f, whose minimum
+clock-to-output arcs lower the rising and falling output tables each by its own edge's
+difference (one offset for both had left one edge of ``s_axi_awready`` and
+``s_axi_wready`` 28 ps under the block in run r24): 5 minimum arcs at each corner, the
+read-back and label checks passed, the port check passed 1,546 arcs within 20 ps, and
+the views' bad cases were refused.
+
 Two project checks stopped on faults of their own, found here:
 
 * The capture report stopped at both corners with a Tcl error: the window's constraints
