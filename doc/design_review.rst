@@ -412,7 +412,8 @@ release 1.2. The findings below name the failing case and what answers it.
        balanced where that cause allows.
      - the clock report at both corners
      - open (cause in the record of runs r21 to r23, section 5; 0.562 ns at the slow
-       corner in run r25, with the spare leaves' slew buffers latest)
+       corner in run r25, with the spare leaves' slew buffers latest; 0.522 ns in run
+       r26, with the spare leaves split by location)
    * - F6
      - A lane a few steps above -2^24 takes a negative error at KI = 31, so that the sum
        would cross the limit. A low-limit flag that loads at KI = 31 then snaps

@@ -347,6 +347,17 @@ digits of its SHA-256 up to r04, and the commit of the RTL from r05 on.
      - 0.026
      - 0
      - 9eda351
+   * - r26
+     - slack and clocks, spare leaves split
+     - 2
+     - not counted
+     - not counted
+     - not counted
+     - 0.425 (sign-off, func)
+     - 0.000
+     - 0.022
+     - 0
+     - 9eda351
 
 2 Records
 =========
@@ -408,7 +419,8 @@ Each run that decided something has a record beside this table.
 * ``r25_window.rst`` covers r25, the same RTL with the ``axi_clk`` window's constraints
   and clock leaves sized up for slew: the sign-off's slack and clock checks passed, the
   clock report's skew fell to 0.562 ns, and the capture and spare reports were mended
-  of faults of their own.
+  of faults of their own. Its section 5 covers r26, with the spare leaves split by
+  location: slack and clocks passed, and the clock report read 0.522 ns of skew.
 
 The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.
 The sign-off verdicts, the worst path of each mode and corner, and the clock and

@@ -114,12 +114,32 @@ its finding. Both bad cases were run again with the repaired scripts on this dat
 refused for their findings: lane 1's delayed input failed the data spread (1.347 ns at
 the slow corner), and the spare flop driving its NAND failed the spare report.
 
-5 Open
+5 Run r26: spare leaves split by location
+==========================================
+
+Run r26 is the same flow at commit a9c3fbb, which splits each leaf of the spare flop
+trees before the balance: the flops of a leaf are grouped greedily within 120 um, the
+leaf buffer moves to its first group's centre and each other group gets a copy of the
+buffer on the same input net, so every spare flop keeps its depth of tree and no long
+wire is left at the leaves. The stage copied 92 leaf buffers, sized up 2 tree buffers,
+and no clock pin needed a buffer of its own (20 in r25). Global routing ended with no
+overflow, and the flow's extraction after the ECO read -0.023 ns of setup on
+``core_clk`` at the slow corner (+0.220 ns in r25).
+
+Sign-off's ``slack`` and ``clocks`` checks, run alone on its database, passed 39 of 39
+and every clock pin's slew (``excerpts/r26_early.txt``; ``clocks`` failed only on the
+two pending rows of its commit that r25 removed): setup +0.425 ns at the slow corner,
+hold +0.022 ns. The clock report on that run's extraction passed at both corners
+(``excerpts/r26_clock_report.txt``): ``core_clk``'s registers arrive from 1.854 to
+2.376 ns at the slow corner, a skew of 0.522 ns (0.562 ns in r25), still over the plan's
+0.5 ns budget, with spare flops and lane 3's ring reader among the latest. The whole
+``make signoff`` of r26 had not finished when this record was written, and its other
+checks are not reported.
+
+6 Open
 ======
 
 * The bench-based checks above, until the locked bench takes G(p) and x = A - S - 1.5
   samples.
-* The skew of ``core_clk`` over the plan's budget. A trial of the clock tree stage on
-  this run's placement, which splits each spare leaf by location so that no spare flop
-  needs a buffer of its own, read 0.549 ns of skew on the tree's estimate against 0.680
-  ns without; it is at commit a9c3fbb and was run as r26.
+* The skew of ``core_clk`` over the plan's 0.5 ns budget: 0.562 ns in r25 and 0.522 ns
+  in r26, whose whole sign-off is still to be read.

@@ -234,8 +234,9 @@ Open items and known weaknesses:
   specification's 0.6 ns and over the plan's 0.5 ns budget (design review F5). Its latest
   registers are the spare flops that still get a slew buffer of their own, since the
   leaves of the spare flop trees drive wires of up to 700 um. Commit a9c3fbb splits each
-  spare leaf by location instead; on r25's placement the tree's estimate read 0.549 ns
-  (0.680 ns without), and it has not yet been through a signed-off layout.
+  spare leaf by location instead. Run r26 at that commit passed sign-off's `slack` (setup
+  +0.425 ns, hold +0.022 ns) and `clocks` when run alone, and its clock report read
+  0.522 ns (`runs/r25_window.rst`, section 5); its whole `make signoff` has not been read.
 - The project's capture and spare reports ran with faults of their own in `make signoff`
   of run r25; the figures above come from running them again on its database.
 - The locked bench never holds an integrator at its limit, so the mutant that lets the
