@@ -544,9 +544,13 @@ hold repair of section 11.2, since the read port inputs are launched after the m
 edge. ``B_CLK`` slew is held at or below 0.15 ns because the read port hold grows with
 it. Clock gates whose registers span two stripes are copied, one for each stripe, so
 that every gated branch hangs from one tap. After the tree is built, each group of
-registers is padded with buffers to the latest group's mean, any register or macro clock
-pin whose slew at the slow corner exceeds 0.25 ns gets a buffer of its own, and the clock
-network is then held so that timing repair does not resize or remove its buffers.
+registers is padded with buffers to the latest group's mean. Before that padding, every
+tree buffer any of whose loads reads more than 0.19 ns of slew at the slow corner on the
+tree's estimate takes the next drive strength, since routing adds about 14% to the
+estimate and sign-off holds clock pins to 150 ps at the typical corner (about 0.25 ns
+at the slow one). After it, any register or macro clock pin still over 0.21 ns gets a
+buffer of its own, and the clock network is then held so that timing repair does not
+resize or remove its buffers.
 
 ``axi_clk`` has a trunk of its own beside ``core_clk``'s, and a spine of its own 8 um
 east of ``core_clk``'s, at x = 894 um in run r08, to one tap at the AXI slave's mean
@@ -670,7 +674,13 @@ the stripe, doubled the leaf clusters (36 to 70 in stripe 0) and added two level
 made that tree 0.67 ns later and every other group with it after balancing (first
 attempt of run r21). Each stripe's spare flops therefore hang on a root of their own,
 ``core_clk_sparesN``, driven by the tap beside the register root, and form a balance
-group of their own. The ``axi_clk`` and lane spare flops join their domain's register
+group of their own. The tree builder places a spare leaf's buffer at its tree's node,
+up to 700 um from its flops, so each spare leaf is split by location before the
+balance: its flops are grouped within 120 um, the buffer moves to the first group and
+each other group gets a copy on the same input net. Every spare flop keeps the depth of
+its tree, and none needs a buffer of its own, which had made the spare flops the latest
+registers (0.808 ns of skew in run r24, 0.522 ns with the split in run r26). The
+``axi_clk`` and lane spare flops join their domain's register
 trees, which they change little. With two flops a cluster, the spare flops and their
 trees took 4.58 mW (55.67 mW against 51.09 mW in run r21, 1.61 mW in the flops and
 2.90 mW in the clock tree), over the 55.0 mW budget, so each cluster holds one flop.
