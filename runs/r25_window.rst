@@ -132,9 +132,15 @@ two pending rows of its commit that r25 removed): setup +0.425 ns at the slow co
 hold +0.022 ns. The clock report on that run's extraction passed at both corners
 (``excerpts/r26_clock_report.txt``): ``core_clk``'s registers arrive from 1.854 to
 2.376 ns at the slow corner, a skew of 0.522 ns (0.562 ns in r25), still over the plan's
-0.5 ns budget, with spare flops and lane 3's ring reader among the latest. The whole
-``make signoff`` of r26 had not finished when this record was written, and its other
-checks are not reported.
+0.5 ns budget, with spare flops and lane 3's ring reader among the latest.
+
+The whole ``make signoff`` of r26 then gave the verdict of r25 (``excerpts/r26_signoff.txt``):
+SIGNOFF FAIL with 21 checks passed, ``drc`` (59 minutes), ``lvs``, ``routing``,
+``antenna``, ``equiv``, ``rtl``, ``crossings``, ``grid``, ``electrical`` and ``slack``
+among them, ``clocks`` failed only on the two stale pending rows of its commit, and the
+bench-based checks and ``rebuilt`` open as in r25. Cell area 1,036,200 um2 (1,034,934
+in r25). Its project checks were still running when this record was written, and are
+not reported.
 
 6 Open
 ======
@@ -142,4 +148,6 @@ checks are not reported.
 * The bench-based checks above, until the locked bench takes G(p) and x = A - S - 1.5
   samples.
 * The skew of ``core_clk`` over the plan's 0.5 ns budget: 0.562 ns in r25 and 0.522 ns
-  in r26, whose whole sign-off is still to be read.
+  in r26.
+* The project checks of r26's ``make signoff`` (scan shift, four-state, capture and
+  spare reports, fill), which ran after this record.

@@ -236,7 +236,9 @@ Open items and known weaknesses:
   leaves of the spare flop trees drive wires of up to 700 um. Commit a9c3fbb splits each
   spare leaf by location instead. Run r26 at that commit passed sign-off's `slack` (setup
   +0.425 ns, hold +0.022 ns) and `clocks` when run alone, and its clock report read
-  0.522 ns (`runs/r25_window.rst`, section 5); its whole `make signoff` has not been read.
+  0.522 ns (`runs/r25_window.rst`, section 5). Its whole `make signoff` gave r25's
+  verdict, SIGNOFF FAIL with 21 passed and DRC and LVS clean (`runs/excerpts/r26_signoff.txt`);
+  its project checks other than the clock report were not read.
 - The project's capture and spare reports ran with faults of their own in `make signoff`
   of run r25; the figures above come from running them again on its database.
 - The locked bench never holds an integrator at its limit, so the mutant that lets the
