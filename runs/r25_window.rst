@@ -138,9 +138,9 @@ The whole ``make signoff`` of r26 then gave the verdict of r25 (``excerpts/r26_s
 SIGNOFF FAIL with 21 checks passed, ``drc`` (59 minutes), ``lvs``, ``routing``,
 ``antenna``, ``equiv``, ``rtl``, ``crossings``, ``grid``, ``electrical`` and ``slack``
 among them, ``clocks`` failed only on the two stale pending rows of its commit, and the
-bench-based checks and ``rebuilt`` open as in r25. Cell area 1,036,200 um2 (1,034,934
-in r25). Its project checks were still running when this record was written, and are
-not reported.
+bench-based checks and ``rebuilt`` open as in r25. Its cell area reads 1.0362e6 um2 in
+sign-off's figures (1.0349e6 in r25). Its project checks were still running when this
+record was written, and are not reported.
 
 6 Open
 ======
