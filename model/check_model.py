@@ -740,10 +740,6 @@ def vectors_current():
         with open(path) as handle:
             written = handle.read()
         expect(written.startswith(gen_vectors.GENERATED), "%s lacks the generated line" % name)
-        if name in gen_vectors.OPEN:
-            expect(written != text, "tests/cases/%s is listed open but equals the model" % name)
-            print("OPEN tests/cases/%s: %s" % (name, gen_vectors.OPEN[name]))
-            continue
         expect(written == text, "tests/cases/%s differs from the model" % name)
 
 
@@ -776,8 +772,7 @@ def vectors_decode():
             taps = [to_signed(entry["x[%d]" % k], 16) for k in range(-1, order)]
             expect(model.farrow(taps, entry["mu"], order) == to_signed(entry["y"], 16),
                    "farrow_n%d record %s" % (order, entry))
-    phase_error_records = [] if "phase_error.hex" in gen_vectors.OPEN else read_records("phase_error.hex")
-    for entry in phase_error_records:
+    for entry in read_records("phase_error.hex"):
         result = model.phase_error(entry["m"], entry["OFFSET"], entry["DELAY"], entry["S"], entry["A"])
         expect(model.wrap(result.error) == entry["e"] and result.delta == entry["delta"]
                and model.wrap(result.arrival) == entry["x"], "phase_error record %s" % entry)

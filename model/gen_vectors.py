@@ -104,11 +104,13 @@ def phase_error_inputs(generator):
     sync_phase = 0x12_3456_789A
     for arrival in (0, 1, -1, one - 1, one, one + 1, 3 * one, -3 * one,
                     -(1 << 39), (1 << 39) - 1):
-        cases.append((5, default_offset, 0, sync_phase, model.wrap(sync_phase + arrival)))
+        cases.append((5, default_offset, 0, sync_phase,
+                      model.wrap(sync_phase + model.MARKER_PATH + arrival)))
     for delay in (0, 1, 3 << 16, (3 << 16) + 0x8000, (1 << 26) - 1):
         for late in (-1, 0, 1, one - 1, one):
             arrival = model.phase_10_16(delay) + late
-            cases.append((1023, default_offset, delay, sync_phase, model.wrap(sync_phase + arrival)))
+            cases.append((1023, default_offset, delay, sync_phase,
+                          model.wrap(sync_phase + model.MARKER_PATH + arrival)))
     for marker, offset, sync_phase in ((0, 0, 0), (1023, (1 << 26) - 1, 0),
                                        (0, 0, model.PHASE_MASK), (511, 512 << 16, 0),
                                        (512, 512 << 16, 0), (0, 0, 1 << 39)):
@@ -465,20 +467,9 @@ def build_all():
     }
 
 
-# Locked vector files that a repair of the rules has left behind. They keep the
-# locked content, are not written, and check_model.py reports them as open.
-OPEN = {
-    "phase_error.hex": "the locked copy takes x = A - S; the Interface Specification, "
-                       "section 6.3, now takes x = A - S - 1.5 samples",
-}
-
-
 def main():
     os.makedirs(CASES_DIR, exist_ok=True)
     for name, text in build_all().items():
-        if name in OPEN:
-            print("kept tests/cases/%s (open: %s)" % (name, OPEN[name]))
-            continue
         with open(os.path.join(CASES_DIR, name), "w") as handle:
             handle.write(text)
         count = sum(1 for line in text.splitlines() if not line.startswith("//"))
