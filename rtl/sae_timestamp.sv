@@ -159,7 +159,7 @@ module sae_timestamp (
     // Phase at the event edge
     // ------------------------------------------------------------------------
 
-    // The phase at an edge is the accumulator loaded at that edge plus F(c).
+    // The phase at an edge is the accumulator loaded at that edge plus G(p).
     // It is formed one cycle later from the accumulator register.
     logic        capture_delayed;
     logic        sync_delayed;
@@ -168,7 +168,7 @@ module sae_timestamp (
     logic [39:0] marker_phase;
     logic [9:0]  marker_stamped;
 
-    // F(c) is taken at every edge of the event gate, whose enable leaves out
+    // G(p) is taken at every edge of the event gate, whose enable leaves out
     // the late live gate of the capture. Only the copy taken at an event
     // edge is ever read.
     always_ff @(posedge event_clk) begin
