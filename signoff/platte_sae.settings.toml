@@ -5,8 +5,9 @@
 design   = "design.json"
 patience = 4
 
-# axi_clk is core_clk divided by two at the chip's clock pad, rising edges
-# aligned, so the two keep a fixed phase
+# axi_clk is core_clk divided by two at the chip's clock pad. Its rising edge
+# follows every other rising edge of core_clk by 0.10 to 0.50 ns at the pins,
+# so the two keep a fixed phase within that window
 related_clocks = [["axi_clk", "core_clk"]]
 
 [[macro]]
@@ -116,9 +117,10 @@ timescale = "1ns/1ps"
 plusargs  = ["+seed=1", "+seed=2"]
 
 # ARRIVAL against each board's latency and sampling phase, lane alignment
-# after DELAY is calibrated by the latency and by the integer part of
-# ARRIVAL, ARRIVAL over every position of the 23-cycle pattern, and output
-# from ring words not written since a core reset or a lane enable
+# with DELAY at the latency, the integer part of ARRIVAL against the latency
+# and lanes whose DELAY it puts one off, ARRIVAL over every position of the
+# 23-cycle pattern, and output from ring words not written since a core reset
+# or a lane enable
 [[extra_bench]]
 top       = "sae_alignment_tb"
 files     = ["tb/sae_tb_pkg.sv", "tb/sae_tb_axi.sv", "tests/bench/sae_alignment_tb.sv"]

@@ -108,6 +108,8 @@ module sae_alignment_tb;
   localparam int  PATTERN_PAIRS     = 32;
   localparam int  PATTERN_ROUNDS    = 8;
   localparam real ALIGN_LIMIT       = 0.35;
+  localparam real WHOLE_LOW         = 0.35;
+  localparam real WHOLE_HIGH        = 0.65;
   localparam real SPREAD_LIMIT      = 0.35;
 
   // One core_clk cycle is 8/23 sample of phase. The limit allows 0.01 sample more for the rate at which
@@ -535,6 +537,8 @@ module sae_alignment_tb;
   real    grid_phase [STARTS];
   int     start_latency [STARTS][4];
   real    start_offset  [STARTS];
+  int     whole_checks;
+  int     one_off_lanes;
 
   function automatic real grid_pulse_after(int start, real time_ns);
     longint index;
@@ -560,12 +564,11 @@ module sae_alignment_tb;
   endfunction
 
   // Time shift of each lane behind lane 0 on both beams, and the largest distance between two lanes
-  task automatic compare_lanes(string context_text, output real largest);
+  task automatic compare_lanes(string context_text, output real largest, output real lag [4][2]);
     real   phase          [4][2];
     real   height         [4][2];
     real   residual       [4][2];
     real   index_residual [4][2];
-    real   lag            [4][2];
     real   distance       [2];
     real   index_phase;
     real   index_height;
@@ -603,23 +606,27 @@ module sae_alignment_tb;
   endtask
 
   // One start: arrival pairs with DELAY 0, DELAY from the board latency (or from the integer part of
-  // ARRIVAL with old_rule), a seek, pairs until every lane is locked, and the lanes compared
-  task automatic calibration_start(int start, bit old_rule);
+  // ARRIVAL with by_arrival), a seek, pairs until every lane is locked, and the lanes compared
+  task automatic calibration_start(int start, bit by_arrival);
     logic [31:0] field;
     logic [31:0] status;
     real         arrival      [4];
     real         expected     [4];
     real         low          [4];
     real         high         [4];
+    real         lag          [4][2];
     real         largest;
     real         whole_distance;
+    real         fraction;
+    real         limit;
     int          delay        [4];
     int          pairs;
+    int          off          [4];
     string       context_text;
     string       rule_text;
 
     context_text = $sformatf("start %0d", start);
-    rule_text    = old_rule ? "DELAY from the integer part of ARRIVAL" : "DELAY from the board latency";
+    rule_text    = by_arrival ? "DELAY from the integer part of ARRIVAL" : "DELAY from the board latency";
     for (int lane = 0; lane < 4; lane++) begin
       lane_latency[lane] = start_latency[start][lane];
       lane_source[lane]  = SOURCE_WAVE;
@@ -654,6 +661,15 @@ module sae_alignment_tb;
         if (arrival[lane] - expected[lane] > high[lane])
           high[lane] = arrival[lane] - expected[lane];
         delay[lane] = int'(field[31:22]);
+
+        // Section 6.7: away from a whole sample the integer part is the latency
+        fraction = arrival[lane] - $floor(arrival[lane]);
+        if (fraction >= WHOLE_LOW && fraction <= WHOLE_HIGH) begin
+          whole_checks++;
+          check(delay[lane] == lane_latency[lane],
+                $sformatf("%s pair %0d: lane %0d ARRIVAL %0.3f has fraction %0.3f, but its integer part %0d is not the latency %0d",
+                          context_text, pair, lane, arrival[lane], fraction, delay[lane], lane_latency[lane]));
+        end
       end
       if (pair < 2 || pair == ARRIVAL_PAIRS - 1)
         info($sformatf("%s pair %0d: ARRIVAL %0.3f %0.3f %0.3f %0.3f, latency + phase %0.3f %0.3f %0.3f %0.3f",
@@ -663,17 +679,22 @@ module sae_alignment_tb;
     for (int lane = 0; lane < 4; lane++) begin
       info($sformatf("%s: lane %0d ARRIVAL less latency + phase from %0.3f to %0.3f samples over %0d pairs",
                      context_text, lane, low[lane], high[lane], ARRIVAL_PAIRS));
-      if (!old_rule)
-        check(low[lane] >= -ARRIVAL_LIMIT && high[lane] <= ARRIVAL_LIMIT,
-              $sformatf("%s: lane %0d ARRIVAL lies %0.3f to %0.3f samples from latency + phase, more than %0.3f",
-                        context_text, lane, low[lane], high[lane], ARRIVAL_LIMIT));
+      check(low[lane] >= -ARRIVAL_LIMIT && high[lane] <= ARRIVAL_LIMIT,
+            $sformatf("%s: lane %0d ARRIVAL lies %0.3f to %0.3f samples from latency + phase, more than %0.3f",
+                      context_text, lane, low[lane], high[lane], ARRIVAL_LIMIT));
     end
 
     // DELAY by the board latency, or by the integer part of the last ARRIVAL
     for (int lane = 0; lane < 4; lane++) begin
       whole_distance = expected[lane] - $floor(expected[lane] + 0.5);
-      if (!old_rule)
+      if (!by_arrival)
         delay[lane] = lane_latency[lane];
+      off[lane] = delay[lane] == lane_latency[lane] ? 0 : 1;
+      if (off[lane] == 1)
+        one_off_lanes++;
+      check(delay[lane] >= lane_latency[lane] - 1 && delay[lane] <= lane_latency[lane] + 1,
+            $sformatf("%s: lane %0d DELAY %0d from ARRIVAL %0.3f lies more than one from the latency %0d",
+                      context_text, lane, delay[lane], arrival[lane], lane_latency[lane]));
       info($sformatf("%s: lane %0d latency %0d, latency + phase %0.3f, %0.3f from a whole sample, DELAY %0d",
                      context_text, lane, lane_latency[lane], expected[lane], whole_distance, delay[lane]));
       lane_write(lane, LANE_DELAY, 32'(delay[lane]) << 16);
@@ -698,16 +719,30 @@ module sae_alignment_tb;
     for (int pair = 0; pair < COMPARE_PAIRS; pair++)
       grid_pair(start);
     fit_on = 0;
-    compare_lanes(context_text, largest);
-    check(largest <= ALIGN_LIMIT,
-          $sformatf("%s: lanes lie up to %0.3f samples apart after %s, more than %0.2f", context_text, largest,
-                    rule_text, ALIGN_LIMIT));
+    compare_lanes(context_text, largest, lag);
+
+    // A lane whose DELAY is one off may lie up to one sample further
+    for (int beam = 0; beam < 2; beam++)
+      for (int a = 0; a < 4; a++)
+        for (int b = a + 1; b < 4; b++) begin
+          limit = ALIGN_LIMIT + real'(off[a] + off[b]);
+          check(magnitude(lag[a][beam] - lag[b][beam]) <= limit,
+                $sformatf("%s: lanes %0d and %0d lie %0.3f samples apart on beam %0d after %s (DELAY %0d and %0d, latency %0d and %0d), more than %0.2f",
+                          context_text, a, b, magnitude(lag[a][beam] - lag[b][beam]), beam, rule_text, delay[a],
+                          delay[b], lane_latency[a], lane_latency[b], limit));
+        end
   endtask
 
-  task automatic test_calibrate(bit old_rule);
+  task automatic test_calibrate(bit by_arrival);
+    whole_checks  = 0;
+    one_off_lanes = 0;
     draw_starts();
     for (int start = 0; start < STARTS; start++)
-      calibration_start(start, old_rule);
+      calibration_start(start, by_arrival);
+    info($sformatf("%0d ARRIVAL reads with a fraction from %0.2f to %0.2f held to the latency, %0d lanes with DELAY one off",
+                   whole_checks, WHOLE_LOW, WHOLE_HIGH, one_off_lanes));
+    check(whole_checks > 0, $sformatf("testbench: no ARRIVAL read had a fraction from %0.2f to %0.2f", WHOLE_LOW,
+                                      WHOLE_HIGH));
   endtask
 
   // ==========================================================================
