@@ -119,15 +119,15 @@ plusargs  = ["+seed=1", "+seed=2"]
 # ARRIVAL against each board's latency and sampling phase, lane alignment
 # with DELAY at the latency, the integer part of ARRIVAL against the latency
 # and lanes whose DELAY it puts one off, ARRIVAL over every position of the
-# 23-cycle pattern, and output from ring words not written since a core reset
-# or a lane enable
+# 23-cycle pattern, the accumulator's fraction after a seek at each position,
+# and output from ring words not written since a core reset or a lane enable
 [[extra_bench]]
 top       = "sae_alignment_tb"
 files     = ["tb/sae_tb_pkg.sv", "tb/sae_tb_axi.sv", "tests/bench/sae_alignment_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=calibrate +seed=1", "+test=calibrate +seed=2",
              "+test=calibrate_arrival +seed=1", "+test=calibrate_arrival +seed=2",
-             "+test=pattern +seed=3", "+test=pattern +seed=4",
+             "+test=pattern +seed=3", "+test=pattern +seed=4", "+test=pattern_phase +seed=7",
              "+test=unwritten +seed=5", "+test=unwritten_loop +seed=6"]
 
 # ----------------------------------------------------------------------------

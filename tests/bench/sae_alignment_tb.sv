@@ -760,6 +760,17 @@ module sae_alignment_tb;
   bit     position_taken [PATTERN];
   real    pattern_low    [4];
   real    pattern_high   [4];
+  bit     phase_run;
+  int     phase_checks;
+
+  // Beyond every lane's arrival, so that delta is 0 and each seek leaves the accumulator's fraction at
+  // that of OFFSET less G(p) of the sync event's position
+  localparam real PHASE_RUN_DELAY = 100.0;
+
+  // Sub-set fraction of position p (Interface Specification, section 6.2)
+  function automatic longint sub_fraction(int position);
+    return (longint'((8 * position) % PATTERN) << 30) / longint'(PATTERN);
+  endfunction
 
   function automatic real pattern_pulse(longint word);
     return lane_rise(0, word) + pattern_pulse_phase;
@@ -807,6 +818,7 @@ module sae_alignment_tb;
   task automatic pattern_round(int round, int offset_word, inout int pairs);
     logic [31:0] field;
     real         arrival [4];
+    longint      expected_fraction;
     int          position;
     int          best;
     int          count;
@@ -838,9 +850,12 @@ module sae_alignment_tb;
     // The integrator stays at 0 (KI 31), so that the phase advances by exactly one sample a set and
     // ARRIVAL takes at most two values one cycle apart. Its share of the step would otherwise move
     // ARRIVAL by a few thousandths of a sample from pair to pair.
+    // The phase run seeks at every pair (SEEK_THRESHOLD 0) and has no filter step (KP and KI 31)
     for (int lane = 0; lane < 4; lane++) begin
-      lane_write(lane, LANE_LOOP, loop_word(3, 31, 4, 100));
+      lane_write(lane, LANE_LOOP, phase_run ? loop_word(31, 31, 0, 100) : loop_word(3, 31, 4, 100));
       lane_write(lane, LANE_OFFSET, 32'(offset_word));
+      if (phase_run)
+        lane_write(lane, LANE_DELAY, phase_word(PHASE_RUN_DELAY));
     end
     reg_write(REG_CONTROL, 32'hF);
     wait_status(32'h0000_000F, 5000.0, $sformatf("round %0d, lanes live", round));
@@ -874,6 +889,16 @@ module sae_alignment_tb;
       context_text = $sformatf("round %0d pair %0d", round, round_pairs);
       for (int lane = 0; lane < 4; lane++) begin
         check_marker(lane, context_text);
+
+        // The steps since the seek are whole samples, so PHASE keeps the seek's fraction to the last bit shown
+        if (phase_run && position < PATTERN) begin
+          lane_read(lane, LANE_PHASE, field);
+          expected_fraction = (((longint'(offset_word) << 14) - sub_fraction(position)) & (ONE_SAMPLE - 1)) >> 8;
+          check(longint'(field[21:0]) == expected_fraction,
+                $sformatf("%s: lane %0d PHASE fraction 0x%06h after a seek at sync position %0d, OFFSET less G(p) gives 0x%06h",
+                          context_text, lane, field[21:0], position, expected_fraction));
+          phase_checks++;
+        end
         lane_read(lane, LANE_ARRIVAL, field);
         arrival[lane] = phase_samples(field_phase(field));
         if (arrival[lane] < pattern_low[lane])
@@ -888,7 +913,7 @@ module sae_alignment_tb;
     end
   endtask
 
-  task automatic test_pattern();
+  task automatic test_pattern(bit with_phase);
     real  offset;
     real  truth [4];
     int   covered;
@@ -898,6 +923,8 @@ module sae_alignment_tb;
     pattern_pulse_phase = random_real(0.0, LANE_PERIOD_NS);
     offset              = 820.0 + real'($urandom_range(0, 80 * 65536 - 1)) / 65536.0;
     position_constant   = -1;
+    phase_run           = with_phase;
+    phase_checks        = 0;
     for (int p = 0; p < PATTERN; p++)
       position_taken[p] = 0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -924,6 +951,10 @@ module sae_alignment_tb;
                    covered, PATTERN));
     check(covered == PATTERN, $sformatf("testbench: sync events took %0d of the %0d pattern positions", covered,
                                         PATTERN));
+    if (phase_run) begin
+      info($sformatf("%0d PHASE fractions held to OFFSET less G(p)", phase_checks));
+      check(phase_checks >= 4 * PATTERN, $sformatf("testbench: only %0d PHASE fractions checked", phase_checks));
+    end
     for (int lane = 0; lane < 4; lane++) begin
       info($sformatf("lane %0d: latency + phase %0.3f, ARRIVAL from %0.3f to %0.3f, spread %0.3f samples", lane,
                      truth[lane], pattern_low[lane], pattern_high[lane], pattern_high[lane] - pattern_low[lane]));
@@ -1127,7 +1158,8 @@ module sae_alignment_tb;
     case (test_name)
       "calibrate":         test_calibrate(0);
       "calibrate_arrival": test_calibrate(1);
-      "pattern":           test_pattern();
+      "pattern":           test_pattern(0);
+      "pattern_phase":     test_pattern(1);
       "unwritten":         test_unwritten(0);
       "unwritten_loop":    test_unwritten(1);
       default:             fail($sformatf("unknown run %s", test_name));
