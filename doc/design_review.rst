@@ -159,10 +159,11 @@ The findings, their fixes and the runs that cover them are listed below.
      - The board's sampling phase after the sync pulse enters the phase error as delta:
        the marker's arrival after the sync event in core time, less the block's own
        1.5 samples from the lane pins, less the board's latency in DELAY (finding A1).
-     - ``+test=align``, lane 1 sampling 0.4 sample after lane 0, and
-       ``sae_alignment_tb +test=calibrate``, DELAY from the board's latency
-     - open (``+test=align`` calibrated DELAY from the marker's true time, which the
-       chip's software cannot know; see A1)
+     - ``+test=align``, lanes 0 and 1 boards of latency 3 sampling 0.4 sample apart,
+       within 0.15 sample with DELAY 3, and ``sae_alignment_tb +test=calibrate``, DELAY
+       at each board's latency
+     - closed (``+test=align`` puts lane 1 0.018 sample from lane 0 with DELAY 3; run
+       r27 passes it on the RTL and both netlists)
    * - C2
      - No rule said which sync pulse a marker belongs to. With pulses 5,000 samples
        apart, a lane whose marker came 2 cycles before the sync and one whose marker came
@@ -412,8 +413,8 @@ release 1.2. The findings below name the failing case and what answers it.
        balanced where that cause allows.
      - the clock report at both corners
      - open (cause in the record of runs r21 to r23, section 5; 0.562 ns at the slow
-       corner in run r25, with the spare leaves' slew buffers latest; 0.522 ns in run
-       r26, with the spare leaves split by location)
+       corner in run r25, with the spare leaves' slew buffers latest; 0.522 ns in runs
+       r26 and r27, with the spare leaves split by location)
    * - F6
      - A lane a few steps above -2^24 takes a negative error at KI = 31, so that the sum
        would cross the limit. A low-limit flag that loads at KI = 31 then snaps
@@ -542,7 +543,7 @@ failing case and what answers it. The alignment testbench
        names it only when the fraction of ARRIVAL lies between 0.35 and 0.65
        (Platte-SAE Interface Specification, section 6.7).
      - ``sae_alignment_tb +test=calibrate`` seeds 1 and 2, six starts
-     - open (passes on the RTL, lanes at most 0.21 sample apart; laid out in runs r24 and r25, whose sign-off stays open on the locked bench's old rules)
+     - closed (lanes at most 0.21 sample apart on the RTL; run r27, SIGNOFF PASS)
    * - A2
      - With sync events at every position of the 23-cycle pattern, each lane's ARRIVAL
        spread over 0.652 to 0.696 sample, because the phase at an edge lagged time by
@@ -551,7 +552,7 @@ failing case and what answers it. The alignment testbench
      - The sub-set fraction is G(p) of the pattern position, so the phase at an edge
        grows 8/23 sample at every edge (section 6.2).
      - ``sae_alignment_tb +test=pattern`` seeds 3 and 4, all 23 positions
-     - open (passes on the RTL, spread 0.348 sample; laid out in runs r24 and r25, whose sign-off stays open on the locked bench's old rules)
+     - closed (spread 0.348 sample on the RTL; run r27, SIGNOFF PASS)
    * - A3
      - With OFFSET at its reset value, the first seek put the read point in ring words
        not written since the lane's reset, and about 380 sets carried the Farrow
@@ -561,7 +562,7 @@ failing case and what answers it. The alignment testbench
        passed 1,023 since the lane became live, fails the read check without a flag and
        refills the window (section 4.4).
      - ``sae_alignment_tb +test=unwritten`` and ``+test=unwritten_loop``
-     - open (passes on the RTL, no stale set; laid out in runs r24 and r25, whose sign-off stays open on the locked bench's old rules)
+     - closed (no stale set on the RTL; run r27, SIGNOFF PASS)
    * - A4
      - The constraints let axi_clk rise with core_clk at the pins, but a divide-by-two
        flop at the clock pad puts it about 0.45 ns later at the slow corner, and the

@@ -358,6 +358,17 @@ digits of its SHA-256 up to r04, and the commit of the RTL from r05 on.
      - 0.022
      - 0
      - 9eda351
+   * - r27
+     - sign-off from a clean checkout, SIGNOFF PASS
+     - 2
+     - 67,087
+     - 1,036,169
+     - 57.7%
+     - 0.425 func, 0.997 shift (sign-off)
+     - 0.000
+     - 0.022
+     - 0
+     - 77bf4b8
 
 2 Records
 =========
@@ -421,6 +432,11 @@ Each run that decided something has a record beside this table.
   clock report's skew fell to 0.562 ns, and the capture and spare reports were mended
   of faults of their own. Its section 5 covers r26, with the spare leaves split by
   location: slack and clocks passed, and the clock report read 0.522 ns of skew.
+* ``r27_signoff.rst`` covers r27, the whole ``make signoff`` from a clean checkout of
+  commit 9877351 with the testbench on the repaired rules: SIGNOFF PASS with 30 checks
+  passed, 54.487 mW on the workload, 0.041% of static drop, mutants 30 of 30 and 20 of
+  20, and every project check passing. It adds the alignment bench run that caught the
+  one surviving mutant.
 
 The worst paths of r02b at placement are kept in ``excerpts/place_paths.txt``.
 The sign-off verdicts, the worst path of each mode and corner, and the clock and
